@@ -1,0 +1,190 @@
+=============================
+Trumpeter-HMT design review
+=============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. R1 to
+R11 are the faults of that review. S1 to S6 are the cases of a second review
+of the plan. Each was fixed in the Trumpeter-HMT specification and plan and
+in the Trumpeter-HMT interface, or settled there as a rule. No requirement was
+eased. The review also corrected the flop overhead at SS to about 150 ps and
+applied OCV to the clock paths below the root gates. No path was shown to
+fail by either.
+
+Neither the testbench, the protocol models nor the floorplan check exists
+yet, so every cover is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Status
+   * - R1
+     - A hot page crosses the threshold in two consecutive samples. Both move
+       requests reach ALLOC before either writes the entry, and two slots
+       freeze the same page. Two pages of one set can likewise take the one
+       free way.
+     - high
+     - A request for a page already in the move table is dropped. Only one
+       slot is in ALLOC at a time, and ALLOC reserves its way. The request
+       is a level, so a refused page asks again.
+     - ``+test=hotpage``, message model
+     - open
+   * - R2
+     - A request compares the move table just before the slot enters it and
+       reaches egress after the FREEZE has left, so the old home sees it
+       after freezing the page.
+     - high
+     - The slot enters the move table at ALLOC. FREEZE waits until every
+       earlier lookup has left its output queue, and lane results enter
+       egress ahead of protocol messages.
+     - ``+test=freeze_order``, pipeline model
+     - open
+   * - R3
+     - With one free hold entry, four lanes decide hold in one cycle and
+       three requests are lost, because lookups past L1 cannot stall.
+     - high
+     - One shared hold buffer of 4 x ``MOVES`` + 16 entries with four write
+       ports. L1 issues class 0 only while the free entries cover every
+       lookup in flight.
+     - ``+test=holdfull``, pipeline model
+     - open
+   * - R4
+     - A redirected request reaches the new home before its directory,
+       because the mesh and ``drain_out`` keep no order between them. A
+       request one cycle behind a hold decision can also be redirected ahead
+       of it.
+     - high
+     - DIR ends only on DIR_ACK from the new home. A hold decision still in
+       L4 counts as a held request, and COMMIT waits for the slot's list to
+       be empty.
+     - ``+test=move``, message model, pipeline model
+     - open
+   * - R5
+     - In the sequence A, B, A in one bank, the second A skips its read but
+       finds A neither in P2 nor in the write-back register, and loses A's
+       update. A single write-back register also drops about a quarter of
+       the samples.
+     - high
+     - A skipped read captures the matching write-back value at the end of
+       P1, and each bank has a write-back queue of two entries. The expected
+       drop rate (8.4% at full load) is stated and measured.
+     - ``+test=profiler``, ``+test=workload``, pipeline model
+     - open
+   * - R6
+     - At four lookups per cycle the modulo-four count wraps at the same lane
+       every cycle, so three ports are never sampled.
+     - medium
+     - The lane at which each cycle's count starts rotates by one every
+       cycle.
+     - ``+test=profiler``
+     - open
+   * - R7
+     - Root gate enables reset to off, so gated registers keep random state
+       through reset and a garbage header leaves after release.
+     - high
+     - Every gate enable is forced on while its domain is in reset, and the
+       minimum reset length gives every gated register two clocked edges.
+     - ``+test=reset_core`` and ``+test=reset_apb`` on gate-level netlists
+       from random starts, four-state simulation
+     - open
+   * - R8
+     - Credits return before the tables are written, so lookups read
+       unwritten rows. A core reset mid-move leaves a MOVING entry with no
+       slot. Scan shift writes the macros.
+     - high
+     - The core sweeps both tables to invalid after reset and returns no
+       credit until done. The SRAM wrappers hold ``ce_in`` low while
+       ``scan_en`` is high. The project writes its own macro models, because
+       the kit's ``fakeram_256x64`` model ORs writes.
+     - ``+test=reset_core``, ``+test=profiler`` (row rewritten with fewer
+       bits set), scan shift simulation
+     - open
+   * - R9
+     - Configuration held in both domains diverges when only ``rst_n``
+       pulses, and a short ``rst_n`` falls between ``pclk`` edges.
+     - high
+     - Configuration and status live only in the core and are reached
+       through one handshake. Each reset is synchronized into the other
+       domain and ends a pending access with an error. Either reset lasts at
+       least 40 ns.
+     - ``+test=reset_apb``
+     - open
+   * - R10
+     - After an idle stretch the lane root gate is off, and the header
+       register of an unannounced request keeps stale data while its valid
+       bit loads.
+     - medium
+     - Port registers are never behind a root gate. Header and data port
+       registers have leaf gates enabled by the pin's valid, and the lane
+       root enable comes from the valid pins.
+     - ``+test=lookup``, port register skew in sign-off timing
+     - open
+   * - R11
+     - The east column (drain block, directory pairs and north band) is
+       166.8 um against a 166 um core, and east pins cannot use the vertical
+       layers M5 and M7.
+     - medium
+     - The directory buffer moves west of the drain block. The east column
+       is ``drain_in`` registers, drain block and ``drain_out`` registers,
+       with east pins on M4 and M6. Bands are set by script.
+     - floorplan check, first floorplan
+     - open
+   * - S1
+     - Two trackers with full hold buffers each stop the other's class-0
+       ingress, which also carries their FREEZE commands, so neither move
+       can finish. One tracker alone never shows it.
+     - high
+     - A third class (2) carries everything sent to homes, with its own
+       buffers and credits, and passes every tracker without lookup or hold.
+     - message model (two trackers), ``+test=holdfull``
+     - open
+   * - S2
+     - A refused ALLOC frees its slot with a request still held, which is
+       then lost or sent to another page's home. In RETIRE, a request decided
+       hold just after the list emptied can be stranded.
+     - high
+     - A refused move releases its held requests unchanged to the default
+       home. A slot goes FREE only with an empty list and no hold decision
+       for it in L4.
+     - ``+test=hotpage``, pipeline model
+     - open
+   * - S3
+     - With eight moves in flight the old homes interleave their data flits,
+       the drain buffer fills with partial pages, and moves either hang or
+       take about 1,000 cycles a page.
+     - high
+     - The old home sends data only after GRANT, which follows the
+       reservation of a whole drain page. A page leaves only when complete.
+     - ``+test=drain``, message model
+     - open
+   * - S4
+     - A core reset alone forgets a moved page, which then has two homes, and
+       leaves the mesh stop's credits out of step with the tracker.
+     - high
+     - No change in the tracker. The system reset rule resets the mesh stop,
+       the drain network and every home slice of the cluster with ``rst_n``,
+       and no neighbour sends before new credits. The testbench follows it.
+     - ``+test=reset_core``
+     - open
+   * - S5
+     - Counts saturate at 255 and never age, so a page either stays with its
+       old accessor for ever or moves back and forth between two tiles.
+     - medium
+     - An increment at 255 first halves both counts, and a tie keeps the
+       current home.
+     - ``+test=profiler``
+     - open
+   * - S6
+     - Entries of pages that are no longer used are never freed, so full
+       sets refuse every later move and migration slowly stops.
+     - medium
+     - A refusal starts an eviction move of a STABLE page of the set back to
+       its default home, which frees the way for the next request.
+     - ``+test=hotpage``
+     - open

@@ -1,0 +1,629 @@
+====================================
+Trumpeter-HMT specification and plan
+====================================
+
+Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster
+of the 64-tile server processor. It sits at the cluster's mesh stop and looks
+up every inbound request in a forwarding table of 1,024 pages. A request
+passes to the page's home, is redirected to the page's current home, or is
+held while that page's home is moving. A profiler samples one request in four
+and asks the sequencer to move a page's home toward the tile that uses it
+most. The sequencer runs up to ``MOVES`` moves at once with the old and new
+homes, and the transfer path carries each page's directory and data between
+them. The chip has eight trackers, one per cluster.
+
+The block is one flat level, ``hmt``, in ASAP7 at 900 MHz, with about 50,000
+instances and 20 SRAM macros. What is seen at the pins, with every rule that
+verification needs, is in the Trumpeter-HMT interface. This document gives
+the design behind it, its sizes and how it is built and checked. Nothing is
+built or tested yet, and every area and floorplan figure below is a first
+estimate from this plan.
+
+Data flow
+=========
+
+- Four mesh lanes enter on the north edge. Each lane splits its messages by
+  class: requests (class 0) go to the lane queue and the lookup pipeline,
+  answers to the sequencer go straight to it, and other responses (class 1)
+  and home-bound messages (class 2) go to small pass buffers.
+- The lookup pipeline crosses a 4 x 4 crossbar to the four forwarding table
+  banks, each of two ways, and compares the page with the move table. Its
+  decision goes to the lane's output queue (pass, redirect) or to the hold
+  buffer (hold).
+- The egress arbiters fill the four ``mesh_out`` registers from the output
+  queues, the pass buffers, the hold buffer's releases and the sequencer's
+  commands.
+- One lookup in four feeds the profiler, whose move requests start the
+  sequencer's slots.
+- The transfer path takes directory and data flits on ``drain_in`` (east
+  edge), keeps them in the directory and drain buffers, and sends them on
+  ``drain_out`` (north edge).
+- The APB bridge is the only logic on ``pclk``. Configuration and status live
+  in the core.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``hmt``
+     - ports, reset synchronizers, root clock gates, wiring
+   * - ``hmt_ingress``
+     - four lanes: port registers, class split, lane queues, pass buffers,
+       credits, L1 decode, move table compare, L4 decision register
+   * - ``hmt_xbar``
+     - round robin per bank, bank request registers, return of read data
+   * - ``hmt_ftable``
+     - four banks of two ``hmt_sram_128x64``, tag compare, sweep
+   * - ``hmt_profiler``
+     - sampler, four ``hmt_sram_256x64``, P0 to P3, write-back queues, move
+       request
+   * - ``hmt_sequencer``
+     - slots, move table, table writes, answers, command queue
+   * - ``hmt_holdbuf``
+     - hold buffer and its lists
+   * - ``hmt_xfer``
+     - ``drain_in`` and ``drain_out`` registers and credits, directory buffer
+       (four ``hmt_sram_128x64``), drain buffer (four ``hmt_sram_64x256``),
+       page reservation
+   * - ``hmt_egress``
+     - lane output queues, port arbiters, ``mesh_out`` registers and credit
+       counters
+   * - ``hmt_regs``
+     - core registers and counters, core half of the APB handshake
+   * - ``hmt_apb``
+     - APB bridge, ``pclk`` half of the handshake
+
+SRAMs, clock gates and synchronizers are reached only through their wrappers
+(``hmt_sram_*``, ``hmt_clock_gate``, ``hmt_sync``, ``hmt_reset_sync``).
+
+Pipelines
+=========
+
+Lookup
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work in the cycle, registered at its end
+   * - L0
+     - port register, class split
+   * - L1
+     - lane queue head: page decode, default home (six-way XOR of 6-bit
+       groups), ownership, bank select, arbitration, issue rules, bank
+       request register
+   * - L2
+     - SRAM address to both ways, move table compare against every slot
+   * - L3
+     - SRAM data, tag compare, hit way, move table result (slot, phase,
+       homes)
+   * - L4
+     - decision register (pass, redirect, hold) with the rewritten header
+   * - L5
+     - output queue, port arbitration, ``mesh_out`` register
+
+The decision reaches ``mesh_out`` 5 cycles after the port register, against
+the specification's limit of 6. The spare cycle is the reserve for a wire
+stage across the floorplan. It is spent only if placed timing asks for it, and
+spending it changes the latency given in the Trumpeter-HMT interface.
+
+Four lookups per cycle follow from four lanes and four banks, each bank
+taking one read per cycle. Lanes that ask for the same set in one cycle share
+the read, so a hot page costs no extra bank cycles. The class-0 credit loop is four
+cycles (credit two cycles after the header, and one cycle at the neighbour
+each way), so four lane queue entries carry one request per cycle. The output
+queue must have room for the lane's four lookups in flight and the one that
+issues, and one more for an entry waiting for its port, so it has
+4 + 1 + 1 = 6 entries.
+
+Profiler
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - sample register, drop check against the bank's write-back path
+   * - P1
+     - read the bank, unless the row is in P2 or in the write-back queue,
+       whose value is then captured at the end of P1
+   * - P2
+     - read data or captured value, increment or replace, halve at 255,
+       compare with the threshold, select the leading candidate, move
+       request register
+   * - P3
+     - write-back queue of two entries per bank, written in cycles in which
+       the bank is not read
+
+Samples of one row in consecutive cycles merge in the bypass and the queue,
+so the profiler never stalls. The increment, compare and select of P2 sit in
+one cycle beside the macro pins, after the SRAM read, with about 670 ps. The
+drop rate at full load is 8.4%. It is the steady state of one bank as a
+Markov chain over (queue occupancy, P2 busy, P1 busy), with a sample reaching
+the bank in one cycle of four and a sample dropped when the queue and P2
+already hold two other rows.
+
+Moves
+=====
+
+Slot phases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Phase
+     - Work
+     - Leaves when
+   * - ALLOC
+     - read the set, reserve a way, or refuse and release
+     - every lookup that compared before ALLOC has left its output queue
+       (3 cycles, then a snapshot of the output queues' write counts)
+   * - FREEZE
+     - write MOVING and the next epoch, send FREEZE, collect the directory
+     - FREEZE_ACK and 16 directory flits are in
+   * - DIR
+     - send the descriptor and directory on ``drain_out``
+     - DIR_ACK
+   * - DRAIN
+     - redirect to the new home, send the data when the page is complete
+     - the last data flit has left
+   * - COMMIT
+     - write STABLE, or invalidate for a move to the default home
+     - DATA_ACK, empty hold list, no hold decision in L4
+   * - RETIRE
+     - redirect to the new home
+     - 3 cycles, empty hold list, no hold decision in L4
+
+A refused ALLOC releases the held requests unchanged and then frees the slot
+or starts an eviction move of a STABLE page of the same set. GRANT is sent
+once a slot has its FREEZE_ACK and a drain page. The full rules are in the
+Trumpeter-HMT interface (Moves).
+
+Hold buffer
+-----------
+
+Once issued, a lookup cannot stall or replay, and four lanes with four
+registers each (L1 to L4) can carry 16 class-0 lookups that may all be held.
+L1 issues only while the free entries cover every lookup in flight and those
+issuing, so 16 entries are the least that never loses a request. On top of that, each slot can keep
+four held requests, one burst from every lane, before class 0 stops at the
+ports. That gives 4 x ``MOVES`` + 16 entries, 48 at ``MOVES`` = 8. An entry
+is a 96-bit header and a 6-bit next pointer, 4,896 flops in all. Each slot
+has its own first-in, first-out list, and the buffer has four write ports and
+one release per cycle.
+
+Because COMMIT waits for an empty list, a steady stream of requests for the
+moving page at the release rate or above keeps the move from finishing. This
+weakness is not fixed. It is described in the Trumpeter-HMT interface (Where
+requests meet), and the workload run records the time that moves spend in
+COMMIT.
+
+Transfer buffers
+----------------
+
+- A page of 4 KiB is 64 lines. Its directory is 64 entries of 64 bits, that
+  is 16 rows of 256 bits, so four ``fakeram7_128x64`` side by side (256 bits,
+  128 rows) hold a directory for each of eight slots (row = slot x 16 +
+  index).
+- Its data is 4,096 B / 32 B = 128 flits, and at one flit per cycle it leaves
+  in 128 cycles (142 ns). Four ``fakeram7_64x256`` hold 256 flits, two pages,
+  each page in two macros. One page can fill from ``drain_in`` while the
+  other drains, and a write and a read never meet in one macro.
+- A page leaves only when it is complete, so it can leave without gaps. The
+  old home sends data only after GRANT, which follows the reservation of a
+  page, so interleaved moves can never fill the buffer with partial pages.
+- The directory buffer is one single-port array. A ``drain_in`` directory
+  write always takes its cycle, so a directory burst on ``drain_out`` can
+  have idle cycles. Only data bursts are promised without gaps.
+- ``drain_in`` has four credits. Its loop is four cycles, so it takes one
+  flit per cycle.
+
+MOVES
+-----
+
+``MOVES`` drives the area more than anything else, through the slots, their
+move table compares in four lanes and four hold entries each. It is planned
+at 8 and accepted from 4 to 8. The first synthesis is run at 8 and at 4, and
+a quarter of the difference in cell count is the cost of one slot. ``MOVES``
+is then the largest value from 4 to 8 that keeps the block near 50,000
+instances. The testbench runs at the chosen default.
+
+Protocol models
+===============
+
+The move protocol is checked in Murphi before the sequencer RTL is written,
+by two models that are still to be written. ``make model`` runs them outside
+CI (rumur, C compiled with -O2 -mcx16), and idle fields are undefined to keep
+the state space small. A model that runs past five minutes is cut down, and
+what it leaves out is written here.
+
+- The message model has two trackers, one page owned by each whose home lies
+  in the other's cluster, an old home, a new home and two requesters per
+  page, two slots and one drain page per tracker, and a hold buffer of two
+  entries. Each class is an ordered channel between two stops, and the drain
+  network is a separate channel with no order against the mesh. A message
+  that a state does not expect is an error. It checks one home per page at
+  any time, that the new home has the directory before the first redirected
+  request and the data before COMMIT, request order per requester and page,
+  and freedom from deadlock, including the two trackers with full hold
+  buffers (second review case 1) and contention for the drain page.
+- The pipeline model is one tracker, cycle by cycle, with two lanes, one
+  bank of one set and two ways, two slots, the move table, the hold buffer
+  sized by the same rule for two lanes, the output queues, and a profiler
+  bank with two rows and its write-back queue. It has only the stalls and
+  bypasses written in this document. It checks that no lookup overtakes a
+  FREEZE, that no request is lost at a full hold buffer, that held and
+  redirected requests keep their order, that A, B, A keeps every count, and
+  that no slot goes FREE or is reused while a request is held for it or
+  still in the pipeline.
+
+Every counterexample becomes a directed test.
+
+Clocks and resets
+=================
+
+``clk`` (900 MHz) drives everything except the APB bridge, which runs on
+``pclk`` (100 MHz, asynchronous). These are the crossings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signal
+     - Direction
+     - Circuit
+   * - ``rst_n``
+     - pin to ``clk``, pin to ``pclk``
+     - ``hmt_reset_sync``, asynchronous assertion, two-flop release
+   * - ``preset_n``
+     - pin to ``pclk``, pin to ``clk``
+     - ``hmt_reset_sync``
+   * - APB request level
+     - ``pclk`` to ``clk``
+     - ``hmt_sync`` (two flops)
+   * - APB acknowledge level
+     - ``clk`` to ``pclk``
+     - ``hmt_sync``
+   * - address, write data, write flag, read data, error
+     - both ways
+     - held data, stable while the levels differ
+
+ASAP7 has no scan flop with an asynchronous reset, so every flop takes a
+synchronous reset from its domain's synchronizer, whose output asserts at
+once. While a half of the handshake sees the other domain in reset, it sets
+its own level to follow the other half's synchronized level instead of
+clearing it. A level that drops in reset is then never taken for a new
+request or answer.
+
+The minimum length of either reset is 40 ns:
+
+- In the ``pclk`` domain a reset needs two edges to pass a synchronizer and
+  two clocked edges for every gated register, whose enable is forced on in
+  reset. That is four periods, 40 ns.
+- The core needs four edges for the same work, and 40 ns is 36 ``clk``
+  cycles.
+- A handshake level dropped by a reset crosses the other half's synchronizer
+  in at most three ``pclk`` edges (30 ns), while that half still follows.
+
+After ``rst_n`` the core sweeps the forwarding table (128 rows, all eight
+macros at once) and the profiler (256 rows, four macros at once) to invalid,
+256 cycles in all. The reset and sweep rules seen at the pins, and the system
+reset rule, are in the Trumpeter-HMT interface (Resets).
+
+Clock gating
+============
+
+The idle target is at most 15% of full-load cell power with at least 90% of
+flops behind a clock gate. Every gate is a ``hmt_clock_gate`` (an
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test input).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Root gate
+     - Enable, computed a cycle ahead
+   * - lane L (four)
+     - ``mesh_inL_valid`` at the pin, a non-empty lane queue, or a valid
+       lookup in L1 to L3 of the lane
+   * - profiler
+     - an owned lookup in L3, a busy P stage or write-back queue, or the
+       sweep
+   * - slot s (``MOVES``)
+     - slot not FREE, or a move request about to be accepted into it
+   * - transfer path
+     - ``drain_in_valid`` at the pin, or a slot from FREEZE to COMMIT
+   * - hold buffer
+     - a hold decision forming in L3, or a non-empty buffer
+   * - output queues
+     - a valid lookup in L3 or L4, or a non-empty queue or pass buffer
+
+- Root gates are placed near the clock source, so their clock is early and a
+  late enable would not meet the gate's setup. Each enable is therefore
+  computed one cycle ahead, from the stage before the unit needs its clock,
+  and registered beside its gate.
+- The lanes' root enable comes from the valid pins, so its register is a port
+  register and is balanced with them.
+- Port registers are never behind a root gate. Header and data port registers
+  have leaf gates enabled by the pin's valid.
+- Wide registers below the root gates (stage headers, queue and hold entries,
+  32-bit counters, configuration) have leaf gates enabled by valid, write or
+  increment.
+- Every enable is forced on while its domain is in reset.
+- Always clocked: port valid and credit registers, credit counters, reset
+  synchronizers, handshake levels and root enable registers, about 100 flops.
+
+A first count from the buffer sizes above gives about 16,000 flops, so the
+always-clocked flops are under 1% and the 90% target has a wide margin. The
+idle figure is taken from the idle stretch of the workload run.
+
+Scan
+====
+
+- Full scan with sixteen chains: fifteen on ``clk`` (about 1,070 flops each
+  on the first count) and one on ``pclk``, stitched in placement order.
+- In shift mode both clocks run at 10 ns with ``scan_en`` = 1. The clock gates
+  are open through their test input, and the SRAM wrappers hold ``ce_in`` low,
+  so shifting never writes a macro.
+- ``scan_replace`` fails on ASAP7, so an odb script swaps the flops to
+  ``SDFHx*``. ``SDFH`` has only QN, so a chain inverts at each flop. The scan
+  shift simulation predicts each chain's output from its inversion count.
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 20 30
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - forwarding table
+     - ``fakeram7_128x64``
+     - 8
+     - 16.72 x 21.6
+     - 8 x 361.15 = 2,889.2
+   * - directory buffer
+     - ``fakeram7_128x64``
+     - 4
+     - 16.72 x 21.6
+     - 4 x 361.15 = 1,444.6
+   * - profiler
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 4 x 702.24 = 2,809.0
+   * - drain buffer
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - 4 x 1,556.1 = 6,224.4
+   * - total
+     -
+     - 20
+     -
+     - 13,367
+
+Every macro has its pins on its west edge on M4 and its supply pins on M4.
+The project writes its own macro models, because two of the kit's macros ship
+only a stub and the kit's model of ``fakeram_256x64`` ORs the write data into
+the old word.
+
+Floorplan
+=========
+
+Die
+---
+
+The first estimate of cell area is 8,400 um2. With the macros that is
+21,767 um2, and at 53% starting utilization the core is 41,070 um2. At 3:2
+this gives a core of about 248 x 166 um (41,168 um2). The macros cover 32.5%
+of it. The size is recomputed from the first synthesis.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers and spacing
+   * - north
+     - ``mesh_*`` (203 per lane, each lane in its own 45 um segment above its
+       port registers, x 0 to 180), ``drain_out_*`` (x 185 to 248)
+     - 812 + 264
+     - M5 and M7. A lane puts about 102 pins on each layer, one every
+       0.44 um (nine M5 tracks). ``drain_out`` has one every 0.48 um.
+   * - east
+     - ``drain_in_*`` (y 0 to 40)
+     - 264
+     - M4 and M6, one every 0.30 um on each (six M4 tracks)
+   * - south
+     - clocks, resets, ``apb_*``, ``scan_*``
+     - 118
+     - M5 and M7, clocks near the centre
+
+M5 and M7 run vertically in ASAP7, so east pins use M4 and M6.
+
+Placement
+---------
+
+::
+
+   north: mesh pins, lanes 0 to 3 (x 0 to 180)                   drain_out pins
+   +-------------------------------------------------------------+-----------------+
+   | port registers, lane queues, output queues (y 136 to 166)   | drain out regs  |
+   |     +-------------------------------+                       +-----------------+
+   |     | [FT0a|FT0b]     [FT1a|FT1b]   |   [DIR0|DIR1]         | [DRN0] : [DRN1] |
+   |     |   crossbar and bank compare   |                       |        :        |
+   |     | [FT2a|FT2b]     [FT3a|FT3b]   |   [DIR2|DIR3]         | [DRN2] : [DRN3] |
+   |     +-------------------------------+                       |        :        |
+   |   profiler logic          sequencer, move table, hold buffer+-----------------+
+   | [PRF0|PRF1] [PRF2|PRF3]   APB bridge, handshakes            | drain in regs   |
+   +-------------------------------------------------------------+-----------------+
+   south: clk, rst_n, pclk, preset_n, apb_*, scan_*         east: drain_in pins
+
+- Macros are placed R0 or MY only. A pair ``[A|B]`` faces across a channel of
+  at least 10 um, A in MY and B in R0, so both pin edges face the channel.
+  Channel mouths carry soft placement blockages.
+- Forwarding table: four facing pairs in a 2 x 2 block of about 90 x 55 um
+  (two pairs of 2 x 16.72 + 10 um side by side, two rows of 21.6 um with a
+  12 um channel), centred under the lanes. The crossbar sits in the cross
+  between the pairs and each pair's channel holds its bank's tag compare. The
+  farthest lane register is about 180 um of wire from a bank.
+- Drain buffer: a 2 x 2 block on the east edge, 76.5 x 93.6 um (y 40 to 134),
+  pins facing the central channel, which opens south to the ``drain_in``
+  registers (y 0 to 40) and north to the ``drain_out`` registers (y 134 to
+  166).
+- The east column adds up to 40 + 94 + 32 = 166 um, the whole core height
+  with no room to spare. Its bands and halos are set by script and checked at
+  the first floorplan.
+- Directory buffer: two facing pairs west of the drain block, between it and
+  the sequencer.
+- Profiler: two facing pairs along the south-west edge.
+
+Power grid
+==========
+
+- M1 and M2 rails follow the cell rows. M5 straps run over cells and macros
+  and reach the macros' M4 supply pins. M6 to M9 carry straps, and the
+  block's supply pins are on M9. Signals stay on M1 to M7.
+- For IR analysis each ``fakeram7_128x64`` draws 1.5 mW and each larger macro
+  3 mW, 42 mW in all. With a first estimate of 30 mW of cells the block draws
+  about 72 mW, 103 mA at 0.7 V and 1.75 W/mm2.
+- The specification's static IR limit is 2% per rail, 14 mV at 0.7 V. The
+  block is flat, so the limit applies from its M9 supply pins down. The
+  chip's grid above those pins has its own share.
+- Strap pitch and width are set from the first IR analysis.
+
+Timing
+======
+
+Budget at SS
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period
+     - 1111
+   * - setup uncertainty
+     - 30
+   * - flop clock to Q and setup, scan mux included (``SDFHx1`` at SS)
+     - about 150
+   * - OCV of 5% on a 900 ps data path, and on the clock paths that part at
+       the root gates
+     - about 60
+   * - logic and wire in a flop-to-flop cycle
+     - about 870
+   * - SRAM clock to output (typical-only view, 10% derate)
+     - 240
+   * - logic and wire after an SRAM read (L3, P2), where the SRAM's clock to
+       output stands in for a flop's clock to Q
+     - about 670
+
+The flop overhead (150 ps) and the OCV on the clock paths below the root
+gates were corrected after the design review. No path was shown to fail by
+them.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - External delay
+     - Left inside, in ``func``
+   * - ``mesh_*``
+     - 445 ps
+     - about 600 ps pin to register, about 630 ps register to pin
+   * - ``drain_*``
+     - 500 ps
+     - about 550 ps each way
+   * - ``apb_*``
+     - 5 ns on ``pclk``
+     - about 4.9 ns each way
+
+Every mesh and drain port has its register at the pin. The registers of one
+interface are held within 30 ps of their mean clock arrival.
+
+Verification plan
+=================
+
+The testbench is self-checking and is written from the Trumpeter-HMT
+interface by someone other than the RTL's author, against a reference model
+of the pins. Both are still to be written. The bench has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained traffic with lanes on different banks and ports: lookups per
+       1,000 cycles, drop rate against 8.4%, moves with their drain cycles
+       per page, time spent in COMMIT, and an idle stretch for power and
+       gating
+   * - ``+test=lookup``
+     - hash, ownership, pass and redirect, header rewrite, 5-cycle latency,
+       pass-through classes, class 3, bank conflicts, shared set reads,
+       credit timing, a single request after a long idle gap
+   * - ``+test=registers``
+     - register map, reset values, errors, APB timing, counters
+   * - ``+test=profiler``
+     - sampling with the rotating lane at full load, update, halving at 255,
+       tie, threshold, A, A and A, B, A in one bank, a row rewritten with
+       fewer bits set, drops
+   * - ``+test=move``
+     - one move with requests in every phase, a slow new home with
+       back-to-back requests, old epochs, stray flits, a move back to the
+       default home
+   * - ``+test=hotpage``
+     - back-to-back samples of one hot page, two pages of one set, refusal
+       with held requests, eviction, the last held request leaving while
+       another is held
+   * - ``+test=freeze_order``
+     - a move started under full traffic to its page
+   * - ``+test=holdfull``
+     - a full hold buffer with no loss, classes 1 and 2 flowing while class
+       0 is stopped
+   * - ``+test=drain``
+     - eight moves with interleaved ``drain_in`` flits, GRANT order, two
+       drain pages, 128-cycle bursts
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic and mid-move at 40 ns, an access in the
+       first cycle after the sweep, the system reset rule
+   * - ``+test=reset_apb``
+     - ``preset_n`` alone in each cycle of an APB transfer, ``rst_n`` during
+       an access, both together, all at 40 ns
+
+All runs together stay under 40 s. The sign-off gate-level runs repeat them
+from random start states, which is where the resets are tested from a random
+state. The project's own checks add a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, and a floorplan check in CI of utilization, keep-outs, pin sides and
+layers, macro orientation, chains and routing layers.

@@ -1,0 +1,17 @@
+// Wrapper of one integrated clock gate cell, forced open during scan shift.
+module hmt_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // CELL
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .CLK(clk)
+  );
+
+endmodule

@@ -5,18 +5,21 @@ Trumpeter-HMT design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to
 R11 are the faults of that review. S1 to S6 are the cases of a second review
-of the plan. Each was fixed in the Trumpeter-HMT specification and plan and
-in the Trumpeter-HMT interface, or settled there as a rule. No requirement was
-eased. The review also corrected the flop overhead at SS to about 150 ps and
-applied OCV to the clock paths below the root gates. No path was shown to
-fail by either.
+of the plan. M1 is a fault in the specification that the message model found
+(Trumpeter-HMT protocol models, Findings). Each was fixed in the
+Trumpeter-HMT specification and plan and in the Trumpeter-HMT interface, or
+settled there as a rule. No requirement was eased. The review also corrected
+the flop overhead at SS to about 150 ps and applied OCV to the clock paths
+below the root gates. No path was shown to fail by either.
 
-Neither the testbench, the protocol models nor the floorplan check exists
-yet, so every cover is open.
+The protocol models have been run with ``make model``. Where a model covers a
+row, the status names the mutant that removes the rule and is rejected by
+that model. No testbench result and no floorplan check result is recorded
+here yet, so every row whose cover includes one of them stays open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 20 10
+   :widths: 5 27 7 25 18 18
 
    * - Case
      - Failing case
@@ -34,7 +37,7 @@ yet, so every cover is open.
        slot is in ALLOC at a time, and ALLOC reserves its way. The request
        is a level, so a refused page asks again.
      - ``+test=hotpage``, message model
-     - open
+     - message model rejects ``two-slots``. Open for the bench.
    * - R2
      - A request compares the move table just before the slot enters it and
        reaches egress after the FREEZE has left, so the old home sees it
@@ -43,8 +46,9 @@ yet, so every cover is open.
      - The slot enters the move table at ALLOC. FREEZE waits until every
        earlier lookup has left its output queue, and lane results enter
        egress ahead of protocol messages.
-     - ``+test=freeze_order``, pipeline model
-     - open
+     - ``+test=freeze_order``, message model, pipeline model
+     - message model rejects ``freeze-early``, pipeline model rejects
+       ``freeze-wait-two``. Open for the bench.
    * - R3
      - With one free hold entry, four lanes decide hold in one cycle and
        three requests are lost, because lookups past L1 cannot stall.
@@ -53,7 +57,8 @@ yet, so every cover is open.
        ports. L1 issues class 0 only while the free entries cover every
        lookup in flight.
      - ``+test=holdfull``, pipeline model
-     - open
+     - pipeline model rejects ``hold-reserve-registers-only``. Open for the
+       bench.
    * - R4
      - A redirected request reaches the new home before its directory,
        because the mesh and ``drain_out`` keep no order between them. A
@@ -64,7 +69,9 @@ yet, so every cover is open.
        L4 counts as a held request, and COMMIT waits for the slot's list to
        be empty.
      - ``+test=move``, message model, pipeline model
-     - open
+     - message model rejects ``redirect-in-dir`` and
+       ``hold-in-flight-ignored``, pipeline model rejects
+       ``hold-decision-ignored``. Open for the bench.
    * - R5
      - In the sequence A, B, A in one bank, the second A skips its read but
        finds A neither in P2 nor in the write-back register, and loses A's
@@ -75,7 +82,8 @@ yet, so every cover is open.
        P1, and each bank has a write-back queue of two entries. The expected
        drop rate (8.4% at full load) is stated and measured.
      - ``+test=profiler``, ``+test=workload``, pipeline model
-     - open
+     - pipeline model rejects ``no-capture`` and ``no-p2-bypass``. Open for
+       the bench.
    * - R6
      - At four lookups per cycle the modulo-four count wraps at the same lane
        every cycle, so three ports are never sampled.
@@ -142,18 +150,21 @@ yet, so every cover is open.
      - high
      - A third class (2) carries everything sent to homes, with its own
        buffers and credits, and passes every tracker without lookup or hold.
-     - message model (two trackers), ``+test=holdfull``
+     - ``+test=holdfull``. The message model has one tracker and does not
+       cover this case.
      - open
    * - S2
      - A refused ALLOC frees its slot with a request still held, which is
        then lost or sent to another page's home. In RETIRE, a request decided
        hold just after the list emptied can be stranded.
      - high
-     - A refused move releases its held requests unchanged to the default
-       home. A slot goes FREE only with an empty list and no hold decision
-       for it in L4.
-     - ``+test=hotpage``, pipeline model
-     - open
+     - A refused move keeps its page in the move table and releases its
+       held requests to the page's current home. A slot goes FREE only with
+       an empty list and no hold decision for it in L4.
+     - ``+test=hotpage``, message model, pipeline model
+     - message model rejects ``eviction-switches-early`` and
+       ``free-with-hold-in-flight``, pipeline model rejects
+       ``hold-decision-unchecked``. Open for the bench.
    * - S3
      - With eight moves in flight the old homes interleave their data flits,
        the drain buffer fills with partial pages, and moves either hang or
@@ -161,7 +172,8 @@ yet, so every cover is open.
      - high
      - The old home sends data only after GRANT, which follows the
        reservation of a whole drain page. A page leaves only when complete.
-     - ``+test=drain``, message model
+     - ``+test=drain``. The message model has one page and does not cover
+       contention for the drain pages.
      - open
    * - S4
      - A core reset alone forgets a moved page, which then has two homes, and
@@ -188,3 +200,18 @@ yet, so every cover is open.
        its default home, which frees the way for the next request.
      - ``+test=hotpage``
      - open
+   * - M1
+     - An ALLOC read finds that the requested new home already is the page's
+       current home. The specification freed the slot at once, so a request
+       held during the read was passed by newer ones, and it released held
+       requests unchanged, so for a moved page they went to the default home,
+       which no longer holds the page.
+     - high
+     - The move ends like a refusal without the refusal count. The page
+       stays in the move table and new requests for it are held. Held
+       requests go to the current home, redirected when that is not the
+       default home. The slot goes FREE only with an empty list and no hold
+       decision for it in L4.
+     - message model, a bench run still to be named
+     - message model rejects ``self-move``, ``early-end-frees-at-once`` and
+       ``early-end-releases-unchanged``. Open for the bench.

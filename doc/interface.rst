@@ -15,8 +15,8 @@ over APB.
 
 This document gives what is seen at the pins, fully enough to write the
 testbench and the reference model from it. The design behind it is in the
-Trumpeter-HMT specification and plan. Nothing described here is built or
-tested yet.
+Trumpeter-HMT specification and plan. The move protocol has been checked in
+the Trumpeter-HMT protocol models, and no testbench result is given here yet.
 
 All core signals are sampled and driven on the rising edge of ``clk``. Every
 mesh and drain port has a register at the pin, so inputs are taken by a
@@ -192,7 +192,8 @@ Lanes 0 to 3 have one set of mesh ports each (``mesh_in0_valid`` to
        the chain ends.
 
 The top module has one parameter, ``MOVES`` (moves in flight, 4 to 8, default
-8). The testbench runs at the default.
+4). The built design has ``MOVES`` = 4, so it has four slots (0 to 3), and
+the testbench runs at that value.
 
 Messages
 ========
@@ -254,7 +255,8 @@ The header has the same layout in every class.
      - Move epoch in protocol messages. Carried unchanged otherwise.
    * - [68:66]
      - slot
-     - Move slot in protocol messages. Carried unchanged otherwise.
+     - Move slot in protocol messages, 0 to 3 in the built design. Carried
+       unchanged otherwise.
    * - [74:69]
      - tile
      - The new home in FREEZE and GRANT.
@@ -377,9 +379,9 @@ the move table.
    * - in a slot in ALLOC, FREEZE or DIR
      - hold
      - kept in the hold buffer
-   * - in a slot that refused its move
+   * - in a slot that refused its move or ended it early
      - hold
-     - released unchanged (see Moves)
+     - released to the page's current home (see Moves)
    * - in a slot in DRAIN, COMMIT or RETIRE, with requests of that slot held
        or a hold decision for it in any lane's L4 register
      - hold
@@ -473,9 +475,10 @@ Moves
 =====
 
 A move changes the home of one page from the old home to the new home. The
-tracker has ``MOVES`` slots, numbered from 0, and each steps through FREE,
-ALLOC, FREEZE, DIR, DRAIN, COMMIT and RETIRE. A slot's page is in the move
-table, and compared by every lookup, from ALLOC until the slot is FREE again.
+tracker has ``MOVES`` slots, numbered from 0 (four in the built design), and
+each steps through FREE, ALLOC, FREEZE, DIR, DRAIN, COMMIT and RETIRE. A
+slot's page is in the move table, and compared by every lookup, from ALLOC
+until the slot is FREE again.
 
 Sequence
 --------
@@ -528,17 +531,24 @@ Move requests and ALLOC
   Otherwise the first invalid way not reserved by another slot is reserved,
   way 0 before way 1.
 - The old home of the move is taken from this read: the entry's new home on a
-  hit, the default home on a miss. If it equals the requested new home, the
-  move ends at once, with no message and no count, and the slot is FREE.
-- If neither is found, the move is refused and counted in MOVES_REFUSED. The
-  slot keeps the page in the move table and releases every request held for
-  it, unchanged, in arrival order. Requests for the page that arrive
-  meanwhile are held and released the same way. When the list is empty and
-  no hold decision for the slot is in an L4 register, the slot either goes
-  FREE or, if a way of the set holds a STABLE entry not reserved by another
-  slot (way 0 before way 1), starts an eviction move of that page back to
-  its default home, beginning again in ALLOC. An eviction move is an
-  ordinary move in every other respect.
+  hit, the default home on a miss. This is the page's current home.
+- If the old home equals the requested new home, the move ends early. It
+  ends like a refusal, with no message and no count in MOVES_REFUSED. The
+  slot keeps the page in the move table, so new requests for the page are
+  held, and releases every request held for it to the page's current home
+  in arrival order. A released request is redirected when the current home
+  is not the default home, and passes unchanged otherwise. The slot goes
+  FREE when its list is empty and no hold decision for it is in an L4
+  register.
+- If neither a way holding the page nor a free way is found, the move is
+  refused and counted in MOVES_REFUSED. The slot keeps the page in the move
+  table and releases held requests to the current home in the same way,
+  including those that arrive meanwhile. When the list is empty and no hold
+  decision for the slot is in an L4 register, the slot either goes FREE or,
+  if a way of the set holds a STABLE entry not reserved by another slot (way
+  0 before way 1), starts an eviction move of that page back to its default
+  home, beginning again in ALLOC. An eviction move is an ordinary move in
+  every other respect.
 - Turning CTRL.moves_enable off stops new moves only. Moves in flight, and
   eviction moves started by a refusal, run to the end.
 
@@ -582,7 +592,8 @@ earlier, because both use class 2 on that port and the mesh keeps the order
 of one class between two stops. Answers may arrive on any lane.
 
 An answer is taken only when its slot exists, its epoch equals the slot's
-epoch, and the slot expects it:
+epoch, and the slot expects it. With four slots, answers for slot numbers 4
+to 7 are dropped and counted in ERRORS.
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +650,9 @@ unchanged.
 A slot takes one descriptor and 16 directory flits from its FREEZE until its
 DIR_ACK, and 128 data flits after its GRANT.
 Flits of different slots may be interleaved on ``drain_in`` in any way. A
-flit that its slot does not expect, or of kind 3, is dropped and counted in
-ERRORS, and its credit is returned.
+flit that its slot does not expect is dropped and counted in ERRORS, and its
+credit is returned. The same holds for a flit of kind 3 and, in the built
+design, for a flit with slot number 4 to 7.
 
 On ``drain_out`` the tracker sends one burst at a time. A burst is either a
 slot's descriptor with its 16 directory flits, or a slot's 128 data flits,
@@ -912,8 +924,14 @@ and two each of classes 1 and 2 in consecutive cycles, and four
 ``drain_in_credit`` pulses. The first pulses come 257 to 262 ``clk`` edges
 after ``rst_n`` rises.
 
-System reset rule
------------------
+System rules
+============
+
+The tracker relies on two rules that its neighbours (the mesh stop, the
+drain network and the home slices of the cluster) must keep.
+
+Reset
+-----
 
 ``rst_n`` is the cluster's core reset. It is asserted together with the reset
 of the mesh stop's tracker side, of the drain network and of every home slice
@@ -923,6 +941,18 @@ included, before it has received credits from the tracker. The testbench
 follows this rule: on ``rst_n`` it clears its own credit counts and its
 outstanding traffic. ``preset_n`` alone resets only the APB side and the
 handshake.
+
+Home slices
+-----------
+
+A new home receives redirected requests from the move's DIR_ACK on, before
+the page's data has arrived, because DRAIN begins at DIR_ACK. The new home
+keeps a redirected request for a line whose data has not arrived until that
+data arrives, and it does not stop its class-2 input meanwhile. A home that
+stopped class 2 instead could keep a GRANT for another move behind a request
+that waits for data, and with two pages the two moves could then wait for
+each other. This rule is reasoned and not model-checked, because the message
+model has one page. The homes of the testbench must keep it.
 
 Where requests meet
 ===================
@@ -972,8 +1002,9 @@ or resource, or says that the order is free.
      - Redirected to the new home, or held behind earlier held requests of
        the slot (see Lookup). Held requests are released to the new home in
        order.
-   * - Request against a refused ALLOC
-     - Held, then released unchanged to its ``dst`` in arrival order.
+   * - Request against a refused or early-ended ALLOC
+     - Held, then released to the page's current home in arrival order,
+       redirected when that is not the default home.
    * - Request that arrives as the slot goes FREE
      - Looked up by the forwarding entry, whose result matches the slot's
        last destination. A freed slot is reused only after 3 cycles, so a
@@ -982,7 +1013,7 @@ or resource, or says that the order is free.
      - Class 0 stops at L1 in every lane, no credits of class 0 return, and
        nothing is lost. Classes 1 and 2 flow on, so answers reach the
        sequencer and every move can finish. The hold buffer has
-       4 x ``MOVES`` + 16 entries (48 at ``MOVES`` = 8).
+       4 x ``MOVES`` + 16 entries, 32 in the built design.
    * - More moves than drain pages
      - The buffer holds two pages. Pages go to slots in FREEZE_ACK order, and
        a third slot gets GRANT only when a page frees, which is when its last
@@ -1011,8 +1042,8 @@ or resource, or says that the order is free.
 Known weakness
 --------------
 
-COMMIT, and the FREE of a refused slot, wait until the slot has no held
-requests. Requests for the page that is moving are held while any are held,
+COMMIT, and the FREE of a refused or early-ended slot, wait until the slot
+has no held requests. Requests for the page that is moving are held while any are held,
 and the hold buffer releases one message per cycle at most, which the output
 port can slow further. If requests for that one page keep arriving at least
 as fast as they are released, the list never empties and the move does not

@@ -15,9 +15,11 @@ them. The chip has eight trackers, one per cluster.
 The block is one flat level, ``hmt``, in ASAP7 at 900 MHz, with about 50,000
 instances and 20 SRAM macros. What is seen at the pins, with every rule that
 verification needs, is in the Trumpeter-HMT interface. This document gives
-the design behind it, its sizes and how it is built and checked. Nothing is
-built or tested yet, and every area and floorplan figure below is a first
-estimate from this plan.
+the design behind it, its sizes and how it is built and checked. The move
+protocol has been checked in two protocol models. The RTL has had a first
+synthesis and a first floorplan, and each figure below that comes from
+them names its run. Other figures are first estimates from this plan. No
+testbench result is given here yet.
 
 Data flow
 =========
@@ -167,7 +169,7 @@ Slot phases
      - Work
      - Leaves when
    * - ALLOC
-     - read the set, reserve a way, or refuse and release
+     - read the set, reserve a way, or end early or refuse
      - every lookup that compared before ALLOC has left its output queue
        (3 cycles, then a snapshot of the output queues' write counts)
    * - FREEZE
@@ -186,10 +188,21 @@ Slot phases
      - redirect to the new home
      - 3 cycles, empty hold list, no hold decision in L4
 
-A refused ALLOC releases the held requests unchanged and then frees the slot
-or starts an eviction move of a STABLE page of the same set. GRANT is sent
-once a slot has its FREEZE_ACK and a drain page. The full rules are in the
-Trumpeter-HMT interface (Moves).
+The FREEZE wait has no margin. A lookup whose move table compare is
+registered at the edge at which the slot loads writes its output queue three
+edges later, so three cycles and then the snapshot are exactly enough. With
+one cycle less the pipeline model sends a request to the old home after its
+FREEZE (Trumpeter-HMT protocol models, Findings).
+
+When the ALLOC read gives an old home equal to the requested new home, the
+move ends early. It ends like a refusal but is not counted in
+MOVES_REFUSED. A refused or early-ended slot keeps the page in the move table
+and holds new requests for it. Held requests are released to the page's
+current home, redirected when that is not the default home. The slot goes
+FREE only when its list is empty and no hold decision for it is in an L4
+register, and a refused slot may start an eviction move of a STABLE page of
+the same set instead. GRANT is sent once a slot has its FREEZE_ACK and a
+drain page. The full rules are in the Trumpeter-HMT interface (Moves).
 
 Hold buffer
 -----------
@@ -199,8 +212,8 @@ registers each (L1 to L4) can carry 16 class-0 lookups that may all be held.
 L1 issues only while the free entries cover every lookup in flight and those
 issuing, so 16 entries are the least that never loses a request. On top of that, each slot can keep
 four held requests, one burst from every lane, before class 0 stops at the
-ports. That gives 4 x ``MOVES`` + 16 entries, 48 at ``MOVES`` = 8. An entry
-is a 96-bit header and a 6-bit next pointer, 4,896 flops in all. Each slot
+ports. That gives 4 x ``MOVES`` + 16 entries, 32 at ``MOVES`` = 4. An entry
+is a 96-bit header and a 5-bit next pointer, 3,232 flops in all. Each slot
 has its own first-in, first-out list, and the buffer has four write ports and
 one release per cycle.
 
@@ -215,8 +228,8 @@ Transfer buffers
 
 - A page of 4 KiB is 64 lines. Its directory is 64 entries of 64 bits, that
   is 16 rows of 256 bits, so four ``fakeram7_128x64`` side by side (256 bits,
-  128 rows) hold a directory for each of eight slots (row = slot x 16 +
-  index).
+  128 rows) have room for a directory for each of up to eight slots (row =
+  slot x 16 + index). At ``MOVES`` = 4 only rows 0 to 63 are used.
 - Its data is 4,096 B / 32 B = 128 flits, and at one flit per cycle it leaves
   in 128 cycles (142 ns). Four ``fakeram7_64x256`` hold 256 flits, two pages,
   each page in two macros. One page can fill from ``drain_in`` while the
@@ -234,42 +247,76 @@ MOVES
 -----
 
 ``MOVES`` drives the area more than anything else, through the slots, their
-move table compares in four lanes and four hold entries each. It is planned
-at 8 and accepted from 4 to 8. The first synthesis is run at 8 and at 4, and
-a quarter of the difference in cell count is the cost of one slot. ``MOVES``
-is then the largest value from 4 to 8 that keeps the block near 50,000
-instances. The testbench runs at the chosen default.
+move table compares in four lanes and four hold entries each. The RTL accepts
+4 to 8. The first synthesis (``make synth``, ORFS synthesis at the slow
+corner) was run at both ends of the range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MOVES``
+     - Cells
+     - Area, macros included (um2)
+   * - 8
+     - 63,638
+     - 22,161
+   * - 4
+     - 54,805
+     - 20,892
+
+A quarter of the difference, about 2,200 cells, is the cost of one slot.
+Even at 4 the block is above the planned 50,000 instances, and 4 is the value
+nearest to it, so ``MOVES`` is set to 4. The tracker therefore has four slots
+and a hold buffer of 4 x 4 + 16 = 32 entries, and the testbench runs at this
+value.
 
 Protocol models
 ===============
 
-The move protocol is checked in Murphi before the sequencer RTL is written,
-by two models that are still to be written. ``make model`` runs them outside
-CI (rumur, C compiled with -O2 -mcx16), and idle fields are undefined to keep
-the state space small. A model that runs past five minutes is cut down, and
-what it leaves out is written here.
+The move protocol is checked in two Murphi models, which ``make model`` runs
+outside CI with rumur. Their contents, checks, mutants and findings are in
+the Trumpeter-HMT protocol models.
 
-- The message model has two trackers, one page owned by each whose home lies
-  in the other's cluster, an old home, a new home and two requesters per
-  page, two slots and one drain page per tracker, and a hold buffer of two
-  entries. Each class is an ordered channel between two stops, and the drain
-  network is a separate channel with no order against the mesh. A message
-  that a state does not expect is an error. It checks one home per page at
-  any time, that the new home has the directory before the first redirected
-  request and the data before COMMIT, request order per requester and page,
-  and freedom from deadlock, including the two trackers with full hold
-  buffers (second review case 1) and contention for the drain page.
-- The pipeline model is one tracker, cycle by cycle, with two lanes, one
-  bank of one set and two ways, two slots, the move table, the hold buffer
-  sized by the same rule for two lanes, the output queues, and a profiler
-  bank with two rows and its write-back queue. It has only the stalls and
-  bypasses written in this document. It checks that no lookup overtakes a
-  FREEZE, that no request is lost at a full hold buffer, that held and
-  redirected requests keep their order, that A, B, A keeps every count, and
-  that no slot goes FREE or is reused while a request is held for it or
-  still in the pipeline.
+- The message model has one tracker, one page with two lines, two homes, two
+  requesters and two move slots. It follows every message of a move, the
+  epochs and the held requests, and checks one home for the page, current
+  data for every line, the order of held requests and that every move ends.
+  It leaves out a second tracker (second review case 1), a second page (way
+  reservation between pages, eviction of another page, contention for the
+  drain pages), credits, the lane output queues, egress, resets and the
+  profiler.
+- The pipeline model has two lanes on one bank with one move slot, cycle by
+  cycle, with the lookup registers, the output queues, the hold buffer and a
+  profiler bank. It checks the FREEZE order, the hold reserve, the order of
+  held requests and every profiler count. It leaves out the other lanes and
+  banks, several slots and slot reuse, ALLOC refusal and eviction, GRANT and
+  the drain path, epochs, credits, the sampler and the sweep.
 
-Every counterexample becomes a directed test.
+Results of ``make model`` (rumur 2025.02.02, gcc 12.4, two threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+   * - message model
+     - 1,666,233
+     - 7,391,871
+     - 22.4 s
+   * - pipeline model
+     - 589,780
+     - 2,238,232
+     - 30.6 s
+
+Both models pass, and all 18 mutants are rejected. The message model found
+two faults in the early end of an ALLOC, and the rule given under Slot phases
+replaces the old one. Second review case 1 and the home slice rule of the Trumpeter-HMT
+interface (System rules) need a second tracker or a second page and are not
+checked by either model.
 
 Clocks and resets
 =================
@@ -319,8 +366,9 @@ The minimum length of either reset is 40 ns:
 
 After ``rst_n`` the core sweeps the forwarding table (128 rows, all eight
 macros at once) and the profiler (256 rows, four macros at once) to invalid,
-256 cycles in all. The reset and sweep rules seen at the pins, and the system
-reset rule, are in the Trumpeter-HMT interface (Resets).
+256 cycles in all. The reset and sweep rules seen at the pins are in the
+Trumpeter-HMT interface (Resets), and the system reset rule is in the same
+document (System rules).
 
 Clock gating
 ============
@@ -365,15 +413,17 @@ flops behind a clock gate. Every gate is a ``hmt_clock_gate`` (an
 - Always clocked: port valid and credit registers, credit counters, reset
   synchronizers, handshake levels and root enable registers, about 100 flops.
 
-A first count from the buffer sizes above gives about 16,000 flops, so the
-always-clocked flops are under 1% and the 90% target has a wide margin. The
+A first count from the buffer sizes at ``MOVES`` = 8 gave about 16,000
+flops, and ``MOVES`` = 4 has fewer. The always-clocked flops are then still
+about 1% or less, and the 90% target has a wide margin. The
 idle figure is taken from the idle stretch of the workload run.
 
 Scan
 ====
 
 - Full scan with sixteen chains: fifteen on ``clk`` (about 1,070 flops each
-  on the first count) and one on ``pclk``, stitched in placement order.
+  on the first count at ``MOVES`` = 8, fewer at 4) and one on ``pclk``,
+  stitched in placement order.
 - In shift mode both clocks run at 10 ns with ``scan_en`` = 1. The clock gates
   are open through their test input, and the SRAM wrappers hold ``ce_in`` low,
   so shifting never writes a macro.
@@ -430,10 +480,11 @@ Floorplan
 Die
 ---
 
-The first estimate of cell area is 8,400 um2. With the macros that is
-21,767 um2, and at 53% starting utilization the core is 41,070 um2. At 3:2
-this gives a core of about 248 x 166 um (41,168 um2). The macros cover 32.5%
-of it. The size is recomputed from the first synthesis.
+The core is 3:2 and starts near 53% utilization, rounded up to whole pairs
+of rows. The first floorplan (``make floorplan``) at ``MOVES`` = 4 took
+8,249 um2 of cells and 13,367 um2 of macros and gave a core of 247.86 x
+165.24 um (40,957 um2) at 52.8% starting utilization. The macros cover 32.6%
+of it.
 
 Pins
 ----
@@ -470,7 +521,7 @@ Placement
 
    north: mesh pins, lanes 0 to 3 (x 0 to 180)                   drain_out pins
    +-------------------------------------------------------------+-----------------+
-   | port registers, lane queues, output queues (y 136 to 166)   | drain out regs  |
+   | port registers, lane queues, output queues (y 135 to 165)   | drain out regs  |
    |     +-------------------------------+                       +-----------------+
    |     | [FT0a|FT0b]     [FT1a|FT1b]   |   [DIR0|DIR1]         | [DRN0] : [DRN1] |
    |     |   crossbar and bank compare   |                       |        :        |
@@ -492,10 +543,11 @@ Placement
 - Drain buffer: a 2 x 2 block on the east edge, 76.5 x 93.6 um (y 40 to 134),
   pins facing the central channel, which opens south to the ``drain_in``
   registers (y 0 to 40) and north to the ``drain_out`` registers (y 134 to
-  166).
-- The east column adds up to 40 + 94 + 32 = 166 um, the whole core height
-  with no room to spare. Its bands and halos are set by script and checked at
-  the first floorplan.
+  165).
+- The east column is the 40 um ``drain_in`` band and the 93.6 um drain
+  block, and the ``drain_out`` registers take the remaining 31.6 um of the
+  165.24 um core height. Its bands and halos are set by script and checked
+  at the first floorplan.
 - Directory buffer: two facing pairs west of the drain block, between it and
   the sequencer.
 - Profiler: two facing pairs along the south-west edge.
@@ -612,7 +664,7 @@ of the pins. Both are still to be written. The bench has these runs:
      - a full hold buffer with no loss, classes 1 and 2 flowing while class
        0 is stopped
    * - ``+test=drain``
-     - eight moves with interleaved ``drain_in`` flits, GRANT order, two
+     - four moves with interleaved ``drain_in`` flits, GRANT order, two
        drain pages, 128-cycle bursts
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic and mid-move at 40 ns, an access in the

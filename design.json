@@ -59,7 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lookup",
+      "+test=registers",
+      "+test=profiler",
+      "+test=move",
+      "+test=hotpage",
+      "+test=freeze_order",
+      "+test=holdfull",
+      "+test=drain",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",

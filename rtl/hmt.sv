@@ -2,7 +2,7 @@
 module hmt
   import hmt_pkg::*;
 #(
-  parameter int MOVES = 8
+  parameter int MOVES = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -129,23 +129,15 @@ module hmt
   logic [LANES-1:0] lookup_request;
   logic [LANES-1:0][1:0] lookup_bank;
   logic [LANES-1:0][FT_SET_W-1:0] lookup_set;
-  logic [LANES-1:0][FT_TAG_W-1:0] lookup_tag;
   logic [LANES-1:0] lookup_grant;
-  logic [LANES-1:0] lookup_hit;
-  logic [LANES-1:0] lookup_phase;
-  logic [LANES-1:0][TILE_W-1:0] lookup_old_home;
-  logic [LANES-1:0][TILE_W-1:0] lookup_new_home;
+  logic [LANES-1:0][ENTRY_W-1:0] lookup_way0;
+  logic [LANES-1:0][ENTRY_W-1:0] lookup_way1;
 
   logic [FT_BANKS-1:0] bank_enable;
   logic [FT_BANKS-1:0] bank_write;
   logic [FT_BANKS-1:0][FT_WAYS-1:0] bank_way_mask;
   logic [FT_BANKS-1:0][FT_SET_W-1:0] bank_set;
   logic [ENTRY_W-1:0] bank_write_data;
-  logic [FT_BANKS-1:0][FT_TAG_W-1:0] bank_tag;
-  logic [FT_BANKS-1:0] bank_hit;
-  logic [FT_BANKS-1:0] bank_phase;
-  logic [FT_BANKS-1:0][TILE_W-1:0] bank_old_home;
-  logic [FT_BANKS-1:0][TILE_W-1:0] bank_new_home;
   logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read0;
   logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read1;
 
@@ -216,14 +208,19 @@ module hmt
   logic [LANES-1:0] answer_dropped;
 
   // TRAFFIC ENABLE
-  // Ports take and return nothing until both table sweeps have ended.
+  // Ports take and return nothing until both table sweeps have ended. The reset pin is taken
+  // in as well, so that no credit leaves at the edges before the synchronized reset arrives.
+  logic sweeps_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_for_traffic <= 1'b0;
+      sweeps_done <= 1'b0;
     end else begin
-      ready_for_traffic <= ft_sweep_done & pf_sweep_done;
+      sweeps_done <= ft_sweep_done & pf_sweep_done;
     end
   end
+
+  assign ready_for_traffic = sweeps_done & rst_n;
 
   // ROOT CLOCK GATES
   // Each enable is registered beside its gate and held on during reset, so that gated flops take their reset.
@@ -279,12 +276,9 @@ module hmt
     .lookup_request(lookup_request),
     .lookup_bank(lookup_bank),
     .lookup_set(lookup_set),
-    .lookup_tag(lookup_tag),
     .lookup_grant(lookup_grant),
-    .lookup_hit(lookup_hit),
-    .lookup_phase(lookup_phase),
-    .lookup_old_home(lookup_old_home),
-    .lookup_new_home(lookup_new_home),
+    .lookup_way0(lookup_way0),
+    .lookup_way1(lookup_way1),
     .mt_active(mt_active),
     .mt_page(mt_page),
     .mt_phase(mt_phase),
@@ -315,12 +309,9 @@ module hmt
     .lookup_request(lookup_request),
     .lookup_bank(lookup_bank),
     .lookup_set(lookup_set),
-    .lookup_tag(lookup_tag),
     .lookup_grant(lookup_grant),
-    .lookup_hit(lookup_hit),
-    .lookup_phase(lookup_phase),
-    .lookup_old_home(lookup_old_home),
-    .lookup_new_home(lookup_new_home),
+    .lookup_way0(lookup_way0),
+    .lookup_way1(lookup_way1),
     .sq_req(sq_req),
     .sq_bank(sq_bank),
     .sq_set(sq_set),
@@ -335,11 +326,6 @@ module hmt
     .bank_way_mask(bank_way_mask),
     .bank_set(bank_set),
     .bank_write_data(bank_write_data),
-    .bank_tag(bank_tag),
-    .bank_hit(bank_hit),
-    .bank_phase(bank_phase),
-    .bank_old_home(bank_old_home),
-    .bank_new_home(bank_new_home),
     .bank_read0(bank_read0),
     .bank_read1(bank_read1)
   );
@@ -354,11 +340,6 @@ module hmt
     .bank_way_mask(bank_way_mask),
     .bank_set(bank_set),
     .bank_write_data(bank_write_data),
-    .bank_tag(bank_tag),
-    .bank_hit(bank_hit),
-    .bank_phase(bank_phase),
-    .bank_old_home(bank_old_home),
-    .bank_new_home(bank_new_home),
     .bank_read0(bank_read0),
     .bank_read1(bank_read1),
     .sweep_done(ft_sweep_done)
@@ -370,6 +351,7 @@ module hmt
     .queue_clk(root_clk[QUEUE_ROOT]),
     .rst(rst),
     .scan_en(scan_en),
+    .ready_for_traffic(ready_for_traffic),
     .dec_valid(dec_valid),
     .dec_kind(dec_kind),
     .dec_hdr(dec_hdr),

@@ -66,6 +66,7 @@ module hmt_apb (
   // While the core is in reset an access is ended with an error at once, and one already waiting is ended too
   assign answer_error = ~apb_reset & core_reset & (start | pending);
 
+  // The outputs also take the pin, so that they are 0 from the first edge of the reset.
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       access_request <= 1'b0;
@@ -73,8 +74,8 @@ module hmt_apb (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready <= answer_core | answer_error;
-      apb_pslverr <= answer_error | (answer_core & access_error);
+      apb_pready <= preset_n & (answer_core | answer_error);
+      apb_pslverr <= preset_n & (answer_error | (answer_core & access_error));
       if (core_reset) begin
         access_request <= 1'b0;
         pending <= 1'b0;
@@ -104,17 +105,18 @@ module hmt_apb (
   end
 
   // READ DATA
+  // The register is also clocked in the cycle after an answer, so that prdata returns to 0.
   logic answer_clk;
 
   hmt_clock_gate u_answer_gate (
     .clk(pclk),
-    .enable(answer_core | answer_error | apb_reset),
+    .enable(answer_core | answer_error | apb_pready | apb_reset),
     .scan_en(scan_en),
     .gated_clk(answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    apb_prdata <= answer_core ? access_read_data : '0;
+    apb_prdata <= (preset_n & answer_core) ? access_read_data : '0;
   end
 
 endmodule

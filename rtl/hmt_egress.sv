@@ -6,6 +6,7 @@ module hmt_egress
   input  logic queue_clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic ready_for_traffic,
 
   // LANE DECISIONS
   input  logic [LANES-1:0] dec_valid,
@@ -46,6 +47,8 @@ module hmt_egress
 
   // OUTPUT QUEUES
   // An empty queue is bypassed, so that a decision can leave in the cycle after it is registered.
+  // The head of a queue is kept in a register beside the entries, so that the arbiters start
+  // from registers and not from a read pointer.
   logic [LANES-1:0][OUT_QUEUE_DEPTH-1:0][HDR_W-1:0] queue_hdr;
   logic [LANES-1:0][2:0] queue_read;
   logic [LANES-1:0][2:0] queue_write;
@@ -57,15 +60,40 @@ module hmt_egress
   logic [LANES-1:0] head_valid;
   logic [LANES-1:0][HDR_W-1:0] head_hdr;
   logic [LANES-1:0] head_taken;
+  logic [LANES-1:0][HDR_W-1:0] stored_head;
 
   for (genvar n = 0; n < LANES; n++) begin : g_queue
+    logic [2:0] read_after;
+    logic head_load;
+    logic [HDR_W-1:0] head_next;
+    logic head_clk;
+    logic [HDR_W-1:0] head_register;
+
     assign queue_empty[n] = (queue_count[n] == 3'd0);
     assign queue_arrival[n] = dec_valid[n] & (dec_kind[n] != DECIDE_HOLD);
     assign queue_push[n] = queue_arrival[n] & ~(queue_empty[n] & head_taken[n]);
     assign queue_pop[n] = head_taken[n] & ~queue_empty[n];
     assign head_valid[n] = ~queue_empty[n] | queue_arrival[n];
-    assign head_hdr[n] = queue_empty[n] ? dec_hdr[n] : queue_hdr[n][queue_read[n]];
+    assign head_hdr[n] = queue_empty[n] ? dec_hdr[n] : stored_head[n];
     assign oq_free[n] = 3'(OUT_QUEUE_DEPTH) - queue_count[n];
+
+    // head after this cycle
+    assign read_after = (queue_read[n] == 3'(OUT_QUEUE_DEPTH - 1)) ? 3'd0 : queue_read[n] + 3'd1;
+    assign head_load = (queue_empty[n] & queue_push[n]) | queue_pop[n];
+    assign head_next = (queue_count[n] > 3'd1) ? queue_hdr[n][read_after] : dec_hdr[n];
+
+    hmt_clock_gate u_head_gate (
+      .clk(queue_clk),
+      .enable(head_load),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_register <= head_next;
+    end
+
+    assign stored_head[n] = head_register;
 
     for (genvar i = 0; i < OUT_QUEUE_DEPTH; i++) begin : g_entry
       logic entry_clk;
@@ -98,7 +126,7 @@ module hmt_egress
           queue_write[n] <= (queue_write[n] == 3'(OUT_QUEUE_DEPTH - 1)) ? 3'd0 : queue_write[n] + 3'd1;
         end
         if (queue_pop[n]) begin
-          queue_read[n] <= (queue_read[n] == 3'(OUT_QUEUE_DEPTH - 1)) ? 3'd0 : queue_read[n] + 3'd1;
+          queue_read[n] <= read_after;
         end
         queue_count[n] <= queue_count[n] + 3'(queue_push[n]) - 3'(queue_pop[n]);
         if (queue_arrival[n]) begin
@@ -145,7 +173,7 @@ module hmt_egress
     if (rst) begin
       credit_return <= '0;
     end else begin
-      credit_return <= mesh_out_credit;
+      credit_return <= mesh_out_credit & {(2 * LANES){ready_for_traffic}};
     end
   end
 
@@ -217,7 +245,7 @@ module hmt_egress
         mesh_out_valid[p] <= 1'b0;
         mesh_out_vc[p] <= CLASS_HOME;
       end else begin
-        mesh_out_valid[p] <= send;
+        mesh_out_valid[p] <= send & ready_for_traffic;
         mesh_out_vc[p] <= grant_response ? CLASS_RESPONSE : CLASS_HOME;
       end
     end

@@ -1,4 +1,4 @@
-// Forwarding table of four banks with two ways each, its tag compare and its sweep after reset.
+// Forwarding table of four banks with two ways each and its sweep after reset.
 module hmt_ftable
   import hmt_pkg::*;
 (
@@ -12,13 +12,8 @@ module hmt_ftable
   input  logic [FT_BANKS-1:0][FT_WAYS-1:0] bank_way_mask,
   input  logic [FT_BANKS-1:0][FT_SET_W-1:0] bank_set,
   input  logic [ENTRY_W-1:0] bank_write_data,
-  input  logic [FT_BANKS-1:0][FT_TAG_W-1:0] bank_tag,
 
   // RESULTS
-  output logic [FT_BANKS-1:0] bank_hit,
-  output logic [FT_BANKS-1:0] bank_phase,
-  output logic [FT_BANKS-1:0][TILE_W-1:0] bank_old_home,
-  output logic [FT_BANKS-1:0][TILE_W-1:0] bank_new_home,
   output logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read0,
   output logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read1,
 
@@ -41,7 +36,6 @@ module hmt_ftable
   // BANKS
   for (genvar b = 0; b < FT_BANKS; b++) begin : g_bank
     logic [FT_WAYS-1:0][ENTRY_W-1:0] way_read;
-    logic [FT_WAYS-1:0] way_hit;
 
     for (genvar w = 0; w < FT_WAYS; w++) begin : g_way
       logic way_enable;
@@ -59,15 +53,8 @@ module hmt_ftable
         .write_data(sweep_done ? bank_write_data : '0),
         .read_data(way_read[w])
       );
-
-      assign way_hit[w] = way_read[w][FT_VALID] & (way_read[w][FT_TAG_LSB +: FT_TAG_W] == bank_tag[b]);
     end
 
-    // TAG COMPARE
-    assign bank_hit[b] = |way_hit;
-    assign bank_phase[b] = way_hit[0] ? way_read[0][FT_PHASE] : way_read[1][FT_PHASE];
-    assign bank_old_home[b] = way_hit[0] ? way_read[0][FT_OLD_HOME_LSB +: TILE_W] : way_read[1][FT_OLD_HOME_LSB +: TILE_W];
-    assign bank_new_home[b] = way_hit[0] ? way_read[0][FT_NEW_HOME_LSB +: TILE_W] : way_read[1][FT_NEW_HOME_LSB +: TILE_W];
     assign bank_read0[b] = way_read[0];
     assign bank_read1[b] = way_read[1];
   end

@@ -42,9 +42,6 @@ module hmt_holdbuf
   // without its page bits and the release takes the page from the move table.
   localparam int STORED_W = HDR_W - PAGE_W;
   localparam int LOW_W = HDR_PAGE_LSB;
-  localparam int BANKS = LANES;
-  localparam int BANK_ENTRIES = ENTRIES / BANKS;
-  localparam int BANK_COUNT_W = $clog2(BANK_ENTRIES + 1);
   localparam logic [1:0] RELEASE_REDIRECT = 2'd1;
 
   // ROOT GATE ENABLE
@@ -57,12 +54,14 @@ module hmt_holdbuf
   logic [ENTRIES-1:0][INDEX_W-1:0] entry_next;
 
   // FREE ENTRIES
-  // Entry e belongs to bank e mod 4. The writers of one cycle take banks in turn from a
-  // rotating start, one each, and a bank gives its lowest free entry, so every entry is
-  // written from one bank bus and no search of the whole buffer lies on the write path.
-  logic [ENTRIES-1:0] entry_free;
-  logic [BANKS-1:0][BANK_COUNT_W-1:0] bank_free_count;
-  logic [1:0] bank_start;
+  // Free entries are kept as a list of indices in a ring. The writers of a cycle take the
+  // next ones in lane order, and a release puts its entry at the end.
+  logic [ENTRIES-1:0][INDEX_W-1:0] free_list;
+  logic [INDEX_W-1:0] free_read;
+  logic [INDEX_W-1:0] free_write;
+  logic [ENTRIES-1:0] pick_select;
+  logic [INDEX_W-1:0] pick_index;
+  logic read_load;
   logic [COUNT_W-1:0] free_count;
   logic [COUNT_W-1:0] usable_free;
 
@@ -71,94 +70,123 @@ module hmt_holdbuf
   logic [MOVES-1:0][INDEX_W-1:0] list_tail;
   logic [MOVES-1:0][COUNT_W-1:0] list_count;
 
-  // LOWEST FREE ENTRY PER BANK
-  logic [BANK_ENTRIES-1:0] bank_free [BANKS];
-  logic [BANK_ENTRIES-1:0] bank_pick [BANKS];
-  logic [INDEX_W-1:0] bank_entry [BANKS];
+  // INPUT STAGE
+  // The decision registers sit at the lanes, across the floorplan, so hold decisions are
+  // registered here before they are written. A request in this stage counts as held.
+  logic [LANES-1:0] hold;
+  logic [LANES-1:0][SLOT_W-1:0] hold_slot;
+  logic [STORED_W-1:0] hold_stored [LANES];
 
-  for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    for (genvar r = 0; r < BANK_ENTRIES; r++) begin : g_row
-      assign bank_free[k][r] = entry_free[r * BANKS + k];
-    end
-
-    assign bank_pick[k] = bank_free[k] & (~bank_free[k] + 1'b1);
-
-    always_comb begin
-      bank_entry[k] = '0;
-      for (int r = 0; r < BANK_ENTRIES; r++) begin
-        if (bank_pick[k][r]) begin
-          bank_entry[k] = INDEX_W'(r * BANKS + k);
-        end
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      if (rst) begin
+        hold[n] <= 1'b0;
+      end else begin
+        hold[n] <= dec_valid[n] && (dec_kind[n] == DECIDE_HOLD);
       end
     end
   end
 
+  for (genvar n = 0; n < LANES; n++) begin : g_stage
+    logic stage_clk;
+    logic [SLOT_W-1:0] stage_slot;
+    logic [STORED_W-1:0] stage_stored;
+
+    hmt_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(dec_valid[n] && (dec_kind[n] == DECIDE_HOLD)),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_slot <= dec_slot[n];
+      stage_stored <= {dec_hdr[n][HDR_W-1:HDR_PAGE_LSB + PAGE_W], dec_hdr[n][LOW_W-1:0]};
+    end
+
+    assign hold_slot[n] = stage_slot;
+    assign hold_stored[n] = stage_stored;
+  end
+
   // WRITERS IN LANE ORDER
-  logic [LANES-1:0] hold;
-  logic [LANES-1:0][1:0] hold_bank;
-  logic [LANES-1:0][INDEX_W-1:0] hold_entry;
+  logic [LANES-1:0][1:0] hold_rank;
   logic [2:0] consumed;
 
   always_comb begin
     consumed = '0;
     for (int n = 0; n < LANES; n++) begin
-      hold[n] = dec_valid[n] && (dec_kind[n] == DECIDE_HOLD);
-      hold_bank[n] = bank_start + consumed[1:0];
-      hold_entry[n] = bank_entry[hold_bank[n]];
+      hold_rank[n] = consumed[1:0];
       consumed = consumed + {2'd0, hold[n]};
     end
   end
 
-  // STORED PART OF EACH HEADER
-  logic [STORED_W-1:0] hold_stored [LANES];
+  // ENTRY PICKS
+  logic [LANES-1:0][ENTRIES-1:0] pick_free;
+  logic [LANES-1:0][INDEX_W-1:0] pick_entry;
 
-  for (genvar n = 0; n < LANES; n++) begin : g_stored
-    assign hold_stored[n] = {dec_hdr[n][HDR_W-1:HDR_PAGE_LSB + PAGE_W], dec_hdr[n][LOW_W-1:0]};
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [INDEX_W:0] position;
+      position = {1'b0, free_read} + (INDEX_W + 1)'(k);
+      if (position >= (INDEX_W + 1)'(ENTRIES)) begin
+        position = position - (INDEX_W + 1)'(ENTRIES);
+      end
+      pick_entry[k] = free_list[position[INDEX_W-1:0]];
+    end
   end
 
-  // BANK BUSES
-  logic [BANKS-1:0] bank_write;
-  logic [STORED_W-1:0] bank_data [BANKS];
+  for (genvar k = 0; k < LANES; k++) begin : g_pick
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign pick_free[k][e] = (pick_entry[k] == INDEX_W'(e));
+    end
+  end
 
-  for (genvar k = 0; k < BANKS; k++) begin : g_bus
-    always_comb begin
-      bank_write[k] = 1'b0;
-      bank_data[k] = '0;
-      for (int n = 0; n < LANES; n++) begin
-        if (hold[n] && (hold_bank[n] == 2'(k))) begin
-          bank_write[k] = 1'b1;
-          bank_data[k] = hold_stored[n];
-        end
-      end
+  logic [LANES-1:0][INDEX_W-1:0] hold_entry;
+  logic [ENTRIES-1:0] hold_select [LANES];
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      hold_entry[n] = pick_entry[hold_rank[n]];
+      hold_select[n] = pick_free[hold_rank[n]];
     end
   end
 
   // LINKS
   // A writer links behind an earlier writer of its slot in this cycle, else behind the tail.
+  // Link targets are kept one-hot, so no entry compares an index on this path.
+  logic [ENTRIES-1:0] tail_select [MOVES];
+  logic [ENTRIES-1:0] link_select [LANES];
   logic [LANES-1:0] link_valid;
-  logic [LANES-1:0][INDEX_W-1:0] link_from;
   logic [LANES-1:0] same_slot_before;
+
+  always_comb begin
+    for (int s = 0; s < MOVES; s++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        tail_select[s][e] = (list_tail[s] == INDEX_W'(e));
+      end
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       same_slot_before[n] = 1'b0;
-      link_from[n] = '0;
+      link_select[n] = '0;
       for (int s = 0; s < MOVES; s++) begin
-        if ((dec_slot[n] == SLOT_W'(s)) && (list_count[s] != '0)) begin
-          link_from[n] = list_tail[s];
+        if ((hold_slot[n] == SLOT_W'(s)) && (list_count[s] != '0)) begin
+          link_select[n] = tail_select[s];
         end
       end
 
       for (int m = 0; m < LANES; m++) begin
-        if ((m < n) && hold[m] && (dec_slot[m] == dec_slot[n])) begin
+        if ((m < n) && hold[m] && (hold_slot[m] == hold_slot[n])) begin
           same_slot_before[n] = 1'b1;
-          link_from[n] = hold_entry[m];
+          link_select[n] = hold_select[m];
         end
       end
 
       link_valid[n] = 1'b0;
       for (int s = 0; s < MOVES; s++) begin
-        if (hold[n] && (dec_slot[n] == SLOT_W'(s)) && (same_slot_before[n] || (list_count[s] != '0))) begin
+        if (hold[n] && (hold_slot[n] == SLOT_W'(s)) && (same_slot_before[n] || (list_count[s] != '0))) begin
           link_valid[n] = 1'b1;
         end
       end
@@ -176,13 +204,13 @@ module hmt_holdbuf
       append_first[s] = '0;
       append_last[s] = '0;
       for (int n = LANES - 1; n >= 0; n--) begin
-        if (hold[n] && (dec_slot[n] == SLOT_W'(s))) begin
+        if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
           append_first[s] = hold_entry[n];
         end
       end
 
       for (int n = 0; n < LANES; n++) begin
-        if (hold[n] && (dec_slot[n] == SLOT_W'(s))) begin
+        if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
           append_count[s] = append_count[s] + 3'd1;
           append_last[s] = hold_entry[n];
         end
@@ -198,7 +226,6 @@ module hmt_holdbuf
   logic [MOVES-1:0] release_candidates;
   logic [MOVES-1:0] release_first;
   logic [MOVES-1:0] release_at_or_below;
-  logic release_load;
 
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
@@ -211,55 +238,110 @@ module hmt_holdbuf
   assign release_first = release_candidates & (~release_candidates + 1'b1);
   assign release_at_or_below = (release_first << 1) - 1'b1;
 
-  assign release_load = (|releasable) && (!rel_valid || rel_ready);
+  // RELEASE PIPELINE
+  // A release is chosen and taken off its list in one cycle and read out in the next, so the
+  // choice and the wide entry read lie in different cycles.
+  logic pick_valid;
+  logic [MOVES-1:0] pick_owner;
+  logic [MOVES-1:0] rel_owner;
+  logic pick_load;
 
-  // RELEASE READ
-  logic [INDEX_W-1:0] release_entry;
-  logic [PAGE_W-1:0] release_page;
-  logic release_redirect;
-  logic [TILE_W-1:0] release_home;
-  logic [STORED_W-1:0] release_data;
-  logic [INDEX_W-1:0] release_next;
-  logic [HDR_W-1:0] release_header;
+  assign read_load = pick_valid && (!rel_valid || rel_ready);
+  assign pick_load = (|releasable) && (!pick_valid || read_load);
+
+  // PICK STAGE
+  logic [INDEX_W-1:0] head_entry;
+  logic [ENTRIES-1:0] head_select;
 
   always_comb begin
-    release_entry = '0;
-    release_page = '0;
-    release_redirect = 1'b0;
-    release_home = '0;
+    head_entry = '0;
     for (int s = 0; s < MOVES; s++) begin
-      release_entry = release_entry | ({INDEX_W{release_first[s]}} & list_head[s]);
-      release_page = release_page | ({PAGE_W{release_first[s]}} & mt_page[s]);
-      release_redirect = release_redirect | (release_first[s] && (rel_mode[s] == RELEASE_REDIRECT));
-      release_home = release_home | ({TILE_W{release_first[s]}} & rel_home[s]);
+      head_entry = head_entry | ({INDEX_W{release_first[s]}} & list_head[s]);
     end
   end
 
   always_comb begin
-    release_data = '0;
-    release_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (release_entry == INDEX_W'(e)) begin
-        release_data = entry_data[e];
-        release_next = entry_next[e];
+      head_select[e] = (head_entry == INDEX_W'(e));
+    end
+  end
+
+  // every slot reads its own head's successor, so the choice does not feed a wide read
+  logic [MOVES-1:0][INDEX_W-1:0] head_after;
+
+  always_comb begin
+    for (int s = 0; s < MOVES; s++) begin
+      head_after[s] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (list_head[s] == INDEX_W'(e)) begin
+          head_after[s] = entry_next[e];
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      release_above <= '1;
+    end else begin
+      if (pick_load) begin
+        pick_valid <= 1'b1;
+        release_above <= ~release_at_or_below;
+      end else if (read_load) begin
+        pick_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_owner <= release_first;
+      pick_select <= head_select;
+      pick_index <= head_entry;
+    end
+  end
+
+  // READ STAGE
+  logic [PAGE_W-1:0] release_page;
+  logic release_redirect;
+  logic [TILE_W-1:0] release_home;
+  logic [STORED_W-1:0] release_data;
+  logic [HDR_W-1:0] release_header;
+  logic release_clk;
+
+  always_comb begin
+    release_page = '0;
+    release_redirect = 1'b0;
+    release_home = '0;
+    for (int s = 0; s < MOVES; s++) begin
+      release_page = release_page | ({PAGE_W{pick_owner[s]}} & mt_page[s]);
+      release_redirect = release_redirect | (pick_owner[s] && (rel_mode[s] == RELEASE_REDIRECT));
+      release_home = release_home | ({TILE_W{pick_owner[s]}} & rel_home[s]);
+    end
+  end
+
+  // the picked entry is kept decoded, so the wide read starts at a register
+  always_comb begin
+    release_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      release_data = release_data | ({STORED_W{pick_select[e]}} & entry_data[e]);
     end
   end
 
   assign release_header = {release_data[STORED_W-1:LOW_W], release_page, release_data[LOW_W-1:0]};
 
-  // RELEASE REGISTER
-  logic [MOVES-1:0] rel_owner;
-  logic release_clk;
+  // a release to the home the request already names leaves it unchanged
+  logic release_rewrite;
+
+  assign release_rewrite = release_redirect && (release_home != hdr_dst(release_header));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_valid <= 1'b0;
-      release_above <= '1;
     end else begin
-      if (release_load) begin
+      if (read_load) begin
         rel_valid <= 1'b1;
-        release_above <= ~release_at_or_below;
       end else if (rel_ready) begin
         rel_valid <= 1'b0;
       end
@@ -268,27 +350,44 @@ module hmt_holdbuf
 
   hmt_clock_gate u_release_gate (
     .clk(clk),
-    .enable(release_load),
+    .enable(read_load),
     .scan_en(scan_en),
     .gated_clk(release_clk)
   );
 
   always_ff @(posedge release_clk) begin
-    rel_owner <= release_first;
-    rel_hdr <= release_redirect ? hdr_redirect(release_header, release_home) : release_header;
+    rel_owner <= pick_owner;
+    rel_hdr <= release_rewrite ? hdr_redirect(release_header, release_home) : release_header;
   end
 
   // A request is held until egress takes it, so it still counts in its slot's list.
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
-      hb_nonempty[s] = (list_count[s] != '0) || (rel_valid && rel_owner[s]);
+      hb_nonempty[s] = (list_count[s] != '0) || (pick_valid && pick_owner[s]) || (rel_valid && rel_owner[s]);
+      for (int n = 0; n < LANES; n++) begin
+        if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
+          hb_nonempty[s] = 1'b1;
+        end
+      end
     end
   end
 
   // LIST UPDATE
   logic [MOVES-1:0] pop;
+  logic [MOVES-1:0] count_zero;
+  logic [MOVES-1:0] count_one;
+  logic [MOVES-1:0] empty_after_pop;
 
-  assign pop = release_load ? release_first : '0;
+  assign pop = pick_load ? release_first : '0;
+
+  always_comb begin
+    for (int s = 0; s < MOVES; s++) begin
+      count_zero[s] = (list_count[s] == '0);
+      count_one[s] = (list_count[s] == COUNT_W'(1));
+    end
+  end
+
+  assign empty_after_pop = count_zero | (count_one & pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,12 +402,12 @@ module hmt_holdbuf
           list_tail[s] <= append_last[s];
         end
 
-        if ((list_count[s] - COUNT_W'(pop[s])) == '0) begin
+        if (empty_after_pop[s]) begin
           if (append_count[s] != '0) begin
             list_head[s] <= append_first[s];
           end
         end else if (pop[s]) begin
-          list_head[s] <= release_next;
+          list_head[s] <= head_after[s];
         end
       end
     end
@@ -322,13 +421,24 @@ module hmt_holdbuf
     logic entry_clk;
     logic [STORED_W-1:0] stored;
 
-    assign write = bank_write[e % BANKS] && bank_pick[e % BANKS][e / BANKS];
+    logic [STORED_W-1:0] write_data;
+
+    always_comb begin
+      write = 1'b0;
+      write_data = '0;
+      for (int n = 0; n < LANES; n++) begin
+        if (hold[n] && hold_select[n][e]) begin
+          write = 1'b1;
+          write_data = hold_stored[n];
+        end
+      end
+    end
 
     always_comb begin
       link = 1'b0;
       link_to = '0;
       for (int n = 0; n < LANES; n++) begin
-        if (link_valid[n] && (link_from[n] == INDEX_W'(e))) begin
+        if (link_valid[n] && link_select[n][e]) begin
           link = 1'b1;
           link_to = hold_entry[n];
         end
@@ -343,7 +453,7 @@ module hmt_holdbuf
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= bank_data[e % BANKS];
+      stored <= write_data;
     end
 
     assign entry_data[e] = stored;
@@ -354,45 +464,53 @@ module hmt_holdbuf
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        entry_free[e] <= 1'b1;
-      end else if (release_load && (release_entry == INDEX_W'(e))) begin
-        entry_free[e] <= 1'b1;
-      end else if (write) begin
-        entry_free[e] <= 1'b0;
+  end
+
+  // FREE COUNTS
+  // The holds of the input stage already own their entries, and the lanes no longer count
+  // them as lookups in flight, so they are taken off the free count given to the lanes.
+  logic [2:0] consumed_next;
+
+  always_comb begin
+    consumed_next = '0;
+    for (int n = 0; n < LANES; n++) begin
+      consumed_next = consumed_next + 3'(dec_valid[n] && (dec_kind[n] == DECIDE_HOLD));
+    end
+  end
+
+  logic [INDEX_W:0] read_sum;
+
+  assign read_sum = {1'b0, free_read} + (INDEX_W + 1)'(consumed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_read <= '0;
+      free_write <= '0;
+    end else begin
+      free_read <= (read_sum >= (INDEX_W + 1)'(ENTRIES)) ? INDEX_W'(read_sum - (INDEX_W + 1)'(ENTRIES)) : read_sum[INDEX_W-1:0];
+      if (read_load) begin
+        free_write <= (free_write == INDEX_W'(ENTRIES - 1)) ? '0 : free_write + 1'b1;
       end
     end
   end
 
-  // FREE COUNTS
-  // Rotation sends at most ceil(H / 4) of the next H holds to any one bank, so four times the
-  // smallest bank count is a number of entries that holds can always find.
-  logic [BANKS-1:0][BANK_COUNT_W-1:0] bank_free_next;
-  logic [BANK_COUNT_W-1:0] fewest_free;
-
-  always_comb begin
-    fewest_free = '1;
-    for (int k = 0; k < BANKS; k++) begin
-      bank_free_next[k] = bank_free_count[k] - BANK_COUNT_W'(bank_write[k])
-                        + BANK_COUNT_W'(release_load && (release_entry[1:0] == 2'(k)));
-      if (bank_free_next[k] < fewest_free) begin
-        fewest_free = bank_free_next[k];
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free_list
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        free_list[e] <= INDEX_W'(e);
+      end else if (read_load && (free_write == INDEX_W'(e))) begin
+        free_list[e] <= pick_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_start <= '0;
-      bank_free_count <= {BANKS{BANK_COUNT_W'(BANK_ENTRIES)}};
       free_count <= COUNT_W'(ENTRIES);
       usable_free <= COUNT_W'(ENTRIES);
     end else begin
-      bank_start <= bank_start + consumed[1:0];
-      bank_free_count <= bank_free_next;
-      free_count <= free_count - COUNT_W'(consumed) + COUNT_W'(release_load);
-      usable_free <= COUNT_W'({fewest_free, 2'b00});
+      free_count <= free_count - COUNT_W'(consumed) + COUNT_W'(read_load);
+      usable_free <= free_count - COUNT_W'(consumed) + COUNT_W'(read_load) - COUNT_W'(consumed_next);
     end
   end
 

@@ -26,12 +26,9 @@ module hmt_lane
   output logic lookup_request,
   output logic [1:0] lookup_bank,
   output logic [FT_SET_W-1:0] lookup_set,
-  output logic [FT_TAG_W-1:0] lookup_tag,
   input  logic lookup_grant,
-  input  logic lookup_hit,
-  input  logic lookup_phase,
-  input  logic [TILE_W-1:0] lookup_old_home,
-  input  logic [TILE_W-1:0] lookup_new_home,
+  input  logic [ENTRY_W-1:0] lookup_way0,
+  input  logic [ENTRY_W-1:0] lookup_way1,
 
   // MOVE TABLE
   input  logic [MOVES-1:0] mt_active,
@@ -174,7 +171,6 @@ module hmt_lane
   assign lookup_request = head_valid & admit & head_owned;
   assign lookup_bank = ft_bank(head_page);
   assign lookup_set = ft_set(head_page);
-  assign lookup_tag = ft_tag(head_page);
 
   // Requests for pages of other clusters take no bank cycle
   assign issue = head_valid & admit & (~head_owned | lookup_grant);
@@ -257,6 +253,20 @@ module hmt_lane
     end
   end
 
+  // TAG COMPARE
+  logic [FT_WAYS-1:0] way_hit;
+  logic table_hit;
+  logic table_phase;
+  logic [TILE_W-1:0] table_old_home;
+  logic [TILE_W-1:0] table_new_home;
+
+  assign way_hit[0] = lookup_way0[FT_VALID] & (lookup_way0[FT_TAG_LSB +: FT_TAG_W] == ft_tag(hdr_page(l3_hdr)));
+  assign way_hit[1] = lookup_way1[FT_VALID] & (lookup_way1[FT_TAG_LSB +: FT_TAG_W] == ft_tag(hdr_page(l3_hdr)));
+  assign table_hit = |way_hit;
+  assign table_phase = way_hit[0] ? lookup_way0[FT_PHASE] : lookup_way1[FT_PHASE];
+  assign table_old_home = way_hit[0] ? lookup_way0[FT_OLD_HOME_LSB +: TILE_W] : lookup_way1[FT_OLD_HOME_LSB +: TILE_W];
+  assign table_new_home = way_hit[0] ? lookup_way0[FT_NEW_HOME_LSB +: TILE_W] : lookup_way1[FT_NEW_HOME_LSB +: TILE_W];
+
   // L4 REGISTERS
   logic l4_valid;
   logic [HDR_W-1:0] l4_hdr;
@@ -285,10 +295,10 @@ module hmt_lane
     l4_hdr <= l3_hdr;
     l4_owned <= l3_owned;
     l4_home <= l3_home;
-    l4_table_hit <= lookup_hit;
-    l4_table_phase <= lookup_phase;
-    l4_table_old_home <= lookup_old_home;
-    l4_table_new_home <= lookup_new_home;
+    l4_table_hit <= table_hit;
+    l4_table_phase <= table_phase;
+    l4_table_old_home <= table_old_home;
+    l4_table_new_home <= table_new_home;
     l4_slot_hit <= l3_slot_hit;
     l4_slot_select <= l3_slot_select;
     l4_slot <= l3_slot;
@@ -300,11 +310,13 @@ module hmt_lane
   // DECISION
   logic slot_holding_phase;
   logic slot_holds;
+  logic slot_redirect_phase;
   logic [TILE_W-1:0] table_home;
   logic [KIND_W-1:0] decide_kind;
   logic [TILE_W-1:0] decide_home;
 
   assign slot_holding_phase = (l4_slot_phase == PHASE_ALLOC) | (l4_slot_phase == PHASE_FREEZE) | (l4_slot_phase == PHASE_DIR);
+  assign slot_redirect_phase = (l4_slot_phase == PHASE_DRAIN) | (l4_slot_phase == PHASE_COMMIT) | (l4_slot_phase == PHASE_RETIRE);
   assign slot_holds = slot_holding_phase | (|(l4_slot_select & slot_held));
 
   // A MOVING entry without a slot keeps the old home
@@ -316,9 +328,12 @@ module hmt_lane
       decide_home = hdr_dst(l4_hdr);
     end else if (l4_slot_hit & slot_holds) begin
       decide_kind = DECIDE_HOLD;
-      decide_home = l4_slot_old_home;
-    end else if (l4_slot_hit) begin
+      decide_home = slot_redirect_phase ? l4_slot_new_home : l4_slot_old_home;
+    end else if (l4_slot_hit & (l4_slot_new_home != hdr_dst(l4_hdr))) begin
       decide_kind = DECIDE_REDIRECT;
+      decide_home = l4_slot_new_home;
+    end else if (l4_slot_hit) begin
+      decide_kind = DECIDE_PASS;
       decide_home = l4_slot_new_home;
     end else if (table_home != hdr_dst(l4_hdr)) begin
       decide_kind = DECIDE_REDIRECT;

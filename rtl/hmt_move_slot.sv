@@ -321,8 +321,9 @@ module hmt_move_slot
   end
 
   // MOVE FIELDS
-  // ALLOC lasts at least four cycles after the slot enters the move table, so the write counts
-  // taken at its decision already include every lookup that compared the table before it.
+  // The table read, its registered compare and the registered outcome keep a slot in ALLOC for
+  // more than three cycles, so the write counts taken as it leaves already include every
+  // lookup that compared the table before the slot entered it.
   logic fields_clk;
 
   hmt_clock_gate u_fields_gate (

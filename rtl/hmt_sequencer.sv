@@ -181,7 +181,7 @@ module hmt_sequencer
   assign accept = mv_valid && cfg_moves_enable && !alloc_busy && !page_in_table && any_ready;
 
   // ALLOCATION DECISION
-  // Two table words read for ALLOC, registered before the compare.
+  // set read registered before the compare
   logic [ENTRY_W-1:0] read_word0;
   logic [ENTRY_W-1:0] read_word1;
   logic [FT_WAYS-1:0][ENTRY_W-1:0] read_words;
@@ -233,6 +233,7 @@ module hmt_sequencer
   logic refuse;
   logic evict;
   logic victim_way;
+  logic [FT_TAG_W-1:0] victim_tag;
   logic [PAGE_W-1:0] victim_page;
   logic proceed;
 
@@ -241,19 +242,8 @@ module hmt_sequencer
   assign hit_home = way_hit[0] ? read_word0[FT_NEW_HOME_LSB +: TILE_W] : read_word1[FT_NEW_HOME_LSB +: TILE_W];
   assign hit_epoch = way_hit[0] ? read_word0[FT_EPOCH_LSB +: EPOCH_W] : read_word1[FT_EPOCH_LSB +: EPOCH_W];
 
-  // a hit way first, then an invalid way that no slot holds
-  always_comb begin
-    chosen_way = 1'b0;
-    if (way_hit[0]) begin
-      chosen_way = 1'b0;
-    end else if (way_hit[1]) begin
-      chosen_way = 1'b1;
-    end else if (way_free[0]) begin
-      chosen_way = 1'b0;
-    end else if (way_free[1]) begin
-      chosen_way = 1'b1;
-    end
-  end
+  // a hit way first, then an invalid way that no slot holds, way 0 first
+  assign chosen_way = hit ? !way_hit[0] : !way_free[0];
 
   assign current_home = hit ? hit_home : context_default_home;
   assign next_epoch = hit ? hit_epoch + 8'd1 : 8'd1;
@@ -266,10 +256,8 @@ module hmt_sequencer
 
   assign victim_way = !way_stable[0];
   assign evict = decide && refuse && (|way_stable);
-  logic [FT_TAG_W-1:0] victim_tag;
-
   assign victim_tag = victim_way ? read_word1[FT_TAG_LSB +: FT_TAG_W] : read_word0[FT_TAG_LSB +: FT_TAG_W];
-  assign victim_page = {victim_tag, context_page[8:0]};
+  assign victim_page = {victim_tag, ft_set(context_page), ft_bank(context_page)};
 
   // CONTEXT REGISTERS
   logic context_load;
@@ -362,19 +350,58 @@ module hmt_sequencer
     end
   end
 
+  // DECISION REGISTER
+  // The outcome reaches the slot a cycle after the compare. The slot is still in ALLOC then,
+  // so no move request is accepted in between.
+  logic outcome_proceed;
+  logic outcome_abandon;
+  logic [SLOT_W-1:0] outcome_slot;
+  logic outcome_way;
+  logic [TILE_W-1:0] outcome_home;
+  logic [EPOCH_W-1:0] outcome_epoch;
+  logic outcome_to_default;
+  logic outcome_redirect;
+  logic outcome_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outcome_proceed <= 1'b0;
+      outcome_abandon <= 1'b0;
+      move_refused <= 1'b0;
+    end else begin
+      outcome_proceed <= proceed;
+      outcome_abandon <= decide && (cancel || refuse);
+      move_refused <= decide && refuse;
+    end
+  end
+
+  hmt_clock_gate u_outcome_gate (
+    .clk(clk),
+    .enable(decide),
+    .scan_en(scan_en),
+    .gated_clk(outcome_clk)
+  );
+
+  always_ff @(posedge outcome_clk) begin
+    outcome_slot <= context_slot;
+    outcome_way <= chosen_way;
+    outcome_home <= current_home;
+    outcome_epoch <= next_epoch;
+    outcome_to_default <= (context_new_home == context_default_home);
+    outcome_redirect <= hit;
+  end
+
   // SLOT ALLOCATION SIGNALS
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
       slot_start[s] = consume && (context_slot == SLOT_W'(s));
-      slot_proceed[s] = proceed && (context_slot == SLOT_W'(s));
-      slot_abandon[s] = decide && (cancel || refuse) && (context_slot == SLOT_W'(s));
+      slot_proceed[s] = outcome_proceed && (outcome_slot == SLOT_W'(s));
+      slot_abandon[s] = outcome_abandon && (outcome_slot == SLOT_W'(s));
     end
   end
 
-  assign move_refused = decide && refuse;
-
   // TABLE PORT
-  // The ALLOC read goes first; writes are taken lowest slot first.
+  // The ALLOC read goes first, then the writes, lowest slot first.
   logic any_write;
   logic table_load;
   logic [MOVES-1:0] write_first;
@@ -614,11 +641,11 @@ module hmt_sequencer
       .start_new_home(context_new_home),
       .alloc_proceed(slot_proceed[s]),
       .alloc_abandon(slot_abandon[s]),
-      .alloc_way(chosen_way),
-      .alloc_current_home(current_home),
-      .alloc_epoch(next_epoch),
-      .alloc_to_default(context_new_home == context_default_home),
-      .alloc_redirect(hit),
+      .alloc_way(outcome_way),
+      .alloc_current_home(outcome_home),
+      .alloc_epoch(outcome_epoch),
+      .alloc_to_default(outcome_to_default),
+      .alloc_redirect(outcome_redirect),
       .ready(slot_ready[s]),
       .busy_next(slot_busy_next[s]),
       .drain_wait(slot_drain_wait[s]),

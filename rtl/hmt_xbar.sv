@@ -10,14 +10,11 @@ module hmt_xbar
   input  logic [LANES-1:0] lookup_request,
   input  logic [LANES-1:0][1:0] lookup_bank,
   input  logic [LANES-1:0][FT_SET_W-1:0] lookup_set,
-  input  logic [LANES-1:0][FT_TAG_W-1:0] lookup_tag,
   output logic [LANES-1:0] lookup_grant,
 
   // LANE RESULTS
-  output logic [LANES-1:0] lookup_hit,
-  output logic [LANES-1:0] lookup_phase,
-  output logic [LANES-1:0][TILE_W-1:0] lookup_old_home,
-  output logic [LANES-1:0][TILE_W-1:0] lookup_new_home,
+  output logic [LANES-1:0][ENTRY_W-1:0] lookup_way0,
+  output logic [LANES-1:0][ENTRY_W-1:0] lookup_way1,
 
   // SEQUENCER PORT
   input  logic sq_req,
@@ -36,19 +33,25 @@ module hmt_xbar
   output logic [FT_BANKS-1:0][FT_WAYS-1:0] bank_way_mask,
   output logic [FT_BANKS-1:0][FT_SET_W-1:0] bank_set,
   output logic [ENTRY_W-1:0] bank_write_data,
-  output logic [FT_BANKS-1:0][FT_TAG_W-1:0] bank_tag,
-  input  logic [FT_BANKS-1:0] bank_hit,
-  input  logic [FT_BANKS-1:0] bank_phase,
-  input  logic [FT_BANKS-1:0][TILE_W-1:0] bank_old_home,
-  input  logic [FT_BANKS-1:0][TILE_W-1:0] bank_new_home,
   input  logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read0,
   input  logic [FT_BANKS-1:0][ENTRY_W-1:0] bank_read1
 );
 
+  // SAME SET PAIRS
+  logic [LANES-1:0][LANES-1:0] same_set;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_same_set
+    for (genvar m = 0; m < LANES; m++) begin : g_other
+      assign same_set[n][m] = (lookup_set[n] == lookup_set[m]);
+    end
+  end
+
   // ARBITRATION
   // The sequencer takes its bank whenever it asks, and the lanes share each bank round robin.
+  // Lanes that ask for the winner's set in the same cycle share its read.
   logic [FT_BANKS-1:0] sequencer_select;
   logic [FT_BANKS-1:0][LANES-1:0] bank_requests;
+  logic [FT_BANKS-1:0][LANES-1:0] bank_winners;
   logic [FT_BANKS-1:0][LANES-1:0] bank_grants;
 
   for (genvar b = 0; b < FT_BANKS; b++) begin : g_arbiter
@@ -57,6 +60,7 @@ module hmt_xbar
     logic [LANES-1:0] masked;
     logic [LANES-1:0] candidates;
     logic [LANES-1:0] grant;
+    logic [LANES-1:0] share;
 
     assign sequencer_select[b] = sq_req & (sq_bank == 2'(b));
 
@@ -90,8 +94,13 @@ module hmt_xbar
       end
     end
 
+    for (genvar n = 0; n < LANES; n++) begin : g_share
+      assign share[n] = requests[n] & (|(grant & same_set[n]));
+    end
+
     assign bank_requests[b] = requests;
-    assign bank_grants[b] = grant;
+    assign bank_winners[b] = grant;
+    assign bank_grants[b] = grant | share;
   end
 
   always_comb begin
@@ -105,7 +114,6 @@ module hmt_xbar
   logic [FT_BANKS-1:0] l2_lookup;
   logic [FT_BANKS-1:0] l2_sequencer;
   logic [FT_BANKS-1:0][LANES-1:0] l2_lane;
-  logic [FT_BANKS-1:0][FT_TAG_W-1:0] l2_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,7 +130,6 @@ module hmt_xbar
   for (genvar b = 0; b < FT_BANKS; b++) begin : g_bank_request
     logic request_clk;
     logic [FT_SET_W-1:0] granted_set;
-    logic [FT_TAG_W-1:0] granted_tag;
 
     hmt_clock_gate u_request_gate (
       .clk(clk),
@@ -133,11 +140,9 @@ module hmt_xbar
 
     always_comb begin
       granted_set = '0;
-      granted_tag = '0;
       for (int n = 0; n < LANES; n++) begin
-        if (bank_grants[b][n]) begin
+        if (bank_winners[b][n]) begin
           granted_set = granted_set | lookup_set[n];
-          granted_tag = granted_tag | lookup_tag[n];
         end
       end
     end
@@ -146,21 +151,18 @@ module hmt_xbar
     logic request_write;
     logic [FT_WAYS-1:0] request_way_mask;
     logic [LANES-1:0] request_lane;
-    logic [FT_TAG_W-1:0] request_tag;
 
     always_ff @(posedge request_clk) begin
       request_set <= sequencer_select[b] ? sq_set : granted_set;
       request_write <= sequencer_select[b] & sq_write;
       request_way_mask <= sequencer_select[b] ? sq_way_mask : {FT_WAYS{1'b1}};
       request_lane <= bank_grants[b];
-      request_tag <= granted_tag;
     end
 
     assign bank_set[b] = request_set;
     assign bank_write[b] = request_write;
     assign bank_way_mask[b] = request_way_mask;
     assign l2_lane[b] = request_lane;
-    assign l2_tag[b] = request_tag;
   end
 
   assign bank_enable = l2_lookup | l2_sequencer;
@@ -195,56 +197,26 @@ module hmt_xbar
     end
   end
 
-  for (genvar b = 0; b < FT_BANKS; b++) begin : g_bank_tag
-    logic tag_clk;
-
-    hmt_clock_gate u_tag_gate (
-      .clk(clk),
-      .enable(l2_lookup[b]),
-      .scan_en(scan_en),
-      .gated_clk(tag_clk)
-    );
-
-    logic [FT_TAG_W-1:0] compare_tag;
-
-    always_ff @(posedge tag_clk) begin
-      compare_tag <= l2_tag[b];
-    end
-
-    assign bank_tag[b] = compare_tag;
-  end
-
   // RESULT RETURN
+  // Both ways go back to the lane, which compares its own tag, so that lanes sharing a read
+  // can look up different pages of the set.
   for (genvar n = 0; n < LANES; n++) begin : g_return
     logic [FT_BANKS-1:0] select;
-    logic hit;
-    logic phase;
-    logic [TILE_W-1:0] old_home;
-    logic [TILE_W-1:0] new_home;
 
     for (genvar b = 0; b < FT_BANKS; b++) begin : g_bank
       assign select[b] = l3_lane[b][n];
     end
 
     always_comb begin
-      hit = 1'b0;
-      phase = 1'b0;
-      old_home = '0;
-      new_home = '0;
+      lookup_way0[n] = '0;
+      lookup_way1[n] = '0;
       for (int b = 0; b < FT_BANKS; b++) begin
         if (select[b]) begin
-          hit = hit | bank_hit[b];
-          phase = phase | bank_phase[b];
-          old_home = old_home | bank_old_home[b];
-          new_home = new_home | bank_new_home[b];
+          lookup_way0[n] = lookup_way0[n] | bank_read0[b];
+          lookup_way1[n] = lookup_way1[n] | bank_read1[b];
         end
       end
     end
-
-    assign lookup_hit[n] = hit;
-    assign lookup_phase[n] = phase;
-    assign lookup_old_home[n] = old_home;
-    assign lookup_new_home[n] = new_home;
   end
 
   always_comb begin

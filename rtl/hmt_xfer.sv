@@ -109,7 +109,7 @@ module hmt_xfer
       out_credit_pin <= 1'b0;
       out_credits <= '0;
     end else begin
-      out_credit_pin <= drain_out_credit;
+      out_credit_pin <= drain_out_credit & ready_for_traffic;
       if (out_credit_pin && !issue && (out_credits != CREDIT_W'(CREDIT_MAX))) begin
         out_credits <= out_credits + 1'b1;
       end else if (!out_credit_pin && issue) begin
@@ -247,6 +247,7 @@ module hmt_xfer
   logic start_directory;
   logic [SLOT_W-1:0] directory_slot;
   logic out_last;
+  logic issue_last;
   logic read_blocked;
 
   always_comb begin
@@ -271,9 +272,13 @@ module hmt_xfer
   assign start_data = !out_busy && (|data_ready);
   assign start_directory = !out_busy && !(|data_ready) && (|directory_ready);
 
-  // A directory read gives way to a directory write in the same cycle, since the four macros
-  // have one port; the descriptor and data reads never meet a write.
   assign out_last = out_is_data ? (out_index == ROW_W'(DATA_FLITS - 1)) : (out_index == ROW_W'(DIR_FLITS));
+
+  // the descriptor is a group of one and carries the last bit too
+  assign issue_last = out_last || (!out_is_data && (out_index == '0));
+
+  // A directory read gives way to a directory write in the same cycle, because the four macros
+  // have one port. The descriptor and data reads never meet a write.
   assign read_blocked = !out_is_data && (out_index != '0) && take_directory;
   assign issue = out_busy && (out_credits != '0) && !read_blocked;
 
@@ -435,7 +440,7 @@ module hmt_xfer
 
   always_comb begin
     issue_step.valid = issue;
-    issue_step.tag = {out_last, issue_kind, out_slot};
+    issue_step.tag = {issue_last, issue_kind, out_slot};
     issue_step.descriptor = !out_is_data && (out_index == '0);
     issue_step.directory = !out_is_data && (out_index != '0);
     issue_step.macro = {out_page, out_index[6]};
@@ -502,7 +507,7 @@ module hmt_xfer
     if (rst) begin
       drain_out_valid <= 1'b0;
     end else begin
-      drain_out_valid <= read_valid;
+      drain_out_valid <= read_valid & ready_for_traffic;
     end
   end
 

@@ -1,0 +1,84 @@
+#!/usr/bin/env tclsh
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+set platform [file normalize [lindex $argv 0]]
+
+# RUN-TIME COPY
+file delete -force $platform
+file mkdir [file dirname $platform]
+file copy $kit $platform
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# CELL LISTS
+# LVT is the primary flavour, so flops, clock buffers, ties, taps and fillers are LVT, and RVT is
+# offered beside it. Every SLVT cell is barred, which holds the SLVT share at 0% against the 28% cap.
+set flavour L
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+    DFFHQx4_ASAP7_75t_*
+    *_ASAP7_75t_SL
+}
+
+# DFFHQx4 is barred because it has no scan twin, so yosys maps flops to DFFHQN and the scan swap
+# finds an SDFH for each. BUFx2, BUFx3 and the small inverters never drive a clock net.
+set clock_buffers [list BUFx4_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour]
+set clock_root_buffer BUFx16f_ASAP7_75t_$flavour
+set clock_inverters [list CKINVDCx8_ASAP7_75t_$flavour CKINVDCx12_ASAP7_75t_$flavour CKINVDCx16_ASAP7_75t_$flavour]
+set tie_high TIEHIx1_ASAP7_75t_$flavour
+set tie_low TIELOx1_ASAP7_75t_$flavour
+set tap_cell TAPCELL_ASAP7_75t_$flavour
+set filler_cells {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavour
+}
+set hold_buffer BUFx2_ASAP7_75t_$flavour
+
+write_file $platform/cells.tcl [subst {set dont_use_cells [list [string trim [regsub -all {\s+} $dont_use " "]]]
+set clock_buffers [list $clock_buffers]
+set clock_root_buffer $clock_root_buffer
+set clock_inverters [list $clock_inverters]
+set tie_high_cell $tie_high
+set tie_low_cell $tie_low
+set tap_cell $tap_cell
+set filler_cells [list $filler_cells]
+set hold_buffer $hold_buffer
+}]
+
+# PLATFORM SETTINGS
+set settings [read_file $platform/config.mk]
+append settings [subst {
+# TIGHTENED FOR HMT
+export DONT_USE_CELLS = [string trim [regsub -all {\s+} $dont_use " "]]
+export CTS_BUF_LIST = $clock_buffers
+export CTS_ROOT_BUFFER = $clock_root_buffer
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+}]
+write_file $platform/config.mk $settings
+
+# LAYER RC
+# The kit estimates every clock wire at 51 ohm/um, well above M5's 19, so clock wires take M5's
+# figures. M8 and M9 carry no resistance in the kit, which stops grid analysis, so they take the
+# extraction rules' values and M7's capacitance.
+set rc [read_file $platform/setRC.tcl]
+set rc [regsub -line {^set_wire_rc -clock .*$} $rc {set_wire_rc -clock -layer M5}]
+append rc {
+set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.47030E-01
+}
+write_file $platform/setRC.tcl $rc
+
+puts "platform written to $platform"

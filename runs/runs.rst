@@ -1,0 +1,144 @@
+====
+Runs
+====
+
+Every run is on the full design at 1.111 ns, with 8 threads for the flow. Slack is setup at the SS corner in mode ``func`` with 5% derates and 30 ps of uncertainty, from the placement stage's own report (``build/flow/place/timing.rpt``), before any clock tree. No run has reached routing, so hold, overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2, cells and macros)
+   * - S1
+     - first synthesis, ``MOVES`` = 8 and 4
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63,638 and 54,805
+     - 22,161 and 20,892
+   * - P1
+     - first placement at ``MOVES`` = 4
+     - detailed placement
+     - -201.5
+     - -46,954
+     - not run
+     - not run
+     - not run
+     - 57,400 placed
+     - 21,922
+   * - P2
+     - egress heads in registers, hold-buffer free ring
+     - detailed placement
+     - -3.5
+     - -3.5
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - P3
+     - bench fixes (shared set reads, tag compare in the lanes, reset gating of outputs)
+     - detailed placement
+     - -10.7
+     - -48.0
+     - not run
+     - not run
+     - not run
+     - 69,239 synthesized, 70,133 placed
+     - 22,528 synthesized
+   * - P4
+     - same flow, RTL of 23:24 with the hold-buffer and sequencer fixes
+     - detailed placement
+     - -16.4
+     - -120.0
+     - not run
+     - not run
+     - not run
+     - 69,239 synthesized
+     - 23,653 placed, 54% utilization
+   * - B1
+     - bench on the RTL of P3
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Records
+=======
+
+S1 and the choice of MOVES
+--------------------------
+
+The first synthesis of the full RTL through the project's ORFS synthesis (slow corner, LVT and RVT, SLVT barred) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MOVES``
+     - cells
+     - area (um2)
+     - flops and clock gates
+   * - 8
+     - 63,638
+     - 22,161
+     - 15,979
+   * - 4
+     - 54,805
+     - 20,892
+     - 14,303
+
+One slot costs about 2,200 cells, most of it in the hold buffer (four entries of 96 bits a slot) and the slot's move-table compare in every lane. We set ``MOVES`` to 4, the value nearest the planned 50,000 instances. Later fixes grew the design to 69,239 cells at ``MOVES`` = 4 (P3), mostly in registered output-queue heads and the hold buffer's free ring, so the block is now larger than planned at the smallest allowed ``MOVES``.
+
+P1, first placement
+-------------------
+
+The placement report gave::
+
+  tns max -46954.28
+  wns max -201.51
+  u_egress.g_port[0].hdr_register[6]$_DFF_P_/D  1063.77 1265.27 -201.51 (VIOLATED)
+  u_holdbuf.release_above[3]$_SDFFE_PP1P_/D     1058.21 1198.97 -140.76 (VIOLATED)
+
+Grouped by unit, about 440 failing endpoints were in the egress (worst -201 ps), 160 in the hold buffer (-141 ps), 41 in the lanes (-90 ps) and 14 in the sequencer (-39 ps). The worst path started at an output queue's read pointer, went through the 6:1 head mux, the port match and the round robin, and ended in the 14-source header mux of ``mesh_out``. The hold buffer's paths ran through the banked free-entry pick of its four write ports.
+
+The fix kept each output queue's head in a register, so that the arbiters start from flops, and replaced the hold buffer's banked allocator with a ring of free indices taken in lane order. The decision still reaches ``mesh_out`` five cycles after the port register.
+
+P2 to P4
+--------
+
+P2 came to -3.5 ps after repair (-282 ps before). P3 carries the bench fixes, which put the tag compare in the lanes and let lanes share a set read, and ended at -10.7 ps and -48 ps of TNS (-204 ps before repair). Its worst endpoints are again the ``mesh_out`` header registers of port 3, a lane's credit counter and the hold buffer's list counts, each within 11 ps. P4, on the next RTL, came to -16.4 ps and -120 ps. Both meet the placement goal of -55 ps, but the clock tree and routing are still to come and no margin is set aside for them.
+
+B1, bench
+---------
+
+``signoff run signoff/hmt.toml --only lock,design,bench`` passed 15 of 16 items. The workload run failed::
+
+  FIGURE lookups_per_kcycle 2803
+  FIGURE drain_cycles_per_page 128
+  FIGURE decision_latency_cycles 5
+  FIGURE sample_drop_permille 1
+  CHECK FAILED cycle 4196 (4662.207 ns): 5607 lookups in 2000 steady cycles
+
+A probe showed all four lanes issuing in only 257 of 401 cycles, and most refusals came from the output-queue admission rule, which asks for more free entries than the lane has lookups in flight. The hold-buffer rule refused 9 cycles. The cause of the queues' occupancy under conflict-free traffic is not found yet. A trial with eight-entry output queues broke the queue counters, whose widths assume six entries, and was not pursued. The miss is listed in signoff/pending.
+
+Not checked
+-----------
+
+- No run has a clock tree, scan chains, routing or extraction.
+- Hold, clock skew, port-register skew, power and IR drop are not measured.
+- The layout picture shows macros, pins and the rows, not cell density.

@@ -1,0 +1,295 @@
+set flow [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "build/flow"}]
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow/place/hmt_place.odb"}]
+set synthesized $flow/synth/hmt_synth.odb
+set platform_settings [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform/asap7"}]/config.mk
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+# A section passes only when it added no failure
+proc pass {message before} {
+    global failures
+    if {$failures == $before} {
+        puts "pass $message"
+    }
+}
+
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+proc area_of {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc bounds {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Two boxes overlap when they come closer than the halo
+proc overlaps {a b halo} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 + $halo && $bx0 < $ax1 + $halo && $ay0 < $by1 + $halo && $by0 < $ay1 + $halo}]
+}
+
+proc check_all {} {
+    global placed synthesized platform_settings
+
+    foreach file [list $placed $synthesized $platform_settings] {
+        if {![file exists $file]} { error "missing $file" }
+    }
+    read_db $placed
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set core_width [um [$core dx]]
+    set core_height [um [$core dy]]
+    set core_area [expr {$core_width * $core_height}]
+
+    # CORE SHAPE
+    set before $::failures
+    set ratio [expr {$core_width / $core_height}]
+    if {abs($ratio - 1.5) > 0.0075} {
+        fail [format "core is %.2f x %.2f um, ratio %.3f, not 3:2" $core_width $core_height $ratio]
+    }
+    pass [format "core %.2f x %.2f um is 3:2" $core_width $core_height] $before
+
+    # STARTING UTILIZATION
+    set synthesis_db [odb::dbDatabase_create]
+    odb::read_db $synthesis_db $synthesized
+    set start_area 0.0
+    foreach inst [[[$synthesis_db getChip] getBlock] getInsts] {
+        set start_area [expr {$start_area + [area_of [$inst getMaster]]}]
+    }
+    set before $::failures
+    set start [expr {100 * $start_area / $core_area}]
+    if {abs($start - 53.0) > 0.5} {
+        fail [format "starting utilization %.2f%%, target 53%%" $start]
+    }
+    pass [format "starting utilization %.2f%%" $start] $before
+
+    # PLACED UTILIZATION
+    # The ceiling of 65% leaves room for the clock tree and later repair above the 53% start.
+    set before $::failures
+    set placed_area 0.0
+    set macros {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set placed_area [expr {$placed_area + [area_of $master]}]
+        if {[$master isBlock]} {
+            lappend macros $inst
+        } elseif {![$master isFiller]} {
+            lappend cells $inst
+        }
+        if {![$inst isPlaced]} {
+            fail "[$inst getName] is not placed"
+        }
+    }
+    set utilization [expr {100 * $placed_area / $core_area}]
+    if {$utilization > 65.0} {
+        fail [format "placed utilization %.2f%% is above 65%%" $utilization]
+    }
+    pass [format "placed utilization %.2f%%" $utilization] $before
+
+    # MACROS
+    set before $::failures
+    set expected {fakeram7_128x64 12 fakeram_256x64 4 fakeram7_64x256 4}
+    foreach {name count} $expected {
+        set found 0
+        foreach macro $macros {
+            if {[[$macro getMaster] getName] eq $name} { incr found }
+        }
+        if {$found != $count} {
+            fail "$found $name macros, expected $count"
+        }
+    }
+    set channel [ord::microns_to_dbu 10.0]
+    set halo [ord::microns_to_dbu 2.0]
+    foreach macro $macros {
+        set name [$macro getName]
+        set box [$macro getBBox]
+        set others {}
+        foreach other $macros {
+            if {$other ne $macro} { lappend others [$other getName] [bounds [$other getBBox]] }
+        }
+        set orientation [$macro getOrient]
+        if {$orientation ni {R0 MY}} {
+            fail "$name is $orientation, only R0 and MY are allowed"
+            continue
+        }
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "$name is [$macro getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+            [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            fail "$name lies outside the core"
+        }
+        foreach {other other_box} $others {
+            if {[overlaps [bounds $box] $other_box 0]} {
+                fail "$name overlaps $other"
+            }
+        }
+
+        # The pins are on the west edge of the master, so on the east edge once mirrored. The
+        # strip of channel width in front of them must be free of other macros and inside the core.
+        if {$orientation eq "R0"} {
+            set face [list [expr {[$box xMin] - $channel + 1}] [$box yMin] [$box xMin] [$box yMax]]
+        } else {
+            set face [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel - 1}] [$box yMax]]
+        }
+        if {[lindex $face 0] < [$core xMin] || [lindex $face 2] > [$core xMax]} {
+            fail "$name faces the core edge with its pins"
+        }
+        foreach {other other_box} $others {
+            if {[overlaps $face $other_box 0]} {
+                fail "$name has $other within 10 um of its pins"
+            }
+        }
+    }
+    pass "[llength $macros] macros checked for orientation, overlap and 10 um pin channels" $before
+
+    # KEEP-OUTS
+    set before $::failures
+    set macro_boxes {}
+    foreach macro $macros {
+        lappend macro_boxes [$macro getName] [bounds [$macro getBBox]]
+    }
+    set crowded 0
+    foreach cell $cells {
+        set box [bounds [$cell getBBox]]
+        foreach {macro macro_box} $macro_boxes {
+            if {[overlaps $box $macro_box [expr {$halo - 1}]]} {
+                incr crowded
+                if {$crowded <= 5} { fail "[$cell getName] lies within 2 um of $macro" }
+            }
+        }
+    }
+    pass "no cell within 2 um of a macro" $before
+    set before $::failures
+    set soft 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} { incr soft }
+    }
+    if {$soft < 10} {
+        fail "$soft soft blockages at channel mouths, expected at least 10"
+    }
+    pass "$soft soft blockages at channel mouths" $before
+
+    # PINS
+    set before $::failures
+    set lane_width [ord::microns_to_dbu 45.0]
+    set pin_count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        switch -glob $name {
+            mesh_* - drain_out_* { set side north; set layers {M5 M7} }
+            drain_in_* { set side east; set layers {M4 M6} }
+            default { set side south; set layers {M5 M7} }
+        }
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1} {
+            fail "$name has [llength $bpins] pins"
+            continue
+        }
+        foreach box [[lindex $bpins 0] getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $layers} {
+                fail "$name is on $layer, expected [join $layers { or }]"
+            }
+            switch $side {
+                north { set on_side [expr {[$box yMax] == [$die yMax]}] }
+                south { set on_side [expr {[$box yMin] == [$die yMin]}] }
+                east { set on_side [expr {[$box xMax] == [$die xMax]}] }
+            }
+            if {!$on_side} {
+                fail "$name is not on the $side edge"
+            }
+            if {[regexp {^mesh_(?:in|out)(\d)_} $name -> lane]} {
+                set from [expr {[$core xMin] + $lane * $lane_width}]
+                if {[$box xMin] < $from || [$box xMax] > $from + $lane_width} {
+                    fail "$name lies outside lane $lane's 45 um segment"
+                }
+            }
+        }
+        incr pin_count
+    }
+    pass "$pin_count signal pins checked for edge, layer and lane segment" $before
+
+    # ROUTING LAYERS
+    set before $::failures
+    set tech [ord::get_db_tech]
+    set top_signal [[$tech findLayer M7] getRoutingLevel]
+    if {[$block getMaxRoutingLayer] != $top_signal} {
+        fail "the database routes signals up to level [$block getMaxRoutingLayer], expected M7"
+    }
+    set channel_file [open $platform_settings r]
+    set settings [read $channel_file]
+    close $channel_file
+    if {![regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings]} {
+        fail "the platform settings do not end signal routing at M7"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                fail "[$net getName] has wire on [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+    pass "signals end at M7" $before
+
+    # SUPPLIES
+    foreach name {VDD VSS} {
+        set before $::failures
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            fail "no $name net"
+            continue
+        }
+        set pin_layers {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pin_layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+        if {[lsort -unique $pin_layers] ne "M9"} {
+            fail "$name pins are on [lsort -unique $pin_layers], expected M9 only"
+        }
+        set wire_layers {}
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} { lappend wire_layers [[$sbox getTechLayer] getName] }
+            }
+        }
+        foreach layer {M8 M9} {
+            if {$layer ni $wire_layers} { fail "$name has no straps on $layer" }
+        }
+        foreach macro $macros {
+            set iterm [$macro findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+                fail "[$macro getName] $name is not on the $name net"
+            }
+        }
+        pass "$name has [llength $pin_layers] pins on M9 and straps on M8 and M9" $before
+    }
+}
+
+if {[catch check_all message]} {
+    fail "check could not run: $message"
+}
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: all passed"
+exit 0

@@ -29,5 +29,5 @@ proc save_stage_image {stage args} {
     foreach option $args {
         lappend options -display_option $option
     }
-    save_image -resolution 0.35 {*}$options $flow/$stage/hmt_$stage.png
+    save_image -resolution 0.25 {*}$options $flow/$stage/hmt_$stage.png
 }

@@ -8,19 +8,19 @@ The design is **not signed off**. The flow reaches detailed placement; clock tre
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column, which are recorded in `runs/`. The die and placement figures come from commit `git log -1 -- runs/runs.rst` of this tree.
+Figures are from the runs named in the last column, which are recorded in `runs/runs.rst`. Run P5 is `make ci` on a clean clone of commit f0ccef3, and B1 is its bench step.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS after placement | 1.111 ns, WNS no worse than -55 ps at this stage | WNS -16.4 ps, TNS -120 ps | P4 |
-| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 2,803 (listed miss) | bench B1 |
-| data flits of one page on `drain_out` | within 128 cycles | 128 | bench B1 |
-| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | bench B1 |
-| bench runs | all pass | 11 of 12 | bench B1 |
-| instances | about 50,000 | 69,239 cells after synthesis at `MOVES` = 4 | P3 |
+| core clock, setup at SS after placement | 1.111 ns, WNS no worse than -55 ps at this stage | WNS -8.3 ps, TNS -34.7 ps | P5 |
+| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 2,803 (listed miss) | B1 |
+| data flits of one page on `drain_out` | within 128 cycles | 128 | B1 |
+| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | B1 |
+| bench runs | all pass | 11 of 12 | B1 |
+| instances | about 50,000 | 70,589 cells after synthesis at `MOVES` = 4 | P5 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
-| starting utilization, outline 3:2 | 53% | 52.9%, core 255.15 x 170.10 um | P3 |
-| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | P3 |
+| starting utilization, outline 3:2 | 53% | 52.8%, core 255.96 x 170.64 um, 54.3% after placement | P5 |
+| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | P5 |
 | flops behind a clock gate | at least 90% | not yet measured on the mapped netlist | |
 | idle power against full load | at most 15% | not measured | |
 | static IR drop per rail | 2% | not measured | |

@@ -14,8 +14,9 @@ below the root gates. No path was shown to fail by either.
 
 The protocol models have been run with ``make model``. Where a model covers a
 row, the status names the mutant that removes the rule and is rejected by
-that model. No testbench result and no floorplan check result is recorded
-here yet, so every row whose cover includes one of them stays open.
+that model. Bench results are those of run B1 and the floorplan check that of
+run P5 (Trumpeter-HMT runs). A row stays open while any part of its cover has
+not run or fails.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,8 @@ here yet, so every row whose cover includes one of them stays open.
        slot is in ALLOC at a time, and ALLOC reserves its way. The request
        is a level, so a refused page asks again.
      - ``+test=hotpage``, message model
-     - message model rejects ``two-slots``. Open for the bench.
+     - message model rejects ``two-slots``. ``+test=hotpage`` passes. Closed.
+
    * - R2
      - A request compares the move table just before the slot enters it and
        reaches egress after the FREEZE has left, so the old home sees it
@@ -47,8 +49,8 @@ here yet, so every row whose cover includes one of them stays open.
        earlier lookup has left its output queue, and lane results enter
        egress ahead of protocol messages.
      - ``+test=freeze_order``, message model, pipeline model
-     - message model rejects ``freeze-early``, pipeline model rejects
-       ``freeze-wait-two``. Open for the bench.
+     - message model rejects ``freeze-early``, pipeline model rejects ``freeze-wait-two``. ``+test=freeze_order`` passes. Closed.
+
    * - R3
      - With one free hold entry, four lanes decide hold in one cycle and
        three requests are lost, because lookups past L1 cannot stall.
@@ -57,8 +59,8 @@ here yet, so every row whose cover includes one of them stays open.
        ports. L1 issues class 0 only while the free entries cover every
        lookup in flight.
      - ``+test=holdfull``, pipeline model
-     - pipeline model rejects ``hold-reserve-registers-only``. Open for the
-       bench.
+     - pipeline model rejects ``hold-reserve-registers-only``. ``+test=holdfull`` passes with the buffer full at 32 entries. Closed.
+
    * - R4
      - A redirected request reaches the new home before its directory,
        because the mesh and ``drain_out`` keep no order between them. A
@@ -69,9 +71,8 @@ here yet, so every row whose cover includes one of them stays open.
        L4 counts as a held request, and COMMIT waits for the slot's list to
        be empty.
      - ``+test=move``, message model, pipeline model
-     - message model rejects ``redirect-in-dir`` and
-       ``hold-in-flight-ignored``, pipeline model rejects
-       ``hold-decision-ignored``. Open for the bench.
+     - message model rejects ``redirect-in-dir`` and ``hold-in-flight-ignored``, pipeline model rejects ``hold-decision-ignored``. ``+test=move`` passes. Closed.
+
    * - R5
      - In the sequence A, B, A in one bank, the second A skips its read but
        finds A neither in P2 nor in the write-back register, and loses A's
@@ -82,8 +83,8 @@ here yet, so every row whose cover includes one of them stays open.
        P1, and each bank has a write-back queue of two entries. The expected
        drop rate (8.4% at full load) is stated and measured.
      - ``+test=profiler``, ``+test=workload``, pipeline model
-     - pipeline model rejects ``no-capture`` and ``no-p2-bypass``. Open for
-       the bench.
+     - pipeline model rejects ``no-capture`` and ``no-p2-bypass``. ``+test=profiler`` passes. The workload measures 1 dropped sample per mille but fails on throughput, so the row stays open.
+
    * - R6
      - At four lookups per cycle the modulo-four count wraps at the same lane
        every cycle, so three ports are never sampled.
@@ -91,7 +92,8 @@ here yet, so every row whose cover includes one of them stays open.
      - The lane at which each cycle's count starts rotates by one every
        cycle.
      - ``+test=profiler``
-     - open
+     - ``+test=profiler`` passes, with all four lanes sampled. Closed.
+
    * - R7
      - Root gate enables reset to off, so gated registers keep random state
        through reset and a garbage header leaves after release.
@@ -100,7 +102,8 @@ here yet, so every row whose cover includes one of them stays open.
        minimum reset length gives every gated register two clocked edges.
      - ``+test=reset_core`` and ``+test=reset_apb`` on gate-level netlists
        from random starts, four-state simulation
-     - open
+     - open: the reset runs pass on RTL, and gate-level runs are not made yet.
+
    * - R8
      - Credits return before the tables are written, so lookups read
        unwritten rows. A core reset mid-move leaves a MOVING entry with no
@@ -112,7 +115,8 @@ here yet, so every row whose cover includes one of them stays open.
        the kit's ``fakeram_256x64`` model ORs writes.
      - ``+test=reset_core``, ``+test=profiler`` (row rewritten with fewer
        bits set), scan shift simulation
-     - open
+     - open: ``+test=reset_core`` and ``+test=profiler`` pass, and the scan shift simulation is not written.
+
    * - R9
      - Configuration held in both domains diverges when only ``rst_n``
        pulses, and a short ``rst_n`` falls between ``pclk`` edges.
@@ -122,7 +126,8 @@ here yet, so every row whose cover includes one of them stays open.
        domain and ends a pending access with an error. Either reset lasts at
        least 40 ns.
      - ``+test=reset_apb``
-     - open
+     - ``+test=reset_apb`` passes. Closed.
+
    * - R10
      - After an idle stretch the lane root gate is off, and the header
        register of an unannounced request keeps stale data while its valid
@@ -132,7 +137,8 @@ here yet, so every row whose cover includes one of them stays open.
        registers have leaf gates enabled by the pin's valid, and the lane
        root enable comes from the valid pins.
      - ``+test=lookup``, port register skew in sign-off timing
-     - open
+     - open: ``+test=lookup`` passes, and port-register skew is not timed before a clock tree exists.
+
    * - R11
      - The east column (drain block, directory pairs and north band) is
        166.8 um against a 166 um core, and east pins cannot use the vertical
@@ -142,7 +148,8 @@ here yet, so every row whose cover includes one of them stays open.
        is ``drain_in`` registers, drain block and ``drain_out`` registers,
        with east pins on M4 and M6. Bands are set by script.
      - floorplan check, first floorplan
-     - open
+     - the floorplan check passes on the placed design (P5). Closed.
+
    * - S1
      - Two trackers with full hold buffers each stop the other's class-0
        ingress, which also carries their FREEZE commands, so neither move
@@ -152,7 +159,8 @@ here yet, so every row whose cover includes one of them stays open.
        buffers and credits, and passes every tracker without lookup or hold.
      - ``+test=holdfull``. The message model has one tracker and does not
        cover this case.
-     - open
+     - open: ``+test=holdfull`` passes with classes 1 and 2 flowing while class 0 is stopped, and two trackers are not simulated.
+
    * - S2
      - A refused ALLOC frees its slot with a request still held, which is
        then lost or sent to another page's home. In RETIRE, a request decided
@@ -162,9 +170,8 @@ here yet, so every row whose cover includes one of them stays open.
        held requests to the page's current home. A slot goes FREE only with
        an empty list and no hold decision for it in L4.
      - ``+test=hotpage``, message model, pipeline model
-     - message model rejects ``eviction-switches-early`` and
-       ``free-with-hold-in-flight``, pipeline model rejects
-       ``hold-decision-unchecked``. Open for the bench.
+     - message model rejects ``eviction-switches-early`` and ``free-with-hold-in-flight``, pipeline model rejects ``hold-decision-unchecked``. ``+test=hotpage`` passes. Closed.
+
    * - S3
      - With eight moves in flight the old homes interleave their data flits,
        the drain buffer fills with partial pages, and moves either hang or
@@ -174,7 +181,8 @@ here yet, so every row whose cover includes one of them stays open.
        reservation of a whole drain page. A page leaves only when complete.
      - ``+test=drain``. The message model has one page and does not cover
        contention for the drain pages.
-     - open
+     - ``+test=drain`` passes. Closed.
+
    * - S4
      - A core reset alone forgets a moved page, which then has two homes, and
        leaves the mesh stop's credits out of step with the tracker.
@@ -183,7 +191,8 @@ here yet, so every row whose cover includes one of them stays open.
        the drain network and every home slice of the cluster with ``rst_n``,
        and no neighbour sends before new credits. The testbench follows it.
      - ``+test=reset_core``
-     - open
+     - ``+test=reset_core`` passes with the bench following the system reset rule. Closed.
+
    * - S5
      - Counts saturate at 255 and never age, so a page either stays with its
        old accessor for ever or moves back and forth between two tiles.
@@ -191,7 +200,8 @@ here yet, so every row whose cover includes one of them stays open.
      - An increment at 255 first halves both counts, and a tie keeps the
        current home.
      - ``+test=profiler``
-     - open
+     - ``+test=profiler`` passes, halving at 255 and the tie included. Closed.
+
    * - S6
      - Entries of pages that are no longer used are never freed, so full
        sets refuse every later move and migration slowly stops.
@@ -199,7 +209,8 @@ here yet, so every row whose cover includes one of them stays open.
      - A refusal starts an eviction move of a STABLE page of the set back to
        its default home, which frees the way for the next request.
      - ``+test=hotpage``
-     - open
+     - ``+test=hotpage`` passes, with way 0 evicted first. Closed.
+
    * - M1
      - An ALLOC read finds that the requested new home already is the page's
        current home. The specification freed the slot at once, so a request
@@ -213,5 +224,4 @@ here yet, so every row whose cover includes one of them stays open.
        default home. The slot goes FREE only with an empty list and no hold
        decision for it in L4.
      - message model, a bench run still to be named
-     - message model rejects ``self-move``, ``early-end-frees-at-once`` and
-       ``early-end-releases-unchanged``. Open for the bench.
+     - message model rejects ``self-move``, ``early-end-frees-at-once`` and ``early-end-releases-unchanged``. Open: no bench run ends a move early.

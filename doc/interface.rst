@@ -302,7 +302,8 @@ in each port.
      - Credit returned
    * - lane queue, class 0
      - 4
-     - When the request issues from L1 into the pipeline.
+     - When the request issues from L1 into the pipeline, in step with the
+       other lanes (see below).
    * - class-1 buffer
      - 2
      - When the message leaves on ``mesh_out``, or when an answer is
@@ -348,6 +349,17 @@ request per cycle in each lane. The same neighbour carries two pass-through
 messages in every five cycles in each class and lane, and one ``drain_in``
 flit per cycle. The testbench models the mesh stop and the homes this way. A
 message of class 3 takes no credit and returns none.
+
+Class-0 credits return in step across the lanes. In a cycle in which any
+lane holds a class-0 request that has not issued yet (in its port register or
+lane queue) and owes no class-0 credit, no lane returns a class-0 credit.
+Otherwise every lane that owes one returns it in that cycle. A lane whose
+neighbour holds all four of its class-0 credits never holds the others back.
+The rule keeps the lanes in step, so that requests that a neighbour sends in
+one cycle on distinct banks and ports reach L1 together and meet no conflict.
+Note that a lane that waits at L1, for a bank or for the issue rules, delays
+the class-0 credits of the other lanes, and the pulse times in the table
+above hold only while no lane waits.
 
 In the other direction, a pulse on ``mesh_outL_credit`` or
 ``drain_out_credit`` sampled at edge *m* can be used by a message or flit
@@ -446,7 +458,9 @@ A lane issues a class-0 request from L1 only when both hold:
 - The hold buffer has at least as many free entries as there are class-0
   requests in flight in all lanes, counting the ones that issue in the same
   cycle. A request is in flight from its issue until its decision is written
-  to the hold buffer or an output queue.
+  to the hold buffer or an output queue. While a slot waits for nothing but
+  its held requests, this rule counts the hold buffer as full (see Hold lists
+  under sustained traffic).
 - The lane's output queue (6 entries) has at least as many free entries as
   the lane's own class-0 requests in flight, counting the one that issues.
 
@@ -469,7 +483,10 @@ Order
 Each output port takes at most one message per cycle, chosen round robin
 among the ready sources: the four lanes' output queue heads, the four lanes'
 class-1 and class-2 buffers, the hold buffer's release and the sequencer's
-commands (FREEZE, GRANT).
+commands (FREEZE, GRANT). Among the output queue heads that are ready for one
+port, only those of the lanes with the most entries in their output queues
+take part. The queues of the lanes then even out, and once they are equal,
+results decided in one cycle reach the ports together.
 
 Moves
 =====
@@ -496,7 +513,8 @@ A move that is not refused goes as follows.
    pages is reserved for it, the tracker sends GRANT to the old home. Only
    then does the old home send the page's 128 data flits, the last with the
    last bit set. Pages are reserved in the order in which FREEZE_ACKs
-   arrive. FREEZE_ACKs of one cycle are ordered by lane, lane 0 first.
+   arrive. Slots whose FREEZE_ACKs arrive in the same cycle are ordered by
+   slot number, lowest first, whichever lanes the answers came on.
 5. DIR. When the slot has its FREEZE_ACK and all 16 directory flits, the
    tracker sends on ``drain_out`` a descriptor flit that it builds, followed
    by the 16 directory flits in the order received.
@@ -537,18 +555,25 @@ Move requests and ALLOC
   slot keeps the page in the move table, so new requests for the page are
   held, and releases every request held for it to the page's current home
   in arrival order. A released request is redirected when the current home
-  is not the default home, and passes unchanged otherwise. The slot goes
-  FREE when its list is empty and no hold decision for it is in an L4
-  register.
+  is not the default home, and passes unchanged otherwise. When the list is
+  empty and no hold decision for the slot is in an L4 register, the slot
+  enters RETIRE and goes FREE as in step 9.
 - If neither a way holding the page nor a free way is found, the move is
   refused and counted in MOVES_REFUSED. The slot keeps the page in the move
   table and releases held requests to the current home in the same way,
   including those that arrive meanwhile. When the list is empty and no hold
-  decision for the slot is in an L4 register, the slot either goes FREE or,
-  if a way of the set holds a STABLE entry not reserved by another slot (way
-  0 before way 1), starts an eviction move of that page back to its default
-  home, beginning again in ALLOC. An eviction move is an ordinary move in
-  every other respect.
+  decision for the slot is in an L4 register, the slot enters RETIRE and
+  goes FREE as in step 9. If a way of the set holds a STABLE entry not
+  reserved by another slot (way 0 before way 1), the same slot then starts
+  an eviction move of that page back to its default home, beginning again in
+  ALLOC as soon as it may be allocated again. An eviction move is an ordinary
+  move in every other respect.
+- A refused or early-ended slot spends 3 cycles in RETIRE before FREE
+  because lanes read the slot's phase at L3 and decide at L4. A lookup that
+  read ALLOC in the slot's last ALLOC cycle decides hold one cycle later. In
+  RETIRE the slot is still in the move table when that decision reaches an
+  L4 register, where it keeps the slot from going FREE, so the held request
+  is never left in the list of a free slot.
 - Turning CTRL.moves_enable off stops new moves only. Moves in flight, and
   eviction moves started by a refusal, run to the end.
 
@@ -1039,14 +1064,25 @@ or resource, or says that the order is free.
    * - APB access against both resets
      - As for ``rst_n``, once ``preset_n`` has been released.
 
-Known weakness
---------------
+Hold lists under sustained traffic
+----------------------------------
 
-COMMIT, and the FREE of a refused or early-ended slot, wait until the slot
-has no held requests. Requests for the page that is moving are held while any are held,
-and the hold buffer releases one message per cycle at most, which the output
-port can slow further. If requests for that one page keep arriving at least
-as fast as they are released, the list never empties and the move does not
-finish. Class 0 is then stopped only when the hold buffer is full, so the
-tracker keeps working for other pages. This is not fixed in the design, and
-the testbench records how long moves stay in COMMIT under the workload.
+COMMIT, RETIRE and the end of a refused or early-ended ALLOC wait until the
+slot has no held requests. Requests for the moving page are held while any
+are held, and the hold buffer releases one message per cycle at most, which
+the output port can slow further. Requests for that one page that arrive at
+least as fast as they are released would keep the list from emptying, and
+the move would never finish.
+
+To avoid this livelock, L1 stops issuing class 0 in every lane while a slot
+waits for nothing but its held requests, until the list has drained:
+
+- in COMMIT, once the slot has its DATA_ACK,
+- in RETIRE, once its 3 cycles are over,
+- at the end of a refused or early-ended ALLOC.
+
+The first issue rule then counts the hold buffer as full, from the cycle after
+the slot starts to wait until the cycle after its list is empty and no hold
+decision for it is in an L4 register. Classes 1 and 2 flow on. Requests for
+other pages also wait at L1 meanwhile. The testbench records how long moves
+stay in COMMIT under the workload.

@@ -18,8 +18,8 @@ verification needs, is in the Trumpeter-HMT interface. This document gives
 the design behind it, its sizes and how it is built and checked. The move
 protocol has been checked in two protocol models. The RTL has had a first
 synthesis and a first floorplan, and each figure below that comes from
-them names its run. Other figures are first estimates from this plan. No
-testbench result is given here yet.
+them names its run, as does every testbench figure. Other figures are first
+estimates from this plan.
 
 Data flow
 =========
@@ -125,6 +125,29 @@ queue must have room for the lane's four lookups in flight and the one that
 issues, and one more for an entry waiting for its port, so it has
 4 + 1 + 1 = 6 entries.
 
+Four lookups per cycle also need the lanes to stay in step. A neighbour can
+make the requests of one cycle conflict-free, but once a lane falls a cycle
+behind (a sequencer table access on its bank, an issue rule, a held request
+or a command taking its port), its requests meet those of the other lanes at
+the banks and at the ports. Four first-in, first-out queues whose heads
+contend in this way settle near 70% of full rate, and the neighbour keeps
+every lane queue topped up, so they never fall back into step by themselves
+(run B1, 2,803 lookups per 1,000 cycles). Two rules bring the
+lanes back into step:
+
+- Class-0 credits return in the same cycle in every lane. While one lane
+  holds a request that has not issued and owes no credit, no lane returns
+  one, so the lanes that are ahead drain and the next requests of the
+  neighbour arrive together.
+- At each output port, only the lane heads of the longest output queues
+  take part in the round robin. The queues even out, and the heads of equal
+  queues were decided in the same cycle.
+
+The cost is 12 flops (a 3-bit count per lane of the credits that the
+neighbour holds) and the queue comparators of the port arbiters. The
+coupling means that a lane waiting at L1 also delays the class-0 credits of
+the other lanes.
+
 Profiler
 --------
 
@@ -198,11 +221,14 @@ When the ALLOC read gives an old home equal to the requested new home, the
 move ends early. It ends like a refusal but is not counted in
 MOVES_REFUSED. A refused or early-ended slot keeps the page in the move table
 and holds new requests for it. Held requests are released to the page's
-current home, redirected when that is not the default home. The slot goes
-FREE only when its list is empty and no hold decision for it is in an L4
-register, and a refused slot may start an eviction move of a STABLE page of
-the same set instead. GRANT is sent once a slot has its FREEZE_ACK and a
-drain page. The full rules are in the Trumpeter-HMT interface (Moves).
+current home, redirected when that is not the default home. When its list is
+empty and no hold decision for it is in an L4 register, the slot leaves
+through three cycles of RETIRE before FREE, because lanes read the phase at
+L3, and a hold decision from a lookup that read ALLOC could otherwise be
+stranded in the list of a free slot. A refused slot may then start an
+eviction move of a STABLE page of the same set. GRANT is sent once a slot has
+its FREEZE_ACK and a drain page. The full rules are in the Trumpeter-HMT
+interface (Moves).
 
 Hold buffer
 -----------
@@ -218,10 +244,13 @@ has its own first-in, first-out list, and the buffer has four write ports and
 one release per cycle.
 
 Because COMMIT waits for an empty list, a steady stream of requests for the
-moving page at the release rate or above keeps the move from finishing. This
-weakness is not fixed. It is described in the Trumpeter-HMT interface (Where
-requests meet), and the workload run records the time that moves spend in
-COMMIT.
+moving page at the release rate or above would keep the move from finishing.
+While a slot waits for nothing but its list, L1 therefore stops issuing
+class 0 in every lane until the list has drained. This prevents the livelock
+under sustained traffic to a moving page, at the cost of a pause of class 0
+for other pages. The rule is given in the Trumpeter-HMT interface (Hold lists
+under sustained traffic), and the workload run records the time that moves
+spend in COMMIT.
 
 Transfer buffers
 ----------------
@@ -627,8 +656,8 @@ Verification plan
 
 The testbench is self-checking and is written from the Trumpeter-HMT
 interface by someone other than the RTL's author, against a reference model
-of the pins. In run B1 (Trumpeter-HMT runs) eleven of the twelve runs pass
-and the workload misses its throughput figure. The bench has these runs:
+of the pins. In run B2 (Trumpeter-HMT runs) all twelve runs pass and the
+workload reaches 4,000 lookups per 1,000 cycles. The bench has these runs:
 
 .. list-table::
    :header-rows: 1

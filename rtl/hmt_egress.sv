@@ -177,11 +177,23 @@ module hmt_egress
     end
   end
 
+  // LONGER QUEUES
+  // Among lane heads for one port, the lane with the most queued results goes first. The lanes'
+  // queues then even out, and aligned traffic has no port conflict once they are equal.
+  logic [LANES-1:0][LANES-1:0] queue_longer;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_longer
+    for (genvar m = 0; m < LANES; m++) begin : g_other
+      assign queue_longer[n][m] = (queue_count[m] > queue_count[n]);
+    end
+  end
+
   // PORTS
   logic [LANES-1:0][SOURCES-1:0] port_grants;
 
   for (genvar p = 0; p < LANES; p++) begin : g_port
     logic [SOURCES-1:0] requests;
+    logic [SOURCES-1:0] eligible;
     logic [SOURCES-1:0] priority_mask;
     logic [SOURCES-1:0] masked;
     logic [SOURCES-1:0] candidates;
@@ -200,11 +212,19 @@ module hmt_egress
       end
     end
 
+    // Lane heads behind a longer queue wait
+    always_comb begin
+      eligible = requests;
+      for (int n = 0; n < LANES; n++) begin
+        eligible[n] = requests[n] & ((requests[LANES-1:0] & queue_longer[n]) == '0);
+      end
+    end
+
     // Round robin from the source after the last one granted
     always_comb begin
       logic found;
-      masked = requests & priority_mask;
-      candidates = (masked != '0) ? masked : requests;
+      masked = eligible & priority_mask;
+      candidates = (masked != '0) ? masked : eligible;
       grant = '0;
       found = 1'b0;
       for (int i = 0; i < SOURCES; i++) begin

@@ -75,6 +75,12 @@ module hmt_ingress
 
   assign hold_admit = (7'(hold_free_count) > 7'(lookups_total) + 7'(LANES - 1));
 
+  // CLASS-0 CREDIT RETURN
+  logic [LANES-1:0] request_lagging;
+  logic request_credit_allow;
+
+  assign request_credit_allow = ~(|request_lagging);
+
   // HOLD DECISIONS IN FLIGHT
   logic [MOVES-1:0] slot_held;
 
@@ -104,6 +110,8 @@ module hmt_ingress
       .mesh_in_vc(mesh_in_vc[n]),
       .mesh_in_hdr(mesh_in_hdr[n]),
       .mesh_in_credit(mesh_in_credit[n]),
+      .request_lagging(request_lagging[n]),
+      .request_credit_allow(request_credit_allow),
       .hold_admit(hold_admit),
       .oq_free(oq_free[n]),
       .lookups_in_flight(lookups_in_flight[n]),

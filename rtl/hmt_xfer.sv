@@ -234,43 +234,59 @@ module hmt_xfer
   end
 
   // DRAIN OUT SCHEDULE
-  // One burst at a time: a page of data once it is whole and its slot is in DRAIN, else the
-  // descriptor and directory of a slot in DIR. A page leaves in 128 cycles when credits allow.
+  // One burst at a time, the lowest ready slot first: a page of data once it is whole and its
+  // slot is in DRAIN, or the descriptor and directory of a slot in DIR. A slot is never ready
+  // for both. A page leaves in 128 cycles when credits allow.
   logic out_busy;
   logic out_is_data;
   logic [SLOT_W-1:0] out_slot;
   logic out_page;
   logic [ROW_W-1:0] out_index;
   logic [1:0] data_ready;
+  logic [MOVES-1:0] slot_data_ready;
   logic [MOVES-1:0] directory_ready;
   logic start_data;
   logic start_directory;
-  logic [SLOT_W-1:0] directory_slot;
+  logic start_page;
+  logic [SLOT_W-1:0] start_slot;
   logic out_last;
   logic issue_last;
   logic read_blocked;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      data_ready[p] = 1'b0;
-      for (int s = 0; s < MOVES; s++) begin
-        if (page_busy[p] && (page_fill[p] == PAGE_FULL) && (page_owner[p] == SLOT_W'(s)) && (mt_phase[s] == PHASE_DRAIN)) begin
-          data_ready[p] = 1'b1;
-        end
-      end
+      data_ready[p] = page_busy[p] && (page_fill[p] == PAGE_FULL);
     end
 
-    directory_slot = '0;
-    for (int s = MOVES - 1; s >= 0; s--) begin
+    for (int s = 0; s < MOVES; s++) begin
+      slot_data_ready[s] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (data_ready[p] && (page_owner[p] == SLOT_W'(s)) && (mt_phase[s] == PHASE_DRAIN)) begin
+          slot_data_ready[s] = 1'b1;
+        end
+      end
+
       directory_ready[s] = (mt_phase[s] == PHASE_DIR) && (directory_count[s] == DIRECTORY_FULL) && !burst_done[s];
-      if (directory_ready[s]) begin
-        directory_slot = SLOT_W'(s);
+    end
+  end
+
+  // lowest ready slot and the page it owns
+  logic ready_is_data;
+
+  always_comb begin
+    start_slot = '0;
+    ready_is_data = 1'b0;
+    for (int s = MOVES - 1; s >= 0; s--) begin
+      if (slot_data_ready[s] || directory_ready[s]) begin
+        start_slot = SLOT_W'(s);
+        ready_is_data = slot_data_ready[s];
       end
     end
   end
 
-  assign start_data = !out_busy && (|data_ready);
-  assign start_directory = !out_busy && !(|data_ready) && (|directory_ready);
+  assign start_page = page_busy[1] && (page_owner[1] == start_slot);
+  assign start_data = !out_busy && (|slot_data_ready) && ready_is_data;
+  assign start_directory = !out_busy && (|directory_ready) && !ready_is_data;
 
   assign out_last = out_is_data ? (out_index == ROW_W'(DATA_FLITS - 1)) : (out_index == ROW_W'(DIR_FLITS));
 
@@ -306,12 +322,12 @@ module hmt_xfer
   always_ff @(posedge xfer_clk) begin
     if (start_data) begin
       out_is_data <= 1'b1;
-      out_page <= !data_ready[0];
-      out_slot <= data_ready[0] ? page_owner[0] : page_owner[1];
+      out_page <= start_page;
+      out_slot <= start_slot;
       out_index <= '0;
     end else if (start_directory) begin
       out_is_data <= 1'b0;
-      out_slot <= directory_slot;
+      out_slot <= start_slot;
       out_index <= '0;
     end else if (issue) begin
       out_index <= out_index + 1'b1;

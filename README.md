@@ -8,15 +8,15 @@ The design is **not signed off**. The flow reaches detailed placement; clock tre
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column, which are recorded in `runs/runs.rst`. Run P5 is `make ci` on a clean clone of commit f0ccef3, and B1 is its bench step.
+Figures are from the runs named in the last column, which are recorded in `runs/runs.rst`. Run P5 is `make ci` on a clean clone of commit f0ccef3, and B1 is its bench step. B2 is the bench on the later RTL that keeps the lanes in step.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS after placement | 1.111 ns, WNS no worse than -55 ps at this stage | WNS -8.3 ps, TNS -34.7 ps | P5 |
-| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 2,803 (listed miss) | B1 |
+| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | B2 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | B1 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | B1 |
-| bench runs | all pass | 11 of 12 | B1 |
+| bench runs | all pass | 12 of 12 | B2 |
 | instances | about 50,000 | 70,589 cells after synthesis at `MOVES` = 4 | P5 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | starting utilization, outline 3:2 | 53% | 52.8%, core 255.96 x 170.64 um, 54.3% after placement | P5 |

@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to
 R11 are the faults of that review. S1 to S6 are the cases of a second review
 of the plan. M1 is a fault in the specification that the message model found
-(Trumpeter-HMT protocol models, Findings). Each was fixed in the
+(Trumpeter-HMT protocol models, Findings). C1 to C3 are the faults of a
+review of the change that keeps the lanes in step (run B2), given the
+requirements, the plan and the specification. Each was fixed in the
 Trumpeter-HMT specification and plan and in the Trumpeter-HMT interface, or
 settled there as a rule. No requirement was eased. The review also corrected
 the flop overhead at SS to about 150 ps and applied OCV to the clock paths
@@ -225,3 +227,40 @@ not run or fails.
        decision for it in L4.
      - message model, a bench run still to be named
      - message model rejects ``self-move``, ``early-end-frees-at-once`` and ``early-end-releases-unchanged``. Open: no bench run ends a move early.
+
+   * - C1
+     - Lanes 1 to 3 keep port 0 busy with three to five queued entries each,
+       and lane 0 queues one request for port 0 and one for the idle port 1.
+       The longest-queue-first arbiter never admits lane 0's head, so both
+       requests wait for ever, and a FREEZE whose snapshot holds them waits
+       too.
+     - high
+     - A head that was ready and not taken for three cycles is exempt from
+       the longest-queue rule until it leaves, so a head whose port has a
+       credit in every cycle leaves within 17 cycles at the head.
+     - a bench run with three lanes saturating one port and one request on
+       the fourth
+     - Fixed in the RTL (run B3). A scratch simulation of the case gave 9
+       cycles. Open: no bench run has the case.
+
+   * - C2
+     - One port's class-2 credits return once in ten cycles. The lane whose
+       traffic goes there is refused by its own output-queue rule, counts as
+       lagging and holds back every lane's class-0 credits, so all four lanes
+       run at a tenth of their rate.
+     - medium
+     - Only a lane that both issue rules would let issue counts as lagging.
+     - a bench run with one slow port
+     - Fixed in the RTL (run B3). A scratch simulation with port 0 never
+       credited returned 4,700 class-0 credits on each other lane where the
+       change before gave none. Open: no bench run has the case.
+
+   * - C3
+     - A request that loses its bank in the port register does not hold back
+       the other lanes' credits in that cycle, where the interface said it
+       did.
+     - low
+     - The interface now says that a port-register request counts from the
+       next cycle.
+     - specification
+     - Closed.

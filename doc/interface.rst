@@ -350,16 +350,18 @@ messages in every five cycles in each class and lane, and one ``drain_in``
 flit per cycle. The testbench models the mesh stop and the homes this way. A
 message of class 3 takes no credit and returns none.
 
-Class-0 credits return in step across the lanes. In a cycle in which any
-lane holds a class-0 request that has not issued yet (in its port register or
-lane queue) and owes no class-0 credit, no lane returns a class-0 credit.
-Otherwise every lane that owes one returns it in that cycle. A lane whose
-neighbour holds all four of its class-0 credits never holds the others back.
-The rule keeps the lanes in step, so that requests that a neighbour sends in
-one cycle on distinct banks and ports reach L1 together and meet no conflict.
-Note that a lane that waits at L1, for a bank or for the issue rules, delays
-the class-0 credits of the other lanes, and the pulse times in the table
-above hold only while no lane waits.
+Class-0 credits return in step across the lanes. A lane lags in a cycle when
+its lane queue holds a request, it owes no class-0 credit, and both issue
+rules (see Issue rules) pass for it. A request in the port register counts
+from the next cycle, when it is in the lane queue unless it issued at once.
+In a cycle in which any lane lags, no lane returns a class-0 credit.
+Otherwise every lane that owes one returns it in that cycle. The rule keeps
+the lanes in step, so that requests that a neighbour sends in one cycle on
+distinct banks and ports reach L1 together and meet no conflict. A lane that
+the issue rules refuse does not lag, so a port without credits, or a full
+hold buffer, never stops the class-0 credits of the other lanes. Note that a
+lane that waits at L1 for a bank delays the class-0 credits of the other
+lanes, and the pulse times in the table above hold only while no lane lags.
 
 In the other direction, a pulse on ``mesh_outL_credit`` or
 ``drain_out_credit`` sampled at edge *m* can be used by a message or flit
@@ -483,10 +485,20 @@ Order
 Each output port takes at most one message per cycle, chosen round robin
 among the ready sources: the four lanes' output queue heads, the four lanes'
 class-1 and class-2 buffers, the hold buffer's release and the sequencer's
-commands (FREEZE, GRANT). Among the output queue heads that are ready for one
-port, only those of the lanes with the most entries in their output queues
-take part. The queues of the lanes then even out, and once they are equal,
-results decided in one cycle reach the ports together.
+commands (FREEZE, GRANT). A source is ready when it has a message for the
+port and the port has a credit of the message's class. An output queue head
+that is ready waits while the head of a lane with more entries in its output
+queue is ready for the same port. The counts compared are those at the start
+of the cycle, so a result that reaches an empty queue counts as none. The
+queues of the lanes then even out, and once they are equal, results decided
+in one cycle reach the ports together.
+
+A head that has been ready and not taken in three cycles, for any reason, is
+exempt from the queue-length rule until it leaves. While it stays ready, the
+round robin then passes it over at most 13 times, once for each other source
+of the port. A head whose port has a class-2 credit in every cycle is
+therefore taken at the latest in its 17th cycle at the head of its queue, and
+is on ``mesh_out`` at the next edge.
 
 Moves
 =====
@@ -1035,10 +1047,11 @@ or resource, or says that the order is free.
        last destination. A freed slot is reused only after 3 cycles, so a
        lookup never sees another page's phase.
    * - Hold buffer full
-     - Class 0 stops at L1 in every lane, no credits of class 0 return, and
-       nothing is lost. Classes 1 and 2 flow on, so answers reach the
-       sequencer and every move can finish. The hold buffer has
-       4 x ``MOVES`` + 16 entries, 32 in the built design.
+     - Class 0 stops at L1 in every lane, and a lane returns only the
+       class-0 credits that it already owes, so nothing is lost. Classes 1
+       and 2 flow on, so answers reach the sequencer and every move can
+       finish. The hold buffer has 4 x ``MOVES`` + 16 entries, 32 in the
+       built design.
    * - More moves than drain pages
      - The buffer holds two pages. Pages go to slots in FREEZE_ACK order, and
        a third slot gets GRANT only when a page frees, which is when its last

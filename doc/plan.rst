@@ -136,17 +136,25 @@ every lane queue topped up, so they never fall back into step by themselves
 lanes back into step:
 
 - Class-0 credits return in the same cycle in every lane. While one lane
-  holds a request that has not issued and owes no credit, no lane returns
-  one, so the lanes that are ahead drain and the next requests of the
-  neighbour arrive together.
-- At each output port, only the lane heads of the longest output queues
-  take part in the round robin. The queues even out, and the heads of equal
-  queues were decided in the same cycle.
+  has a queued request, owes no credit and passes the issue rules, no lane
+  returns one, so the lanes that are ahead drain and the next requests of
+  the neighbour arrive together. A lane that the issue rules refuse does not
+  hold the others back, because it waits then for its own output port or
+  for the hold buffer, and holding the others would spread one slow port to
+  every lane.
+- At each output port, a lane head waits while a lane with a longer output
+  queue is ready for the same port. The queues even out, and the heads of
+  equal queues were decided in the same cycle. A head that has been passed
+  over in three cycles is exempt until it leaves, so a short queue behind a
+  busy port is never starved and the round robin bounds every wait.
 
-The cost is 12 flops (a 3-bit count per lane of the credits that the
-neighbour holds) and the queue comparators of the port arbiters. The
-coupling means that a lane waiting at L1 also delays the class-0 credits of
-the other lanes.
+The order of each pair of queue lengths is registered. It is computed from
+the counts before the cycle's grants, which only select among four
+precomputed outcomes, so the path from the requests to the ``mesh_out``
+header registers gains no comparator. The cost is 20 flops (a 2-bit count
+per lane of the cycles its head has been passed over, and the 12 pair
+orders). The coupling means that a lane waiting at L1 for a bank also
+delays the class-0 credits of the other lanes.
 
 Profiler
 --------

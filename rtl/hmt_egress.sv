@@ -177,14 +177,71 @@ module hmt_egress
     end
   end
 
-  // LONGER QUEUES
-  // Among lane heads for one port, the lane with the most queued results goes first. The lanes'
-  // queues then even out, and aligned traffic has no port conflict once they are equal.
-  logic [LANES-1:0][LANES-1:0] queue_longer;
+  // QUEUE LENGTH ORDER
+  // A lane head waits while a lane with a longer queue asks for the same port, so the queues even
+  // out and aligned traffic meets no port conflict. A head that has waited three cycles with a
+  // credit is exempt until it leaves, so that a short queue is never starved.
+  logic [LANES-1:0][LANES-1:0] port_lane_requests;
+  logic [LANES-1:0] head_waiting;
+  logic [LANES-1:0][1:0] head_losses;
+  logic [LANES-1:0][1:0] head_losses_next;
+  logic [LANES-1:0][3:0] queue_total;
+  logic [LANES-1:0][LANES-1:0] queue_behind;  // head of lane n waits for a request of lane m
+  logic [LANES-1:0][LANES-1:0] queue_behind_next;
 
-  for (genvar n = 0; n < LANES; n++) begin : g_longer
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      head_waiting[n] = 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        head_waiting[n] = head_waiting[n] | port_lane_requests[p][n];
+      end
+      head_waiting[n] = head_waiting[n] & ~head_taken[n];
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_losses
+    assign head_losses_next[n] = head_taken[n] ? 2'd0 : (head_waiting[n] & (head_losses[n] != 2'd3)) ? head_losses[n] + 2'd1 : head_losses[n];
+    assign queue_total[n] = 4'(queue_count[n]) + 4'(queue_arrival[n]);
+  end
+
+  // The compare is made on the counts before this cycle's grants, and the grants only select
+  // among its outcomes, to keep it off the path into the output registers.
+  for (genvar n = 0; n < LANES; n++) begin : g_behind
     for (genvar m = 0; m < LANES; m++) begin : g_other
-      assign queue_longer[n][m] = (queue_count[m] > queue_count[n]);
+      if (m == n) begin : g_self
+        assign queue_behind_next[n][m] = 1'b0;
+      end else begin : g_pair
+        logic [4:0] difference;
+        logic longer_same;
+        logic longer_by_two;
+        logic not_shorter;
+        logic longer_next;
+
+        assign difference = 5'(queue_total[m]) - 5'(queue_total[n]);
+        assign longer_same = ~difference[4] & (difference != 5'd0);
+        assign longer_by_two = ~difference[4] & (difference > 5'd1);
+        assign not_shorter = ~difference[4];
+
+        always_comb begin
+          case ({head_taken[m], head_taken[n]})
+            2'b10: longer_next = longer_by_two;
+            2'b01: longer_next = not_shorter;
+            default: longer_next = longer_same;
+          endcase
+        end
+
+        assign queue_behind_next[n][m] = longer_next & (head_losses_next[n] != 2'd3);
+      end
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
+      head_losses <= '0;
+      queue_behind <= '0;
+    end else begin
+      head_losses <= head_losses_next;
+      queue_behind <= queue_behind_next;
     end
   end
 
@@ -212,11 +269,13 @@ module hmt_egress
       end
     end
 
+    assign port_lane_requests[p] = requests[LANES-1:0];
+
     // Lane heads behind a longer queue wait
     always_comb begin
       eligible = requests;
       for (int n = 0; n < LANES; n++) begin
-        eligible[n] = requests[n] & ((requests[LANES-1:0] & queue_longer[n]) == '0);
+        eligible[n] = requests[n] & ((requests[LANES-1:0] & queue_behind[n]) == '0);
       end
     end
 

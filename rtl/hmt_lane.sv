@@ -418,7 +418,6 @@ module hmt_lane
   logic [2:0][2:0] credit_owed;
   logic [2:0][1:0] credit_freed;
   logic [2:0] credit_send;
-  logic [2:0] request_credits;  // class-0 credits held by the mesh stop or in flight
 
   assign credit_freed[0] = 2'(issue);
   assign credit_freed[1] = 2'(port_answer) + 2'(pass_pop[0]);
@@ -430,19 +429,19 @@ module hmt_lane
       credit_owed[1] <= 3'(PASS_DEPTH);
       credit_owed[2] <= 3'(PASS_DEPTH);
       mesh_in_credit <= '0;
-      request_credits <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         credit_owed[c] <= credit_owed[c] + 3'(credit_freed[c]) - 3'(credit_send[c]);
       end
       mesh_in_credit <= credit_send;
-      request_credits <= request_credits + 3'(credit_send[0]) - 3'(port_request);
     end
   end
 
-  // Class-0 credits return in the same cycle in every lane. A lane that holds requests and owes
-  // no credit stops the others, so the lanes drain together and conflict-free traffic stays aligned.
-  assign request_lagging = (credit_owed[0] == 3'd0) & (request_credits != 3'(LANE_QUEUE_DEPTH));
+  // Class-0 credits return in the same cycle in every lane. A lane with a queued request and no
+  // credit to return stops the others, so the lanes drain together and conflict-free traffic stays
+  // aligned. A lane refused by the issue rules never stops the others, so one blocked port does
+  // not throttle class 0 on every lane.
+  assign request_lagging = (credit_owed[0] == 3'd0) & ~queue_empty & admit;
 
   assign credit_send[0] = ready_for_traffic & (credit_owed[0] != 3'd0) & request_credit_allow;
   assign credit_send[1] = ready_for_traffic & (credit_owed[1] != 3'd0);

@@ -6,7 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: setup synth floorplan pdn place scan cts route final signoff check ci clean FORCE
+.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest ci clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -64,13 +64,26 @@ $(FLOW)/pdn/hmt_pdn.odb: $(call stamps,flow/pdn.tcl $(STAGE_INPUTS) $(FLOW)/floo
 # PLACEMENT
 place: $(FLOW)/place/hmt_place.odb
 
-$(FLOW)/place/hmt_place.odb: $(call stamps,flow/place.tcl $(STAGE_INPUTS) $(FLOW)/pdn/hmt_pdn.odb)
+$(FLOW)/place/hmt_place.odb: $(call stamps,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW)/pdn/hmt_pdn.odb)
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/place/place.log flow/place.tcl
 
 # FLOORPLAN CHECK
-check: $(FLOW)/place/hmt_place.odb
-	FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+CHECK_ODB ?= $(FLOW)/place/hmt_place.odb
+check: $(CHECK_ODB)
+	FLOW=$(FLOW) CHECK_ODB=$(CHECK_ODB) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a damaged copy of the placed database
+check-selftest: $(FLOW)/place/hmt_place.odb
+	FLOW=$(FLOW) openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(FLOW)/check-bad.log 2>&1
+	! FLOW=$(FLOW) CHECK_ODB=$(FLOW)/check-bad/hmt_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW)/check-bad/check.log 2>&1
+	grep -q "FAIL .*is R90" $(FLOW)/check-bad/check.log
+	grep -q "FAIL mesh_in2_hdr.5. is on M4" $(FLOW)/check-bad/check.log
+	grep -q "FAIL .*VDD is not on the VDD net" $(FLOW)/check-bad/check.log
+	grep -q "FAIL the database routes signals up to level" $(FLOW)/check-bad/check.log
+	grep -q "FAIL chain 3 does not end on scan_out" $(FLOW)/check-bad/check.log
+	grep -c "^FAIL" $(FLOW)/check-bad/check.log
 
 # LANDING CHECKS
 ci:
@@ -79,10 +92,65 @@ ci:
 # PROTOCOL MODELS
 include model/model.mk
 
-# LATER STAGES
-scan cts route final signoff:
-	@echo "make $@: this stage is not written yet" >&2
-	@exit 1
+# SCAN SHIFT SIMULATION
+include scripts/scan/scan.mk
+
+# CLOCK TREE
+cts: $(FLOW)/cts/hmt_cts.odb
+
+$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl $(STAGE_INPUTS) $(FLOW)/place/hmt_place.odb)
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -log $(FLOW)/cts/cts.log flow/cts.tcl
+
+# GLOBAL ROUTE
+grt: $(FLOW)/grt/hmt_grt.odb
+
+$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS) $(FLOW)/cts/hmt_cts.odb)
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -log $(FLOW)/grt/grt.log flow/grt.tcl
+
+# DETAILED ROUTE AND FILL
+route: $(FLOW)/route/hmt_route.odb
+
+$(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS) $(FLOW)/grt/hmt_grt.odb)
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -log $(FLOW)/route/route.log flow/route.tcl
+
+# FINAL DATABASE AND GDS
+# The SRAMs have no layout in the kit, so they stream as empty cells.
+final: $(FLOW)/final/hmt_final.gds
+
+$(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS) $(FLOW)/route/hmt_route.odb)
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -log $(FLOW)/final/final.log flow/final.tcl
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+SRAM_LEFS := $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(name).lef)
+
+$(FLOW)/final/hmt_final.gds: $(call stamps,$(FLOW)/final/hmt_final.odb)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW)/final/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+		--reference-dir $(abspath $(FLOW)/final)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hmt \
+		-rd in_def=$(FLOW)/final/hmt_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" -rd config_file="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/final/gds.log 2>&1 || (tail -20 $(FLOW)/final/gds.log; exit 1)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty timing model for each corner, each
+# corner in a session of its own.
+views: $(FLOW)/views/hmt_fast.lib
+
+$(FLOW)/views/hmt_fast.lib: $(call stamps,flow/views.tcl $(FLOW)/final/hmt_final.gds)
+	@mkdir -p $(dir $@)
+	CORNERS=slow $(OPENROAD) -log $(FLOW)/views/slow.log flow/views.tcl
+	CORNERS=fast $(OPENROAD) -log $(FLOW)/views/fast.log flow/views.tcl
+
+# SIGN-OFF
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(FLOW)

@@ -95,10 +95,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN PORTS
 # The scan pins get half a core period each way, so that the paths through them stay bounded
-# once the chains are stitched.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# once the chains are stitched. Chain 15 is the APB domain's, so its pins count on pclk.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}[at_mean_arrival clk] -max 555 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 555 $scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $scan_outputs
+set_input_delay {*}[at_mean_arrival pclk] -max 555 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}[at_mean_arrival pclk] -max 555 [get_ports {scan_out[15]}]
+set_output_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_out[15]}]

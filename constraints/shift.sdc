@@ -24,10 +24,11 @@ set_timing_derate -late -cell_delay 1.10 $srams
 
 # DRIVERS AND LOADS
 # As in the functional mode: the mesh stop abuts, drain slices sit across the cluster.
-set clk_inputs [get_ports -filter "direction == input" {mesh_* drain_* scan_in[*]}]
-set clk_outputs [get_ports -filter "direction == output" {mesh_* drain_* scan_out[*]}]
-set apb_inputs [get_ports -filter "direction == input" apb_*]
-set apb_outputs [get_ports -filter "direction == output" apb_*]
+# Chain 15 shifts on pclk, so its scan pins join the APB group.
+set clk_inputs [get_ports -filter "direction == input" {mesh_* drain_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_outputs [get_ports -filter "direction == output" {mesh_* drain_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set apb_inputs [get_ports -filter "direction == input" {apb_* scan_in[15]}]
+set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[15]}]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" mesh_*]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" drain_*]

@@ -12,6 +12,9 @@ repair_tie_fanout $tie_high_cell/H
 # released until its buffers are in.
 unset_case_analysis [get_ports scan_en]
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 # SYNTHESIS AND PORT BUFFERS
 remove_buffers
 buffer_ports
@@ -20,6 +23,9 @@ buffer_ports
 # Each timing-driven pass rebuffers every net of the block, about 12 minutes at this size, so nets
 # are reweighted once, at 30% overflow.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.60
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ELECTRICAL AND SETUP REPAIR
 estimate_parasitics -placement

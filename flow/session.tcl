@@ -6,12 +6,21 @@ set_thread_count $::env(THREADS)
 
 source $platform/liberty_suppressions.tcl
 
-# SLOW CORNER
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_SS_nldm_*.lib*]] {
-    read_liberty $file
-}
-foreach name {fakeram7_128x64 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $platform/lib/NLDM/$name.lib
+# CORNERS
+# Setup is judged at SS and hold at both SS and FF. The SRAMs have one view, read at each corner.
+# A session for one corner's views loads that corner alone (CORNERS=fast).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $corners} {
+        continue
+    }
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${tag}_nldm_{211120,220122,220123}.lib*]] {
+        read_liberty -corner $corner $file
+    }
+    foreach name {fakeram7_128x64 fakeram_256x64 fakeram7_64x256} {
+        read_liberty -corner $corner $platform/lib/NLDM/$name.lib
+    }
 }
 
 proc open_stage {stage} {

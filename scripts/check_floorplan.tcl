@@ -284,8 +284,128 @@ proc check_all {} {
     }
 }
 
+# Clock port behind a pin, through clock gates and buffers
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set inst [$candidate getInst]
+                foreach name {CLK A} {
+                    if {[$inst findITerm $name] ne "NULL"} { set next [[$inst findITerm $name] getNet]; break }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan input pin behind a net, through buffers
+proc buffered_from {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+                set next [[[$candidate getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The instance whose pin, or the output port, of this name a net reaches through buffers only
+proc buffered_load {net name} {
+    set pending [list $net]
+    for {set depth 0} {[llength $pending] > 0 && $depth < 16} {incr depth} {
+        set following {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $name} { return $bterm }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq $name} { return $inst }
+                if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend following [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set pending $following
+    }
+    return ""
+}
+
+proc check_chains {} {
+    set block [ord::get_db_block]
+
+    # SCAN FLOPS
+    set before $::failures
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master]} {
+            fail "[$inst getName] is a $master, not a scan flop"
+        } elseif {[string match SDFH* $master]} {
+            lappend scan_flops $inst
+            if {[buffered_from [[$inst findITerm SE] getNet]] ne "scan_en"} {
+                fail "[$inst getName] SE is not driven from scan_en"
+            }
+        }
+    }
+    pass "[llength $scan_flops] scan flops, every SE from scan_en" $before
+
+    # CHAINS
+    # Each chain is followed from its scan_in pin through SI and QN to its scan_out pin, across
+    # port and hold buffers.
+    set before $::failures
+    set visited [dict create]
+    set lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set clock [expr {$chain < 15 ? "clk" : "pclk"}]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set last ""
+        while {[set next [buffered_load $net SI]] ne ""} {
+            if {[dict exists $visited [$next getName]]} {
+                fail "[$next getName] is on two chains or twice on chain $chain"
+                break
+            }
+            dict set visited [$next getName] $chain
+            if {[clock_port [$next findITerm CLK]] ne $clock} {
+                fail "[$next getName] on chain $chain is not clocked by $clock"
+            }
+            incr length
+            set last $next
+            set net [[$next findITerm QN] getNet]
+        }
+        if {[buffered_load $net "scan_out\[$chain\]"] eq ""} {
+            fail "chain $chain does not end on scan_out\[$chain\] after $length flops"
+        }
+        if {$last ne "" && [string match *first_stage* [$last getName]]} {
+            fail "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+        lappend lengths $length
+    }
+    if {[dict size $visited] != [llength $scan_flops]} {
+        fail "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are on no chain"
+    }
+    pass "16 chains of [join $lengths { }] flops cover every scan flop" $before
+}
+
 if {[catch check_all message]} {
     fail "check could not run: $message"
+} elseif {[catch check_chains message]} {
+    fail "chain check could not run: $message"
 }
 if {$failures} {
     puts "floorplan check: $failures failures"

@@ -1,0 +1,50 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+open_stage cts
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and clocks on M4 to M7. M1 carries only the cells' own pins and rails.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $flow/grt/congestion.rpt -congestion_iterations 100 -verbose
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_wns > $flow/grt/timing_before_repair.rpt
+report_tns >> $flow/grt/timing_before_repair.rpt
+report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
+
+# REPAIR
+# Moved and new cells are routed again incrementally after each round.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 20
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# TIMING AFTER REPAIR
+estimate_parasitics -global_routing
+set report $flow/grt/timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
+report_design_area >> $report
+
+write_db $flow/grt/hmt_grt.odb
+save_stage_image grt {Nets/Power false} {Nets/Ground false}

@@ -1,0 +1,26 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+open_stage grt
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DETAILED ROUTE
+# The seed is fixed so that a run repeats exactly at this thread count.
+detailed_route -output_drc $flow/route/drc.rpt -output_maze $flow/route/maze.log \
+    -droute_end_iter 64 -or_seed 42 -verbose 1
+if {![design_is_routed]} {
+    error "nets left unrouted"
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this check finds nothing by construction.
+check_antennas -report_file $flow/route/antenna.rpt
+
+# FILL
+# Every row is filled, decap cells first, after routing as the stock flow does.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db $flow/route/hmt_route.odb
+save_stage_image route {Nets/Power false} {Nets/Ground false}

@@ -95,6 +95,9 @@ include model/model.mk
 # SCAN SHIFT SIMULATION
 include scripts/scan/scan.mk
 
+# OWN CHECKS
+include scripts/own/own.mk
+
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb
 

@@ -603,6 +603,77 @@ Power grid
   chip's grid above those pins has its own share.
 - Strap pitch and width are set from the first IR analysis.
 
+Flow
+====
+
+ORFS synthesizes the RTL with the slow corner's Liberty. The project's own
+Tcl stages then run in OpenROAD, each from the last one's database, and
+``make`` reruns a stage only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - What it does
+   * - floorplan
+     - 3:2 outline from the synthesized area at 53%, macros placed by query,
+       pins by side and layer, taps, soft blockages at channel mouths
+   * - pdn
+     - rails, M5 to M9 straps, M9 supply pins, macro grids
+   * - place
+     - tie cells, scan flop swap, port buffers, timing-driven global
+       placement, chain stitching, electrical and setup repair, detailed
+       placement
+   * - cts
+     - clock tree, SRAM clock pins on the register tree, constraints read
+       again with the tree built, setup and hold repair at SS and FF
+   * - grt
+     - global route on M2 to M7 (clocks M4 to M7), repair on global-route
+       parasitics with incremental routing
+   * - route
+     - detailed route, antenna check, fill
+   * - final
+     - database, DEF, netlist, OpenRCX extraction and SPEF, GDS
+   * - views
+     - abstract LEF, a Liberty timing model for each corner (one corner a
+       session), netlist, SPEF, SDC and GDS for integration
+
+Scan stitching
+--------------
+
+- Every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive under the
+  same name, with SE on ``scan_en``, before global placement.
+- After global placement the flops of ``clk`` are cut into fifteen vertical
+  bands of equal count by x, and each band is ordered up and down in y. The
+  63 flops of ``pclk`` form chain 15.
+- Each synchronizer's first stage is put just ahead of its own second stage,
+  so that it drives nothing but that stage, in the chain as in the design,
+  and no chain ends on one.
+- Each scan pin gets a port buffer. Chain 15's pins count on ``pclk`` in the
+  constraints.
+
+Clock tree
+----------
+
+- The SRAM clock pins are taken off before the tree is built, because the
+  tree builder would otherwise give them a macro tree of their own, clocked
+  well ahead of the registers around them. Afterwards each is joined to the
+  nearest leaf net of the register tree of its own clock (``clk`` or its
+  root gate's output), never below a leaf gate.
+- ``scan_en`` is left free from this stage on, so that the shift paths from
+  QN to SI get hold repair as well.
+- Setup is repaired at SS with a 20 ps margin and hold at SS and FF with a
+  15 ps margin, the difference we allow between placement estimates and
+  extracted parasitics. Global route repairs again with 10 ps each.
+
+Routing and fill
+----------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. The ASAP7 technology LEF
+states no antenna rules, so the antenna check can find nothing and no diodes
+are inserted. Every row is filled after detailed routing.
+
 Timing
 ======
 

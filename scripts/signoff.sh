@@ -31,6 +31,11 @@ step command signoff run signoff/hmt.toml --out build/signoff/hmt
 
 # OWN CHECKS
 step floorplan make check CHECK_ODB=build/flow/final/hmt_final.odb
+step slvt make own-slvt STAGE=build/flow/final/hmt_final.odb
+step gating make own-gating STAGE=build/flow/final/hmt_final.odb
+step utilization make own-utilization STAGE=build/flow/final/hmt_final.odb
+step insertion make own-insertion STAGE=build/flow/final/hmt_final.odb
+step power make own-power STAGE=build/flow/final/hmt_final.odb
 step scan make scan-sim NETLIST=build/flow/final/hmt_final.v
 step xcheck bash tests/xcheck/run_xcheck.sh
 

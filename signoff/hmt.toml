@@ -140,3 +140,9 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_n", "preset_n"]
 reason = "the falling pin takes the port valid and credit registers, and the APB answer registers, toward their reset values in the same cycle, before the synchronized reset asserts, so that no port accepts a transfer while the logic behind it is in reset. The rising pin is masked there by the synchronized reset, and in the core by the table sweep"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "hmt_move_slot"
+text = ["default: begin"]
+reason = "the phase register takes only the seven phase codes from reset on, so no input reaches the eighth code"

@@ -215,6 +215,7 @@ module hmt_tb;
   fifo #(longint) out_returns[8];
   fifo #(longint) out_usable[8];
   int out_depth;
+  int out_delay_min;
   int out_delay_max;
   int drain_out_credits;
   longint drain_out_returns[$];
@@ -308,6 +309,7 @@ module hmt_tb;
   bit hold_data_acks;
   bit check_bursts;
   bit inject_faults;
+  bit repeat_answers;  // every answer is repeated on each lane, and each repeat must be dropped
   longint expected_errors;
   int drain_span_max;
   int drain_pages_measured;
@@ -350,6 +352,10 @@ module hmt_tb;
   longint pattern_cycles[$];
   page_t pattern_lane_page[$];
   tile_t pattern_lane_source[$];
+
+  // ROUND ROBIN AT PORT 0
+  bit fair_open;
+  int fair_count[12];
 
   // WORKLOAD FIGURES
   bit window_open;
@@ -414,6 +420,16 @@ module hmt_tb;
       page[35:10] = 26'({$urandom(), $urandom()});
       page[35:30] = home ^ page[5:0] ^ page[11:6] ^ page[17:12] ^ page[23:18] ^ page[29:24];
     end while (page[35:10] == base[35:10]);
+    return page;
+  endfunction
+
+  // Page of a given profiler bank and row, with its top bits set for the home
+  function automatic page_t page_at_row(logic [1:0] bank, logic [7:0] row, tile_t home);
+    page_t page;
+    page = {random_upper(), 8'd0};
+    page[9:0] = {row, bank};
+    page[35:30] = 6'd0;
+    page[35:30] = home ^ default_home(page);
     return page;
   endfunction
 
@@ -556,6 +572,8 @@ module hmt_tb;
                      record.lane, record.vc, departure.vc, departure.header, expected_vc, expected));
     records[id].left = cycle;
     open_messages--;
+    if (fair_open && departure.port == 0)
+      fair_count[record.lane * 3 + int'(record.vc)]++;
   endfunction
 
   // Messages that leave in one cycle count as leaving together, so their order among themselves is free.
@@ -701,6 +719,9 @@ module hmt_tb;
       expected_errors++;
       return;
     end
+    if (repeat_answers)
+      for (int lane = 0; lane < 4; lane++)
+        queue_answer(slot, opcode_of(answer.header), 3, 1'b1, epoch_of(answer.header));
     case (opcode_of(answer.header))
       OP_FREEZE_ACK: begin
         slots[slot].ack_sent = 1'b1;
@@ -1107,7 +1128,7 @@ module hmt_tb;
           fail($sformatf("port %0d sent class %0d without a credit", port, departure.vc));
         else begin
           out_credits[port * 2 + int'(departure.vc) - 1]--;
-          out_returns[port * 2 + int'(departure.vc) - 1].push(cycle + pick(out_delay_max + 1));
+          out_returns[port * 2 + int'(departure.vc) - 1].push(cycle + out_delay_min + pick(out_delay_max + 1));
         end
         if (port_of(dst_of(departure.header)) != 2'(port))
           fail($sformatf("port %0d sent a message for tile %0d", port, dst_of(departure.header)));
@@ -1749,8 +1770,10 @@ module hmt_tb;
     hold_data_acks = 1'b0;
     check_bursts = 1'b1;
     inject_faults = 1'b0;
+    repeat_answers = 1'b0;
     reset_garbage = 1'b0;
     out_depth = 8;
+    out_delay_min = 0;
     out_delay_max = 0;
     drain_out_depth = 8;
     drain_out_delay = 0;
@@ -2020,6 +2043,12 @@ module hmt_tb;
       probe("class 3 message", lane, CLASS_INVALID, pass_header(CLASS_INVALID), MESSAGE_DROPPED, -1, -1);
     end
 
+    // Descriptor and directory flits for every slot number while no move is open
+    for (int slot = 0; slot < 8; slot++)
+      for (int kind = 0; kind < 2; kind++)
+        stray_queue.push_back('{tag: {kind == 0, 2'(kind), 3'(slot)}, data: {8{$urandom()}}, not_before: cycle});
+    wait_cycles(40);
+
     // Stray drain flits
     for (int kind = 2; kind < 4; kind++) begin
       wait_cycles(12);
@@ -2029,14 +2058,47 @@ module hmt_tb;
         fail($sformatf("stray flit credit %0d cycles after sending, expected 3", last_drain_credit - stray_cycle));
     end
 
-    // Four pages of one set in one cycle share the read
-    pages[0] = page_for(2'd1, owned_tile(0), random_upper());
-    for (int lane = 1; lane < 4; lane++)
-      pages[lane] = page_in_set(pages[0], owned_tile(lane));
-    send_four(pages, ids);
-    for (int lane = 0; lane < 4; lane++)
-      if (latency_of(ids[lane]) != LATENCY)
-        fail($sformatf("shared set read: lane %0d took %0d cycles", lane, latency_of(ids[lane])));
+    // Every credit count of every port and class. The mesh stop returns credits late, so the port's
+    // eight credits carry eight messages at full speed and the ninth waits for the first return.
+    out_delay_min = 150;
+    for (int port = 0; port < 4; port++)
+      for (int vc = 1; vc < 3; vc++) begin
+        header_t header;
+        longint sent;
+        for (int n = 0; n <= out_depth; n++) begin
+          header = pass_header(2'(vc));
+          header[5:4] = 2'(port);
+          send_probe(port, 2'(vc), header, MESSAGE_NORMAL, id, sent);
+          wait_cycles(4);
+          if (n < out_depth && latency_of(id) != PASS_LATENCY)
+            fail($sformatf("class %0d on port %0d with %0d credits left: latency %0d cycles, expected %0d", vc, port,
+                           out_depth - n, latency_of(id), PASS_LATENCY));
+          if (n == out_depth && records[id].left != NO_CYCLE)
+            fail($sformatf("class %0d on port %0d left with no credit", vc, port));
+        end
+        wait_left(id, 300);
+      end
+    out_delay_min = 0;
+    wait_cycles(200);
+
+    // All-ones tags after the sweep miss in every bank, even where the macros start with all bits set
+    for (int k = 0; k < 8; k++) begin
+      for (int bank = 0; bank < 4; bank++)
+        queue_request(bank, page_for(2'(bank), owned_tile(k), '1), foreign_tile());
+      wait_cycles(2);
+    end
+    wait_until_quiet(200);
+
+    // Four pages of one set in one cycle share the read, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      pages[0] = page_for(2'(bank), owned_tile(0), random_upper());
+      for (int lane = 1; lane < 4; lane++)
+        pages[lane] = page_in_set(pages[0], owned_tile(lane));
+      send_four(pages, ids);
+      for (int lane = 0; lane < 4; lane++)
+        if (latency_of(ids[lane]) != LATENCY)
+          fail($sformatf("shared set read in bank %0d: lane %0d took %0d cycles", bank, lane, latency_of(ids[lane])));
+    end
 
     // One page on every lane in one cycle: one shared read, then one egress port, one request a cycle
     for (int lane = 0; lane < 4; lane++)
@@ -2050,21 +2112,60 @@ module hmt_tb;
         latencies[3] != LATENCY + 3)
       fail($sformatf("one page on four lanes: latencies %p, expected 5 to 8", latencies));
 
-    // Four sets of one bank in one cycle issue one per cycle
-    for (int lane = 0; lane < 4; lane++) begin
-      pages[lane] = page_for(2'd2, owned_tile(lane + 4), random_upper());
-      for (int other = 0; other < lane; other++)
-        while (pages[lane][8:2] == pages[other][8:2])
-          pages[lane] = page_for(2'd2, owned_tile(lane + 4), random_upper());
+    // Four sets of one bank in one cycle issue one per cycle, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        pages[lane] = page_for(2'(bank), owned_tile(lane + 4), random_upper());
+        for (int other = 0; other < lane; other++)
+          while (pages[lane][8:2] == pages[other][8:2])
+            pages[lane] = page_for(2'(bank), owned_tile(lane + 4), random_upper());
+      end
+      send_four(pages, ids);
+      latencies.delete();
+      for (int lane = 0; lane < 4; lane++)
+        latencies.push_back(latency_of(ids[lane]));
+      latencies.sort();
+      if (latencies[0] != LATENCY || latencies[1] != LATENCY + 1 || latencies[2] != LATENCY + 2 ||
+          latencies[3] != LATENCY + 3)
+        fail($sformatf("bank conflict of four lanes in bank %0d: latencies %p, expected 5 to 8", bank, latencies));
     end
-    send_four(pages, ids);
-    latencies.delete();
-    for (int lane = 0; lane < 4; lane++)
-      latencies.push_back(latency_of(ids[lane]));
-    latencies.sort();
-    if (latencies[0] != LATENCY || latencies[1] != LATENCY + 1 || latencies[2] != LATENCY + 2 ||
-        latencies[3] != LATENCY + 3)
-      fail($sformatf("bank conflict of four lanes: latencies %p, expected 5 to 8", latencies));
+
+    // Round robin at one port: every lane keeps classes 0, 1 and 2 waiting for port 0, and each of
+    // the twelve sources gets an even share of the port
+    begin
+      page_t unowned[4];
+      tile_t home;
+      int total;
+      for (int lane = 0; lane < 4; lane++) begin
+        home = foreign_tile();
+        while (home[1:0] != 2'd0)
+          home = foreign_tile();
+        unowned[lane] = page_for(2'(lane), home, random_upper());
+      end
+      fair_count = '{default: 0};
+      for (int c = 0; c < 560; c++) begin
+        @(posedge clk);
+        fair_open = (c >= 60);
+        for (int lane = 0; lane < 4; lane++)
+          for (int vc = 0; vc < 3; vc++)
+            if (send_queue[lane * 4 + vc].size() < 2) begin
+              header_t header;
+              header = (vc == 0) ? request_header(unowned[lane], foreign_tile(), default_home(unowned[lane])) :
+                                   pass_header(2'(vc));
+              header[5:4] = 2'd0;
+              queue_message(lane, 2'(vc), header);
+            end
+      end
+      fair_open = 1'b0;
+      wait_until_quiet(1000);
+      total = 0;
+      foreach (fair_count[i])
+        total += fair_count[i];
+      foreach (fair_count[i])
+        if (2 * 12 * fair_count[i] < total || 2 * 12 * fair_count[i] > 3 * total)
+          fail($sformatf("round robin at port 0: lane %0d class %0d had %0d of %0d messages", i / 3, i % 3,
+                         fair_count[i], total));
+    end
 
     // Mixed classes with bank conflicts and back-pressure
     out_delay_max = 8;
@@ -2487,6 +2588,16 @@ module hmt_tb;
     repeat_sample(pages, sources, page, requester, 256);
     profile_sequence("saturation", pages, sources);
 
+    // Candidate 0 saturates: the home's count halves to 128, so the requester leads at 129
+    page = page_for(2'd1, owned_tile(6), random_upper());
+    home = default_home(page);
+    requester = foreign_tile();
+    pages.delete();
+    sources.delete();
+    repeat_sample(pages, sources, page, home, 256);
+    repeat_sample(pages, sources, page, requester, 129);
+    profile_sequence("saturation of candidate 0", pages, sources);
+
     // A threshold of 0 acts as 1
     configure(8'd0, 1'b1, 1'b1);
     page = page_for(2'd2, owned_tile(5), random_upper());
@@ -2503,6 +2614,25 @@ module hmt_tb;
     configure(8'd8, 1'b1, 1'b1);
     apb_expect(REG_SAMPLES, 32'(model.sampled_lookups / 4));
     apb_expect(REG_SAMPLES_DROPPED, 32'd0);
+
+    // A requester one bit away from the home moves the page, for every bit of the tile
+    for (int k = 0; k < 6; k++) begin
+      page = page_for(2'(k % 4), owned_tile(k), random_upper());
+      pages.delete();
+      sources.delete();
+      repeat_sample(pages, sources, page, default_home(page) ^ tile_t'(1 << k), 8);
+      profile_sequence($sformatf("requester differing from the home in bit %0d", k), pages, sources);
+    end
+
+    // The first and last rows of every bank keep their counts
+    for (int bank = 0; bank < 4; bank++)
+      for (int last = 0; last < 2; last++) begin
+        page = page_at_row(2'(bank), last ? 8'hff : 8'h00, owned_tile(bank + 4 * last));
+        pages.delete();
+        sources.delete();
+        repeat_sample(pages, sources, page, foreign_tile(), 8);
+        profile_sequence($sformatf("row %0d of bank %0d", last ? 255 : 0, bank), pages, sources);
+      end
 
     // One row sampled back to back, and A B A in one bank. When the banks move across the lanes with
     // the sampler's starting lane, one bank is sampled in every cycle, and its counts are then exact.
@@ -2595,6 +2725,75 @@ module hmt_tb;
       fail($sformatf("the move of page %h did not finish under a stream of requests", page));
   endtask
 
+  // In DRAIN a request for the moving page is redirected at once, whatever a lane decided one cycle
+  // earlier. The first of each pair is an unowned request for another port, or a request for the moving
+  // page, and the pairs go over every pair of lanes.
+  task automatic drain_pairs(page_t page);
+    int slot;
+    int done;
+    longint start;
+    slot = -1;
+    for (int s = 0; s < MOVES; s++)
+      if (slots[s].open && slots[s].page == page)
+        slot = s;
+    if (slot < 0) begin
+      fail($sformatf("no open move of page %h for the DRAIN probes", page));
+      return;
+    end
+    start = cycle;
+    while (!slots[slot].dir_ack_sent && cycle < start + 2000)
+      @(posedge clk);
+    wait_cycles(30);
+    done = 0;
+    for (int attempt = 0; attempt < 80 && done < 32; attempt++) begin
+      pending_t first;
+      pending_t second;
+      tile_t home;
+      int lane;
+      int other;
+      int ids[2];
+      int base;
+      if (slots[slot].data_out_last != NO_CYCLE)
+        break;
+      lane = (done % 16) / 4;
+      other = done % 4;
+      home = foreign_tile();
+      while (home[1:0] == slots[slot].new_home[1:0])
+        home = foreign_tile();
+      first.vc = CLASS_REQUEST;
+      first.header = (done < 16) ? request_header(page_for(2'(other), home, random_upper()), foreign_tile(), home) :
+                                   request_header(page, foreign_tile(), default_home(page));
+      first.kind = MESSAGE_NORMAL;
+      first.probe = 1'b0;
+      second.vc = CLASS_REQUEST;
+      second.header = request_header(page, foreign_tile(), default_home(page));
+      second.kind = MESSAGE_NORMAL;
+      second.probe = 1'b0;
+      base = next_id;
+      send_queue[other * 4].push(first);
+      @(posedge clk);
+      send_queue[lane * 4].push(second);
+      wait_cycles(16);
+      ids = '{-1, -1};
+      for (int id = base; id < next_id; id++)
+        if (records.exists(id) && records[id].vc == CLASS_REQUEST) begin
+          if (page_of(records[id].header) == page_of(first.header) && ids[0] < 0)
+            ids[0] = id;
+          else if (page_of(records[id].header) == page)
+            ids[1] = id;
+        end
+      if (ids[0] < 0 || ids[1] < 0 || records[ids[1]].sent != records[ids[0]].sent + 1 ||
+          slots[slot].data_out_last != NO_CYCLE)
+        continue;
+      if (latency_of(ids[1]) != LATENCY)
+        fail($sformatf("in DRAIN, a request on lane %0d a cycle after one on lane %0d took %0d cycles", lane, other,
+                       latency_of(ids[1])));
+      done++;
+    end
+    if (done < 32)
+      fail($sformatf("only %0d of 32 request pairs were sent in DRAIN", done));
+  endtask
+
   task automatic test_move();
     page_t page;
     tile_t requester;
@@ -2646,6 +2845,20 @@ module hmt_tb;
     wait_until_quiet(2000);
     if (freezes[freezes.size() - 1].epoch != 8'd1)
       fail($sformatf("a new entry after a move home starts at epoch %0d", freezes[freezes.size() - 1].epoch));
+
+    // Redirects in DRAIN beside other lanes' decisions, in slot 1 while slot 0 waits for its old home.
+    // The data is held back to keep the move in DRAIN.
+    hold_freeze_acks = 1'b1;
+    page = page_for(2'd3, owned_tile(3), random_upper());
+    groups_until_move(3, page, foreign_tile(), 12);
+    hold_freeze_acks = 1'b0;
+    data_delay = 900;
+    page = page_for(2'd0, owned_tile(4), random_upper());
+    groups_until_move(0, page, foreign_tile(), 12);
+    drain_pairs(page);
+    release_freeze_acks();
+    wait_until_quiet(3000);
+    data_delay = 2;
     for (int lane = 0; lane < 4; lane++)
       queue_request(lane, page, foreign_tile());
     wait_until_quiet(200);
@@ -2861,6 +3074,7 @@ module hmt_tb;
   task automatic test_drain();
     page_t late;
     homes_default();
+    repeat_answers = 1'b1;
     freeze_ack_delay = 2;
     freeze_ack_spread = 40;
     data_delay = 0;

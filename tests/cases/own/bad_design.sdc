@@ -1,0 +1,5 @@
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_input_delay 0 -clock clk [get_ports {enable d}]
+set_output_delay 0 -clock clk [get_ports q*]
+set_output_delay 0 -clock pclk [get_ports pq]

@@ -1,6 +1,9 @@
 include = "signoff/hmt.limits.toml"
 design = "design.json"
 
+# About 80,000 cells flat, so every tool gets three times its usual time
+patience = 3
+
 # The layout read can be an earlier stage's database: signoff run ... -D odb=PATH
 [vars]
 odb = "build/flow/final/hmt_final.odb"

@@ -8,7 +8,6 @@ set_propagated_clock [all_clocks]
 # Signals on M2 to M7 and clocks on M4 to M7. M1 carries only the cells' own pins and rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
 global_route -congestion_report_file $flow/grt/congestion.rpt -congestion_iterations 100 -verbose
 
 # TIMING ON GLOBAL ROUTES

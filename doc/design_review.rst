@@ -226,7 +226,7 @@ not run or fails.
        default home. The slot goes FREE only with an empty list and no hold
        decision for it in L4.
      - message model, a bench run still to be named
-     - message model rejects ``self-move``, ``early-end-frees-at-once`` and ``early-end-releases-unchanged``. Open: no bench run ends a move early.
+     - message model rejects ``self-move``, ``early-end-frees-at-once`` and ``early-end-releases-unchanged``. Open: no bench run ends a move early, and no stimulus at the pins can. A move request follows its sample by about five cycles and names a leader other than the sample's home, and that home changes only at a commit, while the page is still in the move table, so such a request is dropped. The early end is kept in the RTL as a guard that the pins cannot reach.
 
    * - C1
      - Lanes 1 to 3 keep port 0 busy with three to five queued entries each,

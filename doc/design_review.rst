@@ -240,8 +240,10 @@ not run or fails.
        credit in every cycle leaves within 17 cycles at the head.
      - a bench run with three lanes saturating one port and one request on
        the fourth
-     - Fixed in the RTL (run B3). A scratch simulation of the case gave 9
-       cycles. Open: no bench run has the case.
+     - Fixed in the RTL (run B3). ``+test=lookup`` has the case from run B4
+       and checks both requests against the bound of the 17th cycle at the
+       head. It passes, with waits of at most 5 cycles, and fails on a copy
+       of the RTL without the exemption. Closed.
 
    * - C2
      - One port's class-2 credits return once in ten cycles. The lane whose
@@ -251,9 +253,12 @@ not run or fails.
      - medium
      - Only a lane that both issue rules would let issue counts as lagging.
      - a bench run with one slow port
-     - Fixed in the RTL (run B3). A scratch simulation with port 0 never
-       credited returned 4,700 class-0 credits on each other lane where the
-       change before gave none. Open: no bench run has the case.
+     - Fixed in the RTL (run B3). ``+test=lookup`` has the case from run B4,
+       with port 0 first never credited and then credited once in ten
+       cycles. Lanes 1 to 3 keep one request and one class-0 credit per
+       cycle, less one cycle for each credit that lane 0 gets back. It
+       passes, and fails on a copy of the RTL in which a refused lane lags.
+       Closed.
 
    * - C3
      - A request that loses its bank in the port register does not hold back

@@ -222,6 +222,10 @@ module hmt_tb;
   longint drain_out_usable[$];
   int drain_out_depth;
   int drain_out_delay;
+  int out_gap[8];  // least cycles between two credit returns of one port and class
+  longint out_last_return[8];
+  longint lane_requests[4];
+  longint lane_request_credits[4];
 
   // RESET STATE
   bit in_reset;
@@ -507,6 +511,8 @@ module hmt_tb;
       probe_cycles[lane] = cycle;
     end
     class_sent[item.vc]++;
+    if (item.vc == CLASS_REQUEST)
+      lane_requests[lane]++;
     if (item.vc != CLASS_INVALID)
       lane_credits[lane * 3 + int'(item.vc)]--;
     else
@@ -1062,6 +1068,8 @@ module hmt_tb;
               first_credits[lane * 3 + k][cycle - ready_cycle] = 1'b1;
             last_credit[lane * 3 + k] = cycle;
             lane_credits_pending[lane * 3 + k]++;
+            if (k == 0)
+              lane_request_credits[lane]++;
             if (trace)
               $display("TRACE %0d credit lane %0d class %0d", cycle, lane, k);
             if (lane_credits[lane * 3 + k] + lane_credits_pending[lane * 3 + k] >
@@ -1194,9 +1202,13 @@ module hmt_tb;
     for (int port = 0; port < 4; port++) begin
       logic [1:0] pulse;
       for (int k = 0; k < 2; k++) begin
-        pulse[k] = out_return_due(port * 2 + k);
-        if (pulse[k])
+        pulse[k] = 1'b0;
+        if (cycle >= out_last_return[port * 2 + k] + out_gap[port * 2 + k])
+          pulse[k] = out_return_due(port * 2 + k);
+        if (pulse[k]) begin
           out_usable[port * 2 + k].push(cycle + 3);
+          out_last_return[port * 2 + k] = cycle;
+        end
       end
       mesh_out_credit[port] <= pulse;
     end
@@ -1775,6 +1787,7 @@ module hmt_tb;
     out_depth = 8;
     out_delay_min = 0;
     out_delay_max = 0;
+    out_gap = '{default: 0};
     drain_out_depth = 8;
     drain_out_delay = 0;
   endfunction
@@ -1986,6 +1999,20 @@ module hmt_tb;
   endtask
 
   // LOOKUP
+  bit saturating;
+  bit saturating_lane[4];
+  page_t saturating_page[4];
+
+  // Lane queues topped up with one page per lane
+  task automatic keep_lanes_busy();
+    while (saturating) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++)
+        if (saturating_lane[lane] && send_queue[lane * 4].size() < 2)
+          queue_request(lane, saturating_page[lane], foreign_tile());
+    end
+  endtask
+
   // Four requests in one cycle, one per lane
   task automatic send_four(page_t pages[4], output int ids[4]);
     bit ready;
@@ -2165,6 +2192,108 @@ module hmt_tb;
         if (2 * 12 * fair_count[i] < total || 2 * 12 * fair_count[i] > 3 * total)
           fail($sformatf("round robin at port 0: lane %0d class %0d had %0d of %0d messages", i / 3, i % 3,
                          fair_count[i], total));
+    end
+
+    // A short queue behind a busy port. Lanes 1 to 3 keep port 0 busy with long output queues, and
+    // lane 0 sends one request for port 0 and then one for the idle port 1. Port 0 has a class-2
+    // credit in every cycle, so each request is taken by its 17th cycle at the head of lane 0's queue.
+    begin
+      int near_id;
+      int idle_id;
+      longint sent;
+      int near_wait;
+      int idle_wait;
+      int near_wait_max;
+      int idle_wait_max;
+      longint idle_earliest;
+      for (int lane = 1; lane < 4; lane++) begin
+        saturating_page[lane] = page_for(2'(lane), owned_tile(4), random_upper());
+        saturating_lane[lane] = 1'b1;
+      end
+      saturating_lane[0] = 1'b0;
+      saturating = 1'b1;
+      fork
+        keep_lanes_busy();
+      join_none
+      wait_cycles(40);
+      near_wait_max = 0;
+      idle_wait_max = 0;
+      for (int trial = 0; trial < 8; trial++) begin
+        wait_cycles(trial);
+        send_probe(0, CLASS_REQUEST, request_header(page_for(2'd0, owned_tile(0), random_upper()), foreign_tile(),
+                   owned_tile(0)), MESSAGE_NORMAL, near_id, sent);
+        send_probe(0, CLASS_REQUEST, request_header(page_for(2'd0, owned_tile(1), random_upper()), foreign_tile(),
+                   owned_tile(1)), MESSAGE_NORMAL, idle_id, sent);
+        wait_left(near_id, 60);
+        wait_left(idle_id, 60);
+        if (records[near_id].left == NO_CYCLE || records[idle_id].left == NO_CYCLE)
+          continue;
+        near_wait = int'(records[near_id].left - (records[near_id].sent + 1 + LATENCY));
+        idle_earliest = records[idle_id].sent + 1 + LATENCY;
+        if (idle_earliest < records[near_id].left + 1)
+          idle_earliest = records[near_id].left + 1;
+        idle_wait = int'(records[idle_id].left - idle_earliest);
+        if (near_wait > 16)
+          fail($sformatf("lane 0's request for the busy port 0 waited %0d cycles at the head, at most 16 allowed",
+                         near_wait));
+        if (idle_wait > 16)
+          fail($sformatf("lane 0's request for the idle port 1 waited %0d cycles at the head, at most 16 allowed",
+                         idle_wait));
+        if (near_wait > near_wait_max)
+          near_wait_max = near_wait;
+        if (idle_wait > idle_wait_max)
+          idle_wait_max = idle_wait;
+      end
+      if (near_wait_max < 3)
+        fail($sformatf("lanes 1 to 3 delayed lane 0 at the busy port by at most %0d cycles, so the case was not built",
+                       near_wait_max));
+      note($sformatf("short queue behind a busy port: longest waits at the head %0d cycles (busy port), %0d (idle)",
+                     near_wait_max, idle_wait_max));
+      saturating_lane[1] = 1'b0;
+      saturating_lane[2] = 1'b0;
+      saturating_lane[3] = 1'b0;
+      wait_until_quiet(1000);
+    end
+
+    // A port with slow class-2 credits. Lane 0 sends to port 0, whose class-2 credits first stop and
+    // then come once in ten cycles, while lanes 1 to 3 send to ports 1 to 3 on banks of their own.
+    // The issue rules refuse lane 0, which then does not lag, so the other lanes keep one request
+    // and one class-0 credit per cycle. Lane 0 lags only in a cycle in which it may issue, so the
+    // others can lose one cycle for each class-0 credit that lane 0 gets back.
+    begin
+      longint requests_before[4];
+      longint credits_before[4];
+      longint requests;
+      longint credits;
+      longint held_back;
+      string credit_case;
+      saturating_page[0] = page_for(2'd0, owned_tile(4), random_upper());
+      for (int lane = 1; lane < 4; lane++)
+        saturating_page[lane] = page_for(2'(lane), owned_tile(lane), random_upper());
+      saturating_lane = '{default: 1'b1};
+      for (int round = 0; round < 2; round++) begin
+        out_gap[1] = (round == 0) ? 1000000 : 10;
+        credit_case = (round == 0) ? "no" : "slow";
+        wait_cycles(100);
+        requests_before = lane_requests;
+        credits_before = lane_request_credits;
+        wait_cycles(400);
+        held_back = lane_request_credits[0] - credits_before[0];
+        for (int lane = 1; lane < 4; lane++) begin
+          requests = lane_requests[lane] - requests_before[lane];
+          credits = lane_request_credits[lane] - credits_before[lane];
+          if (requests < 398 - held_back || credits < 398 - held_back)
+            fail($sformatf("%s class-2 credits at port 0: lane %0d sent %0d requests and got %0d class-0 credits %s",
+                           credit_case, lane, requests, credits, "in 400 cycles"));
+        end
+        note($sformatf("%s class-2 credits at port 0: lanes 0 to 3 sent %0d, %0d, %0d and %0d requests in 400 cycles",
+                       credit_case, lane_requests[0] - requests_before[0],
+                       lane_requests[1] - requests_before[1], lane_requests[2] - requests_before[2],
+                       lane_requests[3] - requests_before[3]));
+      end
+      saturating = 1'b0;
+      out_gap[1] = 0;
+      wait_until_quiet(2000);
     end
 
     // Mixed classes with bank conflicts and back-pressure
@@ -2494,10 +2623,14 @@ module hmt_tb;
 
   // Lockstep steps with moves off, in which one bank, unknown beforehand, takes every sample. Each of
   // its pages then has an exact count c. With THRESHOLD at c + 2, one more sample of that page must not
-  // move it and a second must, while the pages of the other banks never move.
+  // move it and a second must, while the pages of the other banks never move. No sample is dropped,
+  // because the bank's write-back path never holds three rows other than the sample's.
   task automatic profile_count(string name, int per_bank, int steps);
     int moved_bank;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
     configure(8'd255, 1'b1, 1'b0);
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_before);
     pattern_pages(per_bank, 3 * per_bank);
     pattern_stop_after = -1;
     pattern_step = 0;
@@ -2509,9 +2642,12 @@ module hmt_tb;
     if (pattern_step != pattern_steps)
       fail($sformatf("%s: the lanes took %0d of %0d steps", name, pattern_step, pattern_steps));
     wait_until_quiet(500);
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("%s: %0d samples dropped", name, dropped_after - dropped_before));
     for (int i = 0; i < per_bank; i++) begin
       int count;
-      count = (per_bank == 1) ? steps : (i == 0) ? (steps + 1) / 2 : steps / 2;
+      count = (steps - i + per_bank - 1) / per_bank;
       configure(8'(count + 2), 1'b1, 1'b1);
       moved_bank = -1;
       for (int b = 0; b < 4; b++)
@@ -2535,6 +2671,57 @@ module hmt_tb;
       else
         note($sformatf("%s: page %0d of bank %0d counted exactly %0d samples", name, i, moved_bank, count));
     end
+  endtask
+
+  // A, B and C of one bank sampled in consecutive cycles. Every lane sends A, B and C in three
+  // consecutive cycles, and the lanes of one cycle share one read, so whichever lane is sampled, the
+  // samples are A, B and C. The read of C keeps A in the bank's write-back queue while B is updated,
+  // so B takes the queue's second entry. With at most two other rows in the path no sample is
+  // dropped, and each page keeps its exact count: with THRESHOLD at that count plus two, one more
+  // sample must not move the page and a second must.
+  task automatic profile_rows(logic [1:0] bank, int bursts);
+    page_t pages[3];
+    tile_t sources[3];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    configure(8'd255, 1'b1, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = page_for(bank, owned_tile(i), random_upper());
+      for (int j = 0; j < i; j++)
+        while (row_of(pages[i]) == row_of(pages[j]))
+          pages[i] = page_for(bank, owned_tile(i), random_upper());
+      sources[i] = foreign_tile();
+    end
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_before);
+    for (int n = 0; n < bursts; n++) begin
+      wait_until_quiet(200);
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 3; i++)
+          queue_request(lane, pages[i], sources[i]);
+    end
+    wait_until_quiet(200);
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("A B C in bank %0d: %0d samples dropped", bank, dropped_after - dropped_before));
+
+    configure(8'(bursts + 2), 1'b1, 1'b1);
+    for (int i = 0; i < 3; i++)
+      for (int probe = 0; probe < 2; probe++) begin
+        int earlier;
+        bit moved;
+        earlier = freezes.size();
+        for (int n = 0; n < 4; n++)
+          queue_request(0, pages[i], sources[i]);
+        wait_sent(0, 100);
+        wait_cycles(FREEZE_WINDOW);
+        moved = freezes.size() > earlier;
+        if (moved != (probe == 1) || (moved && freezes[earlier].page != pages[i]))
+          fail($sformatf("A B C in bank %0d: page %0d %s after %0d more samples, expected a move after 2 of %0d",
+                         bank, i, moved ? "moved" : "did not move", probe + 1, bursts + 2));
+        if (moved)
+          wait_until_quiet(2000);
+      end
+    note($sformatf("A B C in bank %0d: each page counted exactly %0d samples", bank, bursts));
   endtask
 
   task automatic test_profiler();
@@ -2639,6 +2826,8 @@ module hmt_tb;
     // Moving the other way, two banks alternate.
     profile_count("one row back to back", 1, 24);
     profile_count("A B A in one bank", 2, 24);
+    for (int bank = 0; bank < 4; bank++)
+      profile_rows(2'(bank), 8);
     configure(8'd8, 1'b1, 1'b1);
     pattern_pages(1, 0);
     profile_pattern("one row, two banks alternating", 24, -1, 1'b1);

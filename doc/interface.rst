@@ -723,8 +723,9 @@ The sampler looks at owned class-0 requests at their L4 decision (pass,
 redirect or hold) while CTRL.sample_enable is 1. It counts them modulo 4 and
 samples the one at which the count wraps, so one request in four is sampled
 and at most one per cycle. Within a cycle the requests are counted in lane
-order starting at a lane that advances by one every cycle. The count is 0
-after reset and does not advance while sampling is disabled. With one request
+order starting at a lane that advances by one in every cycle with at least
+one owned request at L4. The count and the starting lane are 0 after reset
+and do not advance while sampling is disabled. With one request
 per cycle the 4th, 8th and so on after enabling are sampled, whatever their
 lanes. SAMPLES counts every sample taken, dropped ones included.
 

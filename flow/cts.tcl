@@ -98,10 +98,12 @@ report_tns >> $flow/cts/timing_before_repair.rpt
 report_worst_slack -min >> $flow/cts/timing_before_repair.rpt
 
 # REPAIR
-# Setup keeps a margin for routing, and hold a margin for the difference between these
-# estimates and extracted parasitics at FF.
+# Hold keeps a margin for the difference between these estimates and extracted parasitics at
+# FF. Setup is repaired on the worst path only: most misses after the tree are clock-gate
+# enables, which sizing cannot mend, and a full setup repair ran for over 30 minutes without
+# finishing its first pass.
 repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 20
+repair_timing -setup -setup_margin 20 -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

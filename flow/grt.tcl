@@ -23,7 +23,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 20
+repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

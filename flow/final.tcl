@@ -7,7 +7,11 @@ global_connect
 # DATABASE, DEF AND NETLIST
 write_db $flow/final/hmt_final.odb
 write_def $flow/final/hmt_final.def
-write_verilog -remove_cells [concat $tap_cell $filler_cells] $flow/final/hmt_final.v
+set physical_only [list $tap_cell]
+foreach cell $filler_cells {
+    lappend physical_only $cell [regsub {_L$} $cell _R]
+}
+write_verilog -remove_cells $physical_only $flow/final/hmt_final.v
 
 # TIMING ON EXTRACTED PARASITICS
 # One RC rule set exists for the kit, so both corners take the same extraction.

@@ -17,8 +17,13 @@ if {![design_is_routed]} {
 check_antennas -report_file $flow/route/antenna.rpt
 
 # FILL
-# Every row is filled, decap cells first, after routing as the stock flow does.
-filler_placement $filler_cells
+# Every row is filled, decap cells first, after routing as the stock flow does. Rows hold LVT
+# and RVT cells, and each implant needs fillers of its own flavour.
+set fillers {}
+foreach cell $filler_cells {
+    lappend fillers $cell [regsub {_L$} $cell _R]
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -6,18 +6,23 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest ci clean FORCE
+.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest ci clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
-# A stamp is rewritten only when its file's content changes, so stages follow content, not dates.
+# Each committed input has a stamp that is rewritten, when make starts, only if the input's
+# content changed. Stages depend on the stamps of their committed inputs and on the files of
+# earlier stages, so a fresh checkout rebuilds nothing whose inputs read the same.
 HASH := $(FLOW)/hash
 stamps = $(addprefix $(HASH)/,$(addsuffix .sha256,$(1)))
-
-$(HASH)/%.sha256: % FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+STAMPED := $(sort flow/setup_tech.tcl flow/config.mk design.json $(RTL_FILES) $(wildcard constraints/*.sdc flow/*.tcl))
+STAMP_ERRORS := $(shell for file in $(STAMPED); do \
+	stamp=$(HASH)/$$file.sha256; mkdir -p $$(dirname $$stamp); \
+	sha256sum $$file | cmp -s - $$stamp 2>/dev/null || sha256sum $$file > $$stamp || echo $$file; done)
+ifneq ($(STAMP_ERRORS),)
+$(error cannot stamp $(STAMP_ERRORS))
+endif
 
 # TECHNOLOGY SET-UP
 PLATFORM_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/cells.tcl $(PLATFORM_DIR)/setRC.tcl
@@ -32,11 +37,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	BUILD=$(abspath $(BUILD)) WORK_HOME=$(abspath $(FLOW))/synth NUM_CORES=$(THREADS) FLOW_VARIANT=base
 ORFS_RESULTS := $(FLOW)/synth/results/asap7/hmt/base
 DESIGN_FILES ?= design.json $(RTL_FILES)
-SYNTH_INPUTS := flow/config.mk constraints/func.sdc $(DESIGN_FILES) $(PLATFORM_FILES)
+SYNTH_INPUTS := flow/config.mk constraints/func.sdc $(DESIGN_FILES)
 
 synth: $(FLOW)/synth/hmt_synth.odb
 
-$(FLOW)/synth/hmt_synth.odb: $(call stamps,$(SYNTH_INPUTS))
+$(FLOW)/synth/hmt_synth.odb: $(call stamps,$(SYNTH_INPUTS)) $(PLATFORM_FILES)
 	@mkdir -p $(dir $@)
 	$(ORFS) clean_synth
 	/usr/bin/time -f '%e s, %M kB' -o $@.time $(ORFS) synth
@@ -46,25 +51,25 @@ $(FLOW)/synth/hmt_synth.odb: $(call stamps,$(SYNTH_INPUTS))
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # FLOORPLAN
-STAGE_INPUTS := flow/session.tcl constraints/func.sdc $(PLATFORM_FILES)
+STAGE_INPUTS := flow/session.tcl constraints/func.sdc
 
 floorplan: $(FLOW)/floorplan/hmt_floorplan.odb
 
-$(FLOW)/floorplan/hmt_floorplan.odb: $(call stamps,flow/floorplan.tcl $(STAGE_INPUTS) $(FLOW)/synth/hmt_synth.odb)
+$(FLOW)/floorplan/hmt_floorplan.odb: $(call stamps,flow/floorplan.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/synth/hmt_synth.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/floorplan/floorplan.log flow/floorplan.tcl
 
 # POWER GRID
 pdn: $(FLOW)/pdn/hmt_pdn.odb
 
-$(FLOW)/pdn/hmt_pdn.odb: $(call stamps,flow/pdn.tcl $(STAGE_INPUTS) $(FLOW)/floorplan/hmt_floorplan.odb)
+$(FLOW)/pdn/hmt_pdn.odb: $(call stamps,flow/pdn.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/floorplan/hmt_floorplan.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/pdn/pdn.log flow/pdn.tcl
 
 # PLACEMENT
 place: $(FLOW)/place/hmt_place.odb
 
-$(FLOW)/place/hmt_place.odb: $(call stamps,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW)/pdn/hmt_pdn.odb)
+$(FLOW)/place/hmt_place.odb: $(call stamps,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/pdn/hmt_pdn.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/place/place.log flow/place.tcl
 
@@ -101,21 +106,21 @@ include scripts/own/own.mk
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb
 
-$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl $(STAGE_INPUTS) $(FLOW)/place/hmt_place.odb)
+$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/cts/cts.log flow/cts.tcl
 
 # GLOBAL ROUTE
 grt: $(FLOW)/grt/hmt_grt.odb
 
-$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS) $(FLOW)/cts/hmt_cts.odb)
+$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/cts/hmt_cts.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/grt/grt.log flow/grt.tcl
 
 # DETAILED ROUTE AND FILL
 route: $(FLOW)/route/hmt_route.odb
 
-$(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS) $(FLOW)/grt/hmt_grt.odb)
+$(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/grt/hmt_grt.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/route/route.log flow/route.tcl
 
@@ -123,7 +128,7 @@ $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS) $(FLOW
 # The SRAMs have no layout in the kit, so they stream as empty cells.
 final: $(FLOW)/final/hmt_final.gds
 
-$(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS) $(FLOW)/route/hmt_route.odb)
+$(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/final/final.log flow/final.tcl
 
@@ -131,7 +136,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 SRAM_LEFS := $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(name).lef)
 
-$(FLOW)/final/hmt_final.gds: $(call stamps,$(FLOW)/final/hmt_final.odb)
+$(FLOW)/final/hmt_final.gds: $(FLOW)/final/hmt_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW)/final/klayout.lyt \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
@@ -146,7 +151,7 @@ $(FLOW)/final/hmt_final.gds: $(call stamps,$(FLOW)/final/hmt_final.odb)
 # corner in a session of its own.
 views: $(FLOW)/views/hmt_fast.lib
 
-$(FLOW)/views/hmt_fast.lib: $(call stamps,flow/views.tcl $(FLOW)/final/hmt_final.gds)
+$(FLOW)/views/hmt_fast.lib: $(call stamps,flow/views.tcl) $(FLOW)/final/hmt_final.gds
 	@mkdir -p $(dir $@)
 	CORNERS=slow $(OPENROAD) -log $(FLOW)/views/slow.log flow/views.tcl
 	CORNERS=fast $(OPENROAD) -log $(FLOW)/views/fast.log flow/views.tcl

@@ -41,6 +41,7 @@ step xcheck bash tests/xcheck/run_xcheck.sh
 # FLOW THROUGH PLACEMENT
 step place make place
 step floorplan make check
+step floorplan-selftest make check-selftest
 step early signoff run signoff/hmt.toml --early build/flow/place/hmt_place.odb --out build/ci/early
 step function finish "$function_pid" build/ci/function-run.log
 

@@ -9,7 +9,20 @@ foreach file [list $database $idle_vcd $full_vcd] {
         exit 1
     }
 }
-source [file join [file dirname [info script]] ../../flow/session.tcl]
+set project [file normalize [file join [file dirname [info script]] ../..]]
+set platform [file normalize $::env(PLATFORM_DIR)]
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# TYPICAL CORNER
+# Power is judged at TT, 0.7 V and 25 C. The SRAMs have one view, read for the timing graph alone.
+foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_TT_nldm_{211120,220122,220123}.lib*]] {
+    read_liberty $file
+}
+foreach name {fakeram7_128x64 fakeram_256x64 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$name.lib
+}
+
 if {$sdc eq ""} {
     set sdc $project/constraints/func.sdc
 }
@@ -18,7 +31,7 @@ read_sdc $sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# The limit compares the standard cells alone, at the slow corner, which is the only one read.
+# The limit compares the standard cells alone. Macros and pads are left out of both windows.
 set limit 15.0
 set least_annotated 90.0
 
@@ -80,7 +93,8 @@ if {$full <= 0} {
     exit 1
 }
 set ratio [expr {100.0 * $idle / $full}]
-puts [format "standard cells: idle %.3f mW, full load %.3f mW" [expr {$idle * 1e3}] [expr {$full * 1e3}]]
+puts [format "standard cells at TT 0.7 V 25 C, macros and pads left out: idle %.3f mW, full load %.3f mW" \
+    [expr {$idle * 1e3}] [expr {$full * 1e3}]]
 puts [format "FIGURE idle_power_pct %.2f" $ratio]
 if {$ratio > $limit} {
     puts [format "FAIL idle power is %.2f%% of full load, above %.0f%%" $ratio $limit]

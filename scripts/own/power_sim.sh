@@ -24,24 +24,29 @@ bash scripts/own/cell_models.sh "$out/cells.v"
 # Verilator 5.046 stops with an internal error (V3Localize) when the testbench is built with tracing.
 # The testbench's workload therefore runs on the RTL untraced, and its port activity is recorded and
 # replayed into the traced netlist, whose outputs must then equal the recorded ones at every edge.
-# Cells and macros are libraries, so that only the ones in use are built.
-half=$(( jobs > 1 ? jobs / 2 : 1 ))
+# Cells and macros are libraries, so that only the ones in use are built. The netlist build takes
+# about ten times as long as the RTL one, so it gets all threads but one.
+netlist_jobs=$(( jobs > 1 ? jobs - 1 : 1 ))
 libraries=(-v "$out/cells.v")
 for model in rtl/macros/*.sv; do
   libraries+=(-v "$model")
 done
 common=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-assign 0 --x-initial 0
-        -j "$half" --build-jobs "$half" +incdir+scripts/own "${libraries[@]}")
+        +incdir+scripts/own "${libraries[@]}")
 build() {
-  local name=$1
-  shift
+  local name=$1 threads=$2
+  shift 2
   /usr/bin/time -f '%e s, %M kB' -o "$out/$name.build.time" \
-    verilator "${common[@]}" -Mdir "$out/$name.obj" -o "$name" "$@" > "$out/$name.build.log" 2>&1
+    verilator "${common[@]}" -j "$threads" --build-jobs "$threads" -Mdir "$out/$name.obj" -o "$name" "$@" \
+    > "$out/$name.build.log" 2>&1
 }
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-build record -Wno-MULTITOP $rtl model/hmt_ref.sv tb/hmt_tb.sv scripts/own/stimulus_recorder.sv &
+build record 1 -Wno-MULTITOP $rtl model/hmt_ref.sv tb/hmt_tb.sv scripts/own/stimulus_recorder.sv &
 record_build=$!
-build power --trace-vcd --top-module hmt_power_tb "$netlist" scripts/own/power_tb.sv &
+
+# Verilator leaves names that begin with an underscore out of the trace, and most cells of a synthesized
+# netlist have such names (_062660_), so without --trace-underscore their pins get no activity.
+build power "$netlist_jobs" --trace-vcd --trace-underscore --top-module hmt_power_tb "$netlist" scripts/own/power_tb.sv &
 power_build=$!
 status=0
 wait $record_build || { echo "power_sim: recorder build failed, see $out/record.build.log" >&2; status=1; }

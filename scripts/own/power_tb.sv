@@ -163,7 +163,9 @@ module hmt_power_tb;
   // REPLAY
   // Clocks change at their recorded time, and the other inputs one picosecond later, so that a register
   // never takes an input that the testbench drove on the same edge. The outputs are compared at every
-  // falling edge of clk, where the testbench reads them.
+  // falling edge of clk after both resets have ended, where the testbench reads them. Both simulations
+  // start every register at 0, but the kit's flops have only an inverted output, so a netlist register
+  // without reset reads 1 until it is first loaded.
   int file;
   string path;
   int kind;
@@ -178,6 +180,10 @@ module hmt_power_tb;
   bit pending;
   int mismatches;
   int compared;
+  int skipped;
+  logic [3:0] mesh_loaded;
+  logic drain_loaded;
+  logic [`HMT_POWER_OUTPUT_BITS-1:0] defined;
 
   task automatic advance(longint until_ps);
     if (until_ps < now_ps) begin
@@ -207,6 +213,8 @@ module hmt_power_tb;
       $fatal(1);
     end
     now_ps = 0;
+    mesh_loaded = '0;
+    drain_loaded = 1'b0;
     while ($fscanf(file, "%d %d", kind, time_ps) == 2) begin
       advance(time_ps);
       case (kind)
@@ -217,11 +225,19 @@ module hmt_power_tb;
         end
         1: begin
           if ($fscanf(file, "%h", recorded_outputs) != 1) break;
+          if (inputs[1:0] != 2'b11) begin
+            skipped++;
+            continue;
+          end
+          mesh_loaded |= {mesh_out3_valid, mesh_out2_valid, mesh_out1_valid, mesh_out0_valid};
+          drain_loaded |= drain_out_valid;
+          defined = `HMT_POWER_DEFINED(mesh_loaded, drain_loaded);
           compared++;
-          if (outputs !== recorded_outputs) begin
+          if ((outputs & defined) !== (recorded_outputs & defined)) begin
             mismatches++;
             if (mismatches <= 5)
-              $display("POWER MISMATCH at %0d ps: outputs %h, recorded %h", now_ps, outputs, recorded_outputs);
+              $display("POWER MISMATCH at %0d ps: outputs %h, recorded %h, defined %h", now_ps, outputs,
+                       recorded_outputs, defined);
           end
         end
         2: begin
@@ -239,9 +255,14 @@ module hmt_power_tb;
       endcase
     end
     $fclose(file);
-    $display("replay compared the outputs at %0d falling edges, %0d differ", compared, mismatches);
+    $display("replay compared the outputs at %0d falling edges after reset, %0d differ, %0d in reset not compared",
+             compared, mismatches, skipped);
     if (!closed || compared == 0) begin
       $display("POWER FAIL the stimulus ended before the window closed");
+      $fatal(1);
+    end
+    if (mesh_loaded != 4'hf || !drain_loaded) begin
+      $display("POWER FAIL data fields never compared: mesh ports loaded %b, drain loaded %b", mesh_loaded, drain_loaded);
       $fatal(1);
     end
     if (mismatches != 0) begin

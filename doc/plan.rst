@@ -667,6 +667,34 @@ Clock tree
   15 ps margin, the difference we allow between placement estimates and
   extracted parasitics. Global route repairs again with 10 ps each.
 
+Stage margins
+-------------
+
+Each stage is held to a setup slack at SS in ``func`` that leaves room for
+the stages after it. The margins come from the degradation that we expect
+from each step: about 20 ps from the tree's skew and OCV on the clock paths
+below the gates, about 10 ps from routing detours, and the extraction
+difference at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Setup margin at SS
+     - Hold margin at SS and FF
+   * - place
+     - WNS no worse than -55 ps (5% of the period)
+     - not judged, ideal clocks
+   * - cts
+     - worst path repaired to +20 ps
+     - +15 ps
+   * - grt
+     - worst path repaired to +10 ps
+     - +10 ps
+
+Whether a run met each margin is recorded with the run (Trumpeter-HMT runs).
+
 Routing and fill
 ----------------
 

@@ -4,6 +4,52 @@ open_stage route
 set_propagated_clock [all_clocks]
 global_connect
 
+# PIN SHAPES
+# Pins drawn 0.048 um wide and 0.192 um long break the deck's rule against widths that are even
+# multiples of the layer's minimum. Each such shape is cut to one minimum width across, centred
+# where it was, and to an odd number of minimum widths from the die edge, so the routed wire that
+# ends at its centre still lands on it. Pins placed by the current floorplan already comply.
+set minimum_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set die [[ord::get_db_block] getDieArea]
+set resized 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {![dict exists $minimum_width $layer]} {
+                continue
+            }
+            set width [ord::microns_to_dbu [dict get $minimum_width $layer]]
+            set length [expr {5 * $width}]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set across [expr {min($x1 - $x0, $y1 - $y0)}]
+            set along [expr {max($x1 - $x0, $y1 - $y0)}]
+            if {($across / $width) % 2 == 1 && $across % $width == 0 && ($along / $width) % 2 == 1 && $along % $width == 0} {
+                continue
+            }
+            if {$x0 == [$die xMin] || $x1 == [$die xMax]} {
+                set middle [expr {($y0 + $y1) / 2}]
+                set y0 [expr {$middle - $width / 2}]
+                set y1 [expr {$y0 + $width}]
+                if {$x1 == [$die xMax]} { set x0 [expr {$x1 - $length}] } else { set x1 [expr {$x0 + $length}] }
+            } else {
+                set middle [expr {($x0 + $x1) / 2}]
+                set x0 [expr {$middle - $width / 2}]
+                set x1 [expr {$x0 + $width}]
+                if {$y1 == [$die yMax]} { set y0 [expr {$y1 - $length}] } else { set y1 [expr {$y0 + $length}] }
+            }
+            set tech_layer [$box getTechLayer]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $tech_layer $x0 $y0 $x1 $y1
+            incr resized
+        }
+    }
+}
+puts "pin shapes resized: $resized"
+
 # DATABASE, DEF AND NETLIST
 write_db $flow/final/hmt_final.odb
 write_def $flow/final/hmt_final.def

@@ -176,9 +176,13 @@ foreach {west east} {0 1 2 3} {
 
 # PINS
 # Pins alternate between the two layers of their edge, M5 and M7 on the north and south edges and
-# M4 and M6 on the east edge, and are spread evenly over their segment in the order given.
+# M4 and M6 on the east edge, and are spread evenly over their segment in the order given. A pin
+# is one minimum width wide and an odd number of minimum widths long, because the deck rejects
+# a shape whose width is an even multiple of the layer's minimum (rules M4.W.3 to M6.W.3).
+set pin_sizes {M4 {0.024 0.168} M5 {0.024 0.168} M6 {0.032 0.160} M7 {0.032 0.160}}
+
 proc place_pin_row {names edge from to layers} {
-    global margin die_width die_height
+    global margin die_width die_height pin_sizes
     set count [llength $names]
     set pitch [expr {($to - $from) / $count}]
     set index 0
@@ -190,7 +194,8 @@ proc place_pin_row {names edge from to layers} {
             south { set location [list $along 0] }
             east { set location [list $die_width $along] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.192} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [dict get $pin_sizes $layer] \
+            -force_to_die_boundary
         incr index
     }
 }

@@ -98,12 +98,16 @@ report_tns >> $flow/cts/timing_before_repair.rpt
 report_worst_slack -min >> $flow/cts/timing_before_repair.rpt
 
 # REPAIR
-# Hold keeps a margin for the difference between these estimates and extracted parasitics at
-# FF. Setup is repaired on the worst path only: most misses after the tree are clock-gate
-# enables, which sizing cannot mend, and a full setup repair ran for over 30 minutes without
-# finishing its first pass.
+# Setup is not repaired here. Most misses after the tree are clock-gate enables, which sizing
+# cannot mend, and repair_timing -setup ran for over 15 minutes without finishing its first pass
+# even on the worst path alone. The database is written before hold repair, so that a hold
+# repair that does not end still leaves a legal stage to route. Hold keeps a margin for the
+# difference between these estimates and extracted parasitics at FF.
 repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 0 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow/cts/hmt_cts.odb
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

@@ -17,13 +17,14 @@ report_tns >> $flow/grt/timing_before_repair.rpt
 report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
 
 # REPAIR
-# Moved and new cells are routed again incrementally after each round.
+# Moved and new cells are routed again incrementally after each round. Setup is not repaired,
+# for the reason given in the clock tree stage, and the database is written before hold repair.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_design.rpt
+write_db $flow/grt/hmt_grt.odb
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -49,7 +49,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-RTL FREEZE
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## What is open
 

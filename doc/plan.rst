@@ -663,9 +663,10 @@ Clock tree
   root gate's output), never below a leaf gate.
 - ``scan_en`` is left free from this stage on, so that the shift paths from
   QN to SI get hold repair as well.
-- Setup is repaired at SS with a 20 ps margin and hold at SS and FF with a
-  15 ps margin, the difference we allow between placement estimates and
-  extracted parasitics. Global route repairs again with 10 ps each.
+- Hold is repaired at SS and FF with a 15 ps margin, the difference we
+  allow between placement estimates and extracted parasitics, and again
+  after global route with 10 ps. Setup is not repaired after the tree (see
+  Stage margins).
 
 Stage margins
 -------------
@@ -687,13 +688,18 @@ difference at the end.
      - WNS no worse than -55 ps (5% of the period)
      - not judged, ideal clocks
    * - cts
-     - worst path repaired to +20 ps
+     - +20 ps
      - +15 ps
    * - grt
-     - worst path repaired to +10 ps
+     - +10 ps
      - +10 ps
 
-Whether a run met each margin is recorded with the run (Trumpeter-HMT runs).
+Whether a run met each margin is recorded with the run (Trumpeter-HMT
+runs). The first full run (F1) did not repair setup after the tree, because
+``repair_timing -setup`` did not finish its first pass in 15 minutes there.
+Most of its misses are enables of leaf clock gates, whose clock arrives about
+120 ps before the registers that compute the enable, and they call for RTL
+or clock-tree changes rather than sizing.
 
 Routing and fill
 ----------------

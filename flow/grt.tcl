@@ -17,18 +17,13 @@ report_tns >> $flow/grt/timing_before_repair.rpt
 report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
 
 # REPAIR
-# Moved and new cells are routed again incrementally after each round. Setup is not repaired,
-# for the reason given in the clock tree stage, and the database is written before hold repair.
+# Moved and new cells are routed again incrementally. Setup and hold are not repaired here:
+# on this block each repair_timing pass after the tree ran for over 15 minutes without
+# finishing, so timing repair after routing is left to a scripted ECO.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_design.rpt
-write_db $flow/grt/hmt_grt.odb
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 

@@ -117,6 +117,46 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - T1
+     - scan, clock tree and global route on the RTL of B1, no timing repair after placement
+     - global route (detailed route stopped)
+     - -508.5 at global route
+     - -370,822
+     - -438.4
+     - 0
+     - not run
+     - 
+     - 24,871 placed, 57% utilization
+   * - F1 place
+     - frozen RTL (57bff6f), scan swap and chains, 14 threads
+     - detailed placement
+     - -21.3
+     - -152.9
+     - not judged
+     - not run
+     - not run
+     - 71,465 synthesized
+     - 
+   * - F1 cts
+     - clock tree, SRAM clock pins on the register tree, no repair
+     - clock tree
+     - -314.9
+     - -116,916
+     - -165.4
+     - 
+     - 
+     - 78,666
+     - 58.9% utilization
+   * - F1 grt
+     - global route, slew and capacitance repair
+     - global route
+     - -352.7
+     - -233,964
+     - -196.4
+     - 0
+     - 
+     - 
+     - 
 
 Records
 =======

@@ -53,7 +53,15 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 ## What is open
 
-OPEN ITEMS
+Every miss of the sign-off run stands in `signoff/pending` with its figure. The main ones:
+
+- Setup at SS is far from met after the tree. Most violating endpoints are enables of leaf clock gates, whose clock arrives about 120 ps before the registers that compute the enable, and the worst paths end on output-queue head gates. `repair_timing` did not finish a pass after the tree in 15 minutes, so F1 has no setup or hold repair after placement. The fixes are an earlier enable in the RTL for the gates on these paths, or leaf gates placed lower in the tree, then repair as a scripted ECO on the routed database.
+- Hold is not repaired, including the scan shift paths from QN to SI.
+- Clock insertion on `clk` reaches 539 ps at SS after the tree, above the plan's 300 ps, because the tree builder balances the ungated registers against two levels of gates with delay buffers.
+- Per-layer RC fitted to extraction and the correlation report on the 2,000 worst paths after global route are not done, so the hand-off has no RC table of its own yet.
+- `make signoff` as committed rebuilds from a clean checkout. F1 ran the same stage commands from a script, because the stamp rules then in the Makefile re-synthesized on every later `make` invocation in one build folder, and because the clock tree stage was continued from its own tree database after its setup repair was stopped.
+- Mutants 14 and 93 survive; neither changes a pin (runs B4). Row M1 of the review table cannot be reached from the pins.
+- The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 
 ## Documents
 

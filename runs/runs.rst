@@ -290,6 +290,38 @@ Global route on the unrepaired tree finished with no overflow after extra iterat
 
 All lie on pins, drawn 0.048 by 0.192 um. Pins are now one minimum width across and an odd number of minimum widths long, and the final stage cuts pins of an older floorplan to that size. LVS on the unrouted GDS showed every signal net open, as it must, and no other fault.
 
+F1, first full pass on the frozen RTL
+-------------------------------------
+
+F1 started as ``make signoff`` on a clean clone of the frozen RTL's flow (commits 77c415c to ead2858 for the scripts; the RTL and bench did not change in between). Three things stopped it on the way and were fixed in the committed flow:
+
+- The stamp rules then in the Makefile made GNU make re-synthesize on every later invocation in the same build folder (``update target 'build/flow/synth/hmt_synth.odb' due to: unknown reasons``). The stages were therefore run from a script with the Makefile's own commands, at 14 threads, from the power grid on, and the Makefile now refreshes the stamps once at parse time.
+- ``repair_timing -setup`` after the tree ran for over 15 minutes without finishing its first pass, first on 20% of the 2,992 violating endpoints and then on the worst path alone, and ``repair_timing -hold`` then ran 15 minutes without printing a second line. Both were stopped. The clock tree stage was continued from its own tree database, writes its database before hold repair, and F1 keeps that database, so F1 has no timing repair after placement.
+- ``filler_placement`` needed RVT fillers (found in T1).
+
+Stage figures at SS in ``func`` (setup) and at SS and FF (hold), from each stage's own report on placement or global-route parasitics::
+
+  place   wns -21.32  tns -152.88     (u_holdbuf.g_entry[10].stored[5])
+  cts     wns -314.85 tns -116916.13  worst hold -165.42
+  grt     wns -352.74 tns -233964.11  worst hold -196.43, overflow 0 (33.4% of M2 to M7), 1,149,532 um
+
+The worst setup endpoints after global route are the enables of leaf clock gates::
+
+  u_egress.g_queue[1].u_head_gate.u_cell/ENA   -352.74
+  u_egress.g_queue[0].u_head_gate.u_cell/ENA   -322.12
+  u_sequencer.u_command_gate.u_cell/ENA        -295.47
+  u_holdbuf.g_entry[20].u_entry_gate.u_cell/ENA -280.50
+
+Their clock arrives at the gate about 120 ps before the registers that compute the enable, because the gate drives a subtree of its own, and the enables come late in the cycle from the output-queue arbitration, the sequencer's command selection and the hold-buffer allocation. The worst hold endpoints are the SI pins of the drain read registers, on the scan shift path from the previous flop's QN. The own checks on the clock tree database gave::
+
+  FIGURE slvt_share_pct 0.00
+  FIGURE gated_flops_pct 97.96        (290 ungated on clk, 10 on pclk)
+  FIGURE core_utilization_pct 58.86
+  clk: 14698 sinks, insertion min 289.2 mean 380.2 max 539.1 ps   (FAIL, the plan's bar is 300 ps)
+  pclk: 63 sinks, insertion min 123.6 mean 128.1 max 130.1 ps
+
+The idle-power check gave 8.54% of full load at TT on F1's clock tree database before repair (2.221 mW idle against 26.009 mW, standard cells only, 296,844 pins annotated). The sign-off command's function groups passed on F1's commit (lock, design, bench 16 of 16, coverage, mutants). Detailed routing, the final database, the GDS and the remaining groups of the sign-off command are recorded below as far as they ran.
+
 Not checked
 -----------
 

@@ -2,9 +2,9 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![Routed hmt (run F1)](runs/final.png)
+![hmt after global route: cells, the 20 SRAM macros and the pins (run F1)](runs/grt.png)
 
-The design is **not signed off**. One whole `make signoff` has run on a routed GDS (run F1, `runs/runs.rst`), and its misses are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree and routing (`runs/runs.rst`); its known misses are listed in `signoff/pending` with their figures, and the sign-off command's layout, timing and deck groups have not yet run to their end on its GDS.
 
 ## Targets and measured results
 
@@ -12,8 +12,8 @@ Figures are from the runs named in the last column, which are recorded in `runs/
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | FIGURE | F1 |
-| hold at SS and FF | no negative slack | FIGURE | F1 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -352.7 ps, TNS -233,964 ps after global route, no repair after placement | F1 |
+| hold at SS and FF | no negative slack | -196.4 ps after global route, not repaired | F1 |
 | setup after placement | within 5% of the period (-55 ps) | WNS -21.3 ps, TNS -153 ps | F1 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | B4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | B4 |
@@ -21,14 +21,15 @@ Figures are from the runs named in the last column, which are recorded in `runs/
 | bench runs | all pass | 12 of 12 | B4 |
 | coverage, lines and branches | at least 90% each | 100% and 100% | B4 |
 | mutants caught, all and control logic | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | B4 |
-| instances | about 50,000 | FIGURE | F1 |
+| instances | about 50,000 | 71,465 cells after synthesis, 78,666 after the clock tree | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | starting utilization, outline 3:2 | 53% | 52.8%, core 255.96 x 170.64 um | F1 |
-| SLVT share | at most 28% | FIGURE | F1 |
-| flops behind a clock gate | at least 90% | FIGURE | F1 |
-| idle power against full load | at most 15% | FIGURE | F1 |
-| static IR drop per rail | 2% | FIGURE | F1 |
-| port-register skew against the mean | 30 ps | FIGURE | F1 |
+| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F1 |
+| flops behind a clock gate | at least 90% | 97.96% | F1 |
+| idle power against full load | at most 15% | 8.54% at TT, clock tree database before repair | F1 |
+| static IR drop per rail | 2% | not measured yet | |
+| port-register skew against the mean | 30 ps | not measured yet | |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 539.1 ps at the latest sink, 380.2 ps mean | F1 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | not measured | |
 
 ## Using it

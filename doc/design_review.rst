@@ -16,7 +16,7 @@ below the root gates. No path was shown to fail by either.
 
 The protocol models have been run with ``make model``. Where a model covers a
 row, the status names the mutant that removes the rule and is rejected by
-that model. Bench results are those of run B1 and the floorplan check that of
+that model. Bench results are those of run B4 and the floorplan check that of
 run P5 (Trumpeter-HMT runs). A row stays open while any part of its cover has
 not run or fails.
 
@@ -117,7 +117,7 @@ not run or fails.
        the kit's ``fakeram_256x64`` model ORs writes.
      - ``+test=reset_core``, ``+test=profiler`` (row rewritten with fewer
        bits set), scan shift simulation
-     - open: ``+test=reset_core`` and ``+test=profiler`` pass, and the scan shift simulation is not written.
+     - open: ``+test=reset_core`` and ``+test=profiler`` pass, and the scan shift simulation passes on the placed netlist of run T1 (all sixteen chains), but has not yet run on a final netlist.
 
    * - R9
      - Configuration held in both domains diverges when only ``rst_n``

@@ -189,14 +189,12 @@ module hmt_egress
   logic [LANES-1:0][LANES-1:0] queue_behind;  // head of lane n waits for a request of lane m
   logic [LANES-1:0][LANES-1:0] queue_behind_next;
 
-  always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      head_waiting[n] = 1'b0;
-      for (int p = 0; p < LANES; p++) begin
-        head_waiting[n] = head_waiting[n] | port_lane_requests[p][n];
-      end
-      head_waiting[n] = head_waiting[n] & ~head_taken[n];
+  for (genvar n = 0; n < LANES; n++) begin : g_waiting
+    logic [LANES-1:0] port_column;
+    for (genvar p = 0; p < LANES; p++) begin : g_port
+      assign port_column[p] = port_lane_requests[p][n];
     end
+    assign head_waiting[n] = (|port_column) & ~head_taken[n];
   end
 
   for (genvar n = 0; n < LANES; n++) begin : g_losses

@@ -325,6 +325,7 @@ The idle-power check gave 8.54% of full load at TT on F1's clock tree database b
 Not checked
 -----------
 
-- No run has a clock tree, scan chains, routing or extraction.
-- Hold, clock skew, port-register skew, power and IR drop are not measured.
-- The layout picture shows macros, pins and the rows, not cell density.
+- No timing repair ran after placement in F1, so its setup and hold figures are those of an unrepaired tree.
+- The sign-off command's groups other than function had not run to their end on F1's routed database when this record was written; what ran is listed in the F1 record.
+- Per-layer RC fitted to extraction and the correlation of estimates with extraction on the 2,000 worst paths after global route are not done.
+- The landing check was run in parts on this session's commits, not end to end: the function groups on F1's commit, the four-state check and the bench after the last RTL edit, the chain of stage targets from a clean clone through the floorplan, the early sign-off on F1's placed database and the floorplan check's self-test on T1's placed database.

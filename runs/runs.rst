@@ -157,6 +157,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F1 route
+     - detailed route, first pass only when recorded
+     - detailed route (running)
+     - 
+     - 
+     - 
+     - 
+     - 50,842 router markers after the first pass
+     - 
+     - 
 
 Records
 =======
@@ -319,6 +329,14 @@ Their clock arrives at the gate about 120 ps before the registers that compute t
   FIGURE core_utilization_pct 58.86
   clk: 14698 sinks, insertion min 289.2 mean 380.2 max 539.1 ps   (FAIL, the plan's bar is 300 ps)
   pclk: 63 sinks, insertion min 123.6 mean 128.1 max 130.1 ps
+
+Detailed routing started at 14 threads. Its first pass took 46 minutes and peaked at 34.9 GB::
+
+  [INFO DRT-0199]   Number of violations = 50842.
+  Total wire length = 982685 um.   (M2 182,491, M3 273,248, M4 227,942, M5 132,947, M6 129,359, M7 36,696)
+  Total number of vias = 1117398.
+
+No wire lies on M8 or M9. The later passes were still running when this record was written, so F1 has no final database or GDS in this record, and the sign-off command's layout, timing and deck groups have not run on it. T1 showed that the final stage, the GDS stream and the command's placement, structure, grid, macro and LVS checks run on this flow's databases.
 
 The idle-power check gave 8.54% of full load at TT on F1's clock tree database before repair (2.221 mW idle against 26.009 mW, standard cells only, 296,844 pins annotated). The sign-off command's function groups passed on F1's commit (lock, design, bench 16 of 16, coverage, mutants). Detailed routing, the final database, the GDS and the remaining groups of the sign-off command are recorded below as far as they ran.
 

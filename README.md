@@ -50,7 +50,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it). F1's layout is of 57bff6f.
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). F1's layout is of 57bff6f.
 
 ## What is open
 

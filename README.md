@@ -8,7 +8,7 @@ The design is **not signed off**. Run F1 took the frozen RTL through scan, clock
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column, which are recorded in `runs/runs.rst`. F1 is `make signoff` on a clean clone of the commit named there; B4 is the bench, coverage and mutant run on the frozen RTL.
+Figures are from the runs named in the last column, which are recorded in `runs/runs.rst`. F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f. B4 is the bench, coverage and mutant run on the same RTL with the bench of commit 6ff4e71. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Figures are from the runs named in the last column, which are recorded in `runs/
 | mutants caught, all and control logic | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | B4 |
 | instances | about 50,000 | 71,465 cells after synthesis, 78,666 after the clock tree | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
-| starting utilization, outline 3:2 | 53% | 52.8%, core 255.96 x 170.64 um | F1 |
+| starting utilization, outline 3:2 | 53% | 52.9%, core 255.96 x 170.64 um | F1 |
 | SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F1 |
 | flops behind a clock gate | at least 90% | 97.96% | F1 |
 | idle power against full load | at most 15% | 8.54% at TT, clock tree database before repair | F1 |
@@ -54,7 +54,7 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 ## What is open
 
-Every miss of the sign-off run stands in `signoff/pending` with its figure. The main ones:
+The known misses stand in `signoff/pending` with their figures. The main open items:
 
 - Setup at SS is far from met after the tree. Most violating endpoints are enables of leaf clock gates, whose clock arrives about 120 ps before the registers that compute the enable, and the worst paths end on output-queue head gates. `repair_timing` did not finish a pass after the tree in 15 minutes, so F1 has no setup or hold repair after placement. The fixes are an earlier enable in the RTL for the gates on these paths, or leaf gates placed lower in the tree, then repair as a scripted ECO on the routed database.
 - Hold is not repaired, including the scan shift paths from QN to SI.
@@ -62,7 +62,7 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure. The 
 - Detailed routing of F1 had not converged when this was written (50,842 router markers after its first 46-minute pass), so there is no routed GDS, no whole sign-off run, no hand-off views and no scan shift simulation of a final netlist yet.
 - Per-layer RC fitted to extraction and the correlation report on the 2,000 worst paths after global route are not done, so the hand-off has no RC table of its own yet.
 - `make signoff` as committed rebuilds from a clean checkout. F1 ran the same stage commands from a script, because the stamp rules then in the Makefile re-synthesized on every later `make` invocation in one build folder, and because the clock tree stage was continued from its own tree database after its setup repair was stopped.
-- Mutants 14 and 93 survive; neither changes a pin (runs B4). Row M1 of the review table cannot be reached from the pins.
+- Mutants 14 and 93 survive; neither changes a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 
 ## Documents

@@ -627,10 +627,10 @@ Tcl stages then run in OpenROAD, each from the last one's database, and
        placement
    * - cts
      - clock tree, SRAM clock pins on the register tree, constraints read
-       again with the tree built, setup and hold repair at SS and FF
+       again with the tree built, hold repair at SS and FF
    * - grt
-     - global route on M2 to M7 (clocks M4 to M7), repair on global-route
-       parasitics with incremental routing
+     - global route on M2 to M7 (clocks M4 to M7), slew and capacitance
+       repair on global-route parasitics with incremental routing
    * - route
      - detailed route, antenna check, fill
    * - final
@@ -664,9 +664,11 @@ Clock tree
 - ``scan_en`` is left free from this stage on, so that the shift paths from
   QN to SI get hold repair as well.
 - Hold is repaired at SS and FF with a 15 ps margin, the difference we
-  allow between placement estimates and extracted parasitics, and again
-  after global route with 10 ps. Setup is not repaired after the tree (see
-  Stage margins).
+  allow between placement estimates and extracted parasitics. The stage
+  writes its database before hold repair as well, so that a repair that
+  does not end leaves a legal database. Setup is not repaired after the
+  tree, and timing after routing is left to a scripted ECO (see Stage
+  margins).
 
 Stage margins
 -------------

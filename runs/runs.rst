@@ -158,8 +158,8 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
    * - F1 route
-     - detailed route, first pass only when recorded
-     - detailed route (running)
+     - detailed route, stopped in its second pass
+     - detailed route (stopped)
      - 
      - 
      - 
@@ -336,7 +336,7 @@ Detailed routing started at 14 threads. Its first pass took 46 minutes and peake
   Total wire length = 982685 um.   (M2 182,491, M3 273,248, M4 227,942, M5 132,947, M6 129,359, M7 36,696)
   Total number of vias = 1117398.
 
-No wire lies on M8 or M9. The later passes were still running when this record was written, so F1 has no final database or GDS in this record, and the sign-off command's layout, timing and deck groups have not run on it. T1 showed that the final stage, the GDS stream and the command's placement, structure, grid, macro and LVS checks run on this flow's databases.
+No wire lies on M8 or M9. The second pass had reached 20% after 11 minutes, at 35.5 GB, when it was stopped to leave the machine to the landing check, so F1 has no final database or GDS, and the sign-off command's layout, timing and deck groups have not run on it. At that rate the router needs about an hour a pass on this block at 14 threads, so the next run starts detailed routing from a repaired database with the router's own thread count pinned, and with time for several passes. T1 showed that the final stage, the GDS stream and the command's placement, structure, grid, macro and LVS checks run on this flow's databases.
 
 The idle-power check gave 8.54% of full load at TT on F1's clock tree database before repair (2.221 mW idle against 26.009 mW, standard cells only, 296,844 pins annotated). The sign-off command's function groups passed on F1's commit (lock, design, bench 16 of 16, coverage, mutants). Detailed routing, the final database, the GDS and the remaining groups of the sign-off command are recorded below as far as they ran.
 

@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt after global route: cells, the 20 SRAM macros and the pins (run F1)](runs/grt.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global route and the first pass of detailed routing (`runs/runs.rst`). Its known misses are listed in `signoff/pending` with their figures. F1 has no final database or GDS yet, so the sign-off command's layout, timing and deck groups and the hand-off views have not run on it; the function groups pass.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global route and the first pass of detailed routing, where it was stopped (`runs/runs.rst`). Its known misses are listed in `signoff/pending` with their figures. F1 has no final database or GDS yet, so the sign-off command's layout, timing and deck groups and the hand-off views have not run on it; the function groups pass.
 
 ## Targets and measured results
 
@@ -59,7 +59,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Setup at SS is far from met after the tree. Most violating endpoints are enables of leaf clock gates, whose clock arrives about 120 ps before the registers that compute the enable, and the worst paths end on output-queue head gates. `repair_timing` did not finish a pass after the tree in 15 minutes, so F1 has no setup or hold repair after placement. The fixes are an earlier enable in the RTL for the gates on these paths, or leaf gates placed lower in the tree, then repair as a scripted ECO on the routed database.
 - Hold is not repaired, including the scan shift paths from QN to SI.
 - Clock insertion on `clk` reaches 539 ps at SS after the tree, above the plan's 300 ps, because the tree builder balances the ungated registers against two levels of gates with delay buffers.
-- Detailed routing of F1 had not converged when this was written (50,842 router markers after its first 46-minute pass), so there is no routed GDS, no whole sign-off run, no hand-off views and no scan shift simulation of a final netlist yet.
+- Detailed routing of F1 was stopped in its second pass (50,842 router markers after its first 46-minute pass), so there is no routed GDS, no whole sign-off run, no hand-off views and no scan shift simulation of a final netlist yet.
 - Per-layer RC fitted to extraction and the correlation report on the 2,000 worst paths after global route are not done, so the hand-off has no RC table of its own yet.
 - `make signoff` as committed rebuilds from a clean checkout. F1 ran the same stage commands from a script, because the stamp rules then in the Makefile re-synthesized on every later `make` invocation in one build folder, and because the clock tree stage was continued from its own tree database after its setup repair was stopped.
 - Mutants 14 and 93 survive; neither changes a pin (run B4). Row M1 of the review table cannot be reached from the pins.

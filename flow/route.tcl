@@ -5,9 +5,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The seed is fixed so that a run repeats exactly at this thread count.
+# The seed is fixed so that a run repeats exactly at this thread count. DROUTE_END_ITER caps
+# the passes when a run must end in a set time, and the markers left stand in drc.rpt.
+set droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $flow/route/drc.rpt -output_maze $flow/route/maze.log \
-    -droute_end_iter 64 -or_seed 42 -verbose 1
+    -droute_end_iter $droute_end_iter -or_seed 42 -verbose 1
 if {![design_is_routed]} {
     error "nets left unrouted"
 }

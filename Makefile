@@ -29,7 +29,7 @@ PLATFORM_FILES := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/cells.tcl $(PLATFORM
 
 setup: $(PLATFORM_FILES)
 
-$(PLATFORM_FILES) &: $(call stamps,flow/setup_tech.tcl)
+$(PLATFORM_FILES) &: $(call stamps,flow/setup_tech.tcl $(wildcard flow/rc_table.tcl))
 	tclsh flow/setup_tech.tcl $(PLATFORM_DIR)
 
 # SYNTHESIS
@@ -102,6 +102,9 @@ include scripts/scan/scan.mk
 
 # OWN CHECKS
 include scripts/own/own.mk
+
+# RC TABLE AND CORRELATION
+include scripts/rc/rc.mk
 
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb

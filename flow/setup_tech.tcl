@@ -72,9 +72,13 @@ write_file $platform/config.mk $settings
 # LAYER RC
 # The kit estimates every clock wire at 51 ohm/um, well above M5's 19, so clock wires take M5's
 # figures. M8 and M9 carry no resistance in the kit, which stops grid analysis, so they take the
-# extraction rules' values and M7's capacitance.
+# extraction rules' values and M7's capacitance. Where flow/rc_table.tcl exists, its figures,
+# fitted to this block's own extraction, replace the kit's for the signal layers and vias.
 set rc [read_file $platform/setRC.tcl]
 set rc [regsub -line {^set_wire_rc -clock .*$} $rc {set_wire_rc -clock -layer M5}]
+if {[file exists [file join [file dirname [info script]] rc_table.tcl]]} {
+    append rc "\n" [read_file [file join [file dirname [info script]] rc_table.tcl]]
+}
 append rc {
 set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.47030E-01

@@ -19,7 +19,7 @@ read_spef $flow/final/hmt_final.spef
 
 # One corner a session, so that the fast view never takes the slow corner's delays
 set corner [lindex $corners 0]
-write_timing_model -corner $corner $views/hmt_$corner.lib
+write_timing_model -scene $corner $views/hmt_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/hmt.lef
     write_sdc $views/hmt.sdc

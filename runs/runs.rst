@@ -158,15 +158,25 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
    * - F1 route
-     - detailed route, stopped in its second pass
-     - detailed route (stopped)
+     - detailed route, ten passes, LVT and RVT fill
+     - detailed route
      - 
      - 
      - 
      - 
-     - 50,842 router markers after the first pass
+     - 648 router markers after the tenth pass
      - 
      - 
+   * - F1 final
+     - final database, OpenRCX SPEF, GDS; whole sign-off run
+     - sign-off
+     - -332.3
+     - -175,654
+     - -169.6 (SS), -131.0 (FF)
+     - 
+     - 36 M4.W.5 (sampled deck), 228 open nets
+     - 71,445 synthesized
+     - 12,188 cells, core 43,677
 
 Records
 =======
@@ -336,14 +346,53 @@ Detailed routing started at 14 threads. Its first pass took 46 minutes and peake
   Total wire length = 982685 um.   (M2 182,491, M3 273,248, M4 227,942, M5 132,947, M6 129,359, M7 36,696)
   Total number of vias = 1117398.
 
-No wire lies on M8 or M9. The second pass had reached 20% after 11 minutes, at 35.5 GB, when it was stopped to leave the machine to the landing check, so F1 has no final database or GDS, and the sign-off command's layout, timing and deck groups have not run on it. At that rate the router needs about an hour a pass on this block at 14 threads, so the next run starts detailed routing from a repaired database with the router's own thread count pinned, and with time for several passes. T1 showed that the final stage, the GDS stream and the command's placement, structure, grid, macro and LVS checks run on this flow's databases.
+No wire lies on M8 or M9. That first attempt was stopped in its second pass to leave the machine to a landing check. The router was then run again from the same global-route database with its passes capped at ten (``DROUTE_END_ITER=10``), at 14 threads, and took 239 minutes at a peak of 39.6 GB. Markers after each pass::
 
-The idle-power check gave 8.54% of full load at TT on F1's clock tree database before repair (2.221 mW idle against 26.009 mW, standard cells only, 296,844 pins annotated). The sign-off command's function groups passed on F1's commit (lock, design, bench 16 of 16, coverage, mutants). Detailed routing, the final database, the GDS and the remaining groups of the sign-off command are recorded below as far as they ran.
+  50842  13645  11977  1427  753  711  701  653  650  650  648
+
+The final stage took 343 s and the GDS 20 s. The sign-off command then ran whole, in both modes, on F1's final database and GDS (``signoff run signoff/hmt.toml -j 10 --record``, 2,107 s, 11.1 GB). The sources were those of commit ef6f921, whose RTL differs from F1's netlist only in the ``head_waiting`` rewrite of ``hmt_egress``. It ended::
+
+  SIGNOFF FAIL hmt (not signed off): 19 passed; failed: rtl, routing, drc, lvs, parasitics, clocks, electrical; open: slack
+
+Passed: design, bench (16 of 16), coverage, mutants (survivors 14 and 93 as in B4), gatesim (24 of 24, synthesized and final netlists), size, equiv, structure, crossings, placement, macros, grid, power (104.6 mW at TT on the workload), ir (0.93% on VDD, 0.79% on VSS, over the 24 M9 pin shapes as ideal sources), corners, sdc, constrained, exceptions and goals. The lock check had nothing to compare in the build folder it ran from, and the record check wrote ``runs/signoff.csv``. The misses::
+
+  setup/func/SS   -332.3 ps  dec_kind[2] of lane 3 to u_egress.g_queue[1].u_head_gate ENA; 3006 endpoints
+  hold/func/SS    -169.6 ps  entry_hdr[8] QN to request_write SI (scan path); 4963 endpoints
+  hold/func/FF    -131.0 ps  u_holdbuf.g_entry[24].stored[15] QN to drain_out_data[50] SI; 8001 endpoints
+  port_skew/clk   93.6 ps at SS against 55.6 ps; 739 of 1356 port registers over
+  clock slew      154.6 ps at TT against 60 ps on 663 pins
+  slew            371 ps against 320 ps on 269 pins at SS
+  routing/lvs     228 signal nets open, all drain_in pins on the east edge; 74 rule markers on M3 and M4
+  drc             36 of M4.W.5 at x = 258.1 um (the deck ran on 94 of 468 windows)
+  rtl             1 output, 6842 registers and 4 macro inputs differ from the RTL
+
+The opens, most of the routing markers and the M4.W.5 markers lie on the east pins. The final stage cuts the pins of F1's older floorplan to one minimum width and five widths of length, and on these pins the router's wire ends outside the new shape, so the cell is cut off from its port and the stub breaks the width rule. The committed floorplan draws pins at that size from the start, so the next run has no cut. The hold misses are scan paths from QN to SI and were never repaired, and setup and the clock misses follow from a tree with no repair and no balancing of port registers. The ``rtl`` miss is not diagnosed: equivalence between F1's synthesized and final netlists passes, and the differences may come from the RTL edit after F1 or from the scan swap, which no run has separated yet.
+
+Beside the command, on F1's final database::
+
+  FIGURE slvt_share_pct 0.00
+  FIGURE gated_flops_pct 97.96
+  FIGURE core_utilization_pct 58.90
+  FIGURE insertion_clk_max_ps 539.1   (FAIL, the plan's bar is 300 ps)
+  scan shift simulation on hmt_final.v: pass (16 chains)
+  four-state reset check: pass, and fails on its planted unknown
+
+The hand-off views, the idle-power check and the floorplan check failed on the routed database for faults of the project's own scripts: ``write_timing_model`` takes ``-scene`` in this OpenROAD, not ``-corner``; the idle-power netlist kept the R-flavour decap fillers, which have no model; and the floorplan check's routing-layer step calls a dbWire method that does not exist. The first two are fixed in the scripts and their reruns are recorded below; the third stands in signoff/pending.
+
+RC table and correlation
+------------------------
+
+``make rc-fit RC_RUN=F1`` fitted per-layer R and C to F1's OpenRCX SPEF over 19,574 nets of 10 um or more (``flow/rc_table.tcl``). The resistance fit is within 0.1%; the capacitance fit has a mean error of 10.6% per net, since coupling varies from net to net. On the 2,000 worst setup paths of F1's global-route database against the same start and end pairs on its final database with the SPEF::
+
+  kit table     paths 2000, mean absolute error 1.32% (bias +0.65%), within 10%: 100.0% of paths, worst 6.8%
+  fitted table  paths 2000, mean absolute error 1.60% (bias +1.03%), within 10%: 100.0% of paths, worst 8.8%
+
+Both meet the specification's bounds (5% mean, 10% on 95% of paths). The fitted table was fitted and judged on the same run, so the next run is the first on which it is judged on data it was not fitted to. The check fails on estimates raised by 10% (``make rc-selftest``). The technology set-up now adds the fitted table to the platform's estimates.
 
 Not checked
 -----------
 
 - No timing repair ran after placement in F1, so its setup and hold figures are those of an unrepaired tree.
-- The sign-off command's groups other than function had not run to their end on F1's routed database when this record was written; what ran is listed in the F1 record.
-- Per-layer RC fitted to extraction and the correlation of estimates with extraction on the 2,000 worst paths after global route are not done.
+- F1 was run stage by stage from a script with the committed stage scripts, not as one ``make signoff``, and its detailed route was capped at ten passes.
+- The DRC deck ran on a sample of 94 of the die's 468 windows, as the command draws them.
 - The landing check was run in parts on this session's commits, not end to end: the function groups on F1's commit, the four-state check and the bench after the last RTL edit, the chain of stage targets from a clean clone through the floorplan, the early sign-off on F1's placed database and the floorplan check's self-test on T1's placed database.

@@ -9,4 +9,12 @@ if {![file exists $database]} {
 }
 read_db $database
 file mkdir [file dirname $netlist]
-write_verilog $netlist
+
+# Taps, fillers and decaps have no function and no simulation model
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $netlist

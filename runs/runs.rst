@@ -377,7 +377,13 @@ Beside the command, on F1's final database::
   scan shift simulation on hmt_final.v: pass (16 chains)
   four-state reset check: pass, and fails on its planted unknown
 
-The hand-off views, the idle-power check and the floorplan check failed on the routed database for faults of the project's own scripts: ``write_timing_model`` takes ``-scene`` in this OpenROAD, not ``-corner``; the idle-power netlist kept the R-flavour decap fillers, which have no model; and the floorplan check's routing-layer step calls a dbWire method that does not exist. The first two are fixed in the scripts and their reruns are recorded below; the third stands in signoff/pending.
+The hand-off views, the idle-power check and the floorplan check failed on the routed database for faults of the project's own scripts: ``write_timing_model`` takes ``-scene`` in this OpenROAD, not ``-corner``; the idle-power netlist kept the R-flavour decap fillers, which have no model; and the floorplan check's routing-layer step calls a dbWire method that does not exist. The first two are fixed in the scripts. Their reruns on F1's final database wrote the slow and fast Liberty models, the abstract LEF, the SDC, netlist, SPEF and GDS, each corner in a session of its own, and gave::
+
+  standard cells at TT 0.7 V 25 C, macros and pads left out: idle 2.221 mW, full load 26.057 mW
+  FIGURE idle_power_pct 8.52
+  PASS idle power is 8.52% of full load, at most 15%
+
+The third stands in signoff/pending.
 
 RC table and correlation
 ------------------------

@@ -28,7 +28,7 @@ Figures are from the runs named in the last column, which are recorded in `runs/
 | starting utilization, outline 3:2 | 53% | 52.9%, core 255.96 x 170.64 um | F1 |
 | SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F1 |
 | flops behind a clock gate | at least 90% | 97.96% | F1 |
-| idle power against full load | at most 15% | 8.54% at TT, clock tree database before repair | F1 |
+| idle power against full load | at most 15% | 8.52% at TT, final database | F1 |
 | static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
 | port-register skew against the mean | 30 ps (plan), 55.6 ps (sign-off bar) | 93.6 ps at SS | F1 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 539.1 ps at the latest sink, 380.2 ps mean | F1 |

@@ -65,3 +65,10 @@ min = 4000
 [[goal]]
 figure = "bench_drain_cycles_per_page"
 max = 128
+
+# OUTLINE
+# The 3:2 die that 53% starting utilization gave at RTL freeze, 258.12 x 172.80 um
+[[goal]]
+figure = "die_area_um2"
+min = 44100
+max = 44610

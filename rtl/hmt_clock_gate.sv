@@ -6,8 +6,8 @@ module hmt_clock_gate (
   output logic gated_clk
 );
 
-  // CELL
-  ICGx1_ASAP7_75t_R u_cell (
+  // The flow sizes each gate by its load and splits leaf gates by placement cluster
+  ICGx2_ASAP7_75t_L u_cell (
     .GCLK(gated_clk),
     .ENA(enable),
     .SE(scan_en),

@@ -66,7 +66,6 @@ module hmt_egress
     logic [2:0] read_after;
     logic head_load;
     logic [HDR_W-1:0] head_next;
-    logic head_clk;
     logic [HDR_W-1:0] head_register;
 
     assign queue_empty[n] = (queue_count[n] == 3'd0);
@@ -82,15 +81,12 @@ module hmt_egress
     assign head_load = (queue_empty[n] & queue_push[n]) | queue_pop[n];
     assign head_next = (queue_count[n] > 3'd1) ? queue_hdr[n][read_after] : dec_hdr[n];
 
-    hmt_clock_gate u_head_gate (
-      .clk(queue_clk),
-      .enable(head_load),
-      .scan_en(scan_en),
-      .gated_clk(head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_register <= head_next;
+    // The head loads in most busy cycles, and its load follows the port arbiter late in the
+    // cycle, so it takes a register enable rather than a clock gate.
+    always_ff @(posedge queue_clk) begin
+      if (head_load) begin
+        head_register <= head_next;
+      end
     end
 
     assign stored_head[n] = head_register;

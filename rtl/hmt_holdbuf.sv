@@ -308,7 +308,6 @@ module hmt_holdbuf
   logic [TILE_W-1:0] release_home;
   logic [STORED_W-1:0] release_data;
   logic [HDR_W-1:0] release_header;
-  logic release_clk;
 
   always_comb begin
     release_page = '0;
@@ -348,16 +347,13 @@ module hmt_holdbuf
     end
   end
 
-  hmt_clock_gate u_release_gate (
-    .clk(clk),
-    .enable(read_load),
-    .scan_en(scan_en),
-    .gated_clk(release_clk)
-  );
-
-  always_ff @(posedge release_clk) begin
-    rel_owner <= pick_owner;
-    rel_hdr <= release_rewrite ? hdr_redirect(release_header, release_home) : release_header;
+  // The load follows the egress arbiter's ready late in the cycle, so the release register
+  // takes a register enable rather than a clock gate.
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      rel_owner <= pick_owner;
+      rel_hdr <= release_rewrite ? hdr_redirect(release_header, release_home) : release_header;
+    end
   end
 
   // A request is held until egress takes it, so it still counts in its slot's list.

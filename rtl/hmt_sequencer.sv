@@ -606,22 +606,17 @@ module hmt_sequencer
     end
   end
 
-  logic command_clk;
-
-  hmt_clock_gate u_command_gate (
-    .clk(clk),
-    .enable(command_load),
-    .scan_en(scan_en),
-    .gated_clk(command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    command_is_grant <= command_next_is_grant;
-    command_dst <= command_next_dst;
-    command_page <= command_next_page;
-    command_epoch <= command_next_epoch;
-    command_slot_field <= command_slot;
-    command_tile <= command_next_tile;
+  // The load follows the egress arbiter's ready late in the cycle, so the command register
+  // takes a register enable rather than a clock gate.
+  always_ff @(posedge clk) begin
+    if (command_load) begin
+      command_is_grant <= command_next_is_grant;
+      command_dst <= command_next_dst;
+      command_page <= command_next_page;
+      command_epoch <= command_next_epoch;
+      command_slot_field <= command_slot;
+      command_tile <= command_next_tile;
+    end
   end
 
   // FREEZE and GRANT go to the old home and carry the page, the slot, the epoch and the new home.

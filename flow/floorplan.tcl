@@ -5,8 +5,18 @@ set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
-# CORE SIZE
-# The core is 3:2 and starts at 53% utilization, counting the synthesized cells and the macros.
+# OUTLINE
+# The die is fixed at the 3:2 outline of RTL freeze, so that a later RTL change cannot move it.
+# The core height is 316 pairs of rows, which keeps the rails of both supplies on every pair,
+# and a 3:2 core of 2n rows is exactly 15n sites wide.
+set row_pairs 316
+set core_height [expr {$row_pairs * 0.54}]
+set core_width [expr {$row_pairs * 0.81}]
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# Starting utilization counts the synthesized cells and the macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,16 +28,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.53}]
-
-# Heights in pairs of rows keep the rails of both supplies on every row pair, and a 3:2 core
-# of 2n rows is exactly 15n sites wide.
-set row_pairs [expr {int(ceil(sqrt($core_area / 1.5) / 0.54))}]
-set core_height [expr {$row_pairs * 0.54}]
-set core_width [expr {$row_pairs * 0.81}]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -222,9 +222,11 @@ foreach lane {0 1 2 3} {
     place_pin_row $names north [expr {$lane * $lane_segment}] [expr {($lane + 1) * $lane_segment}] {M5 M7}
 }
 
-# drain_out leaves north above the drain block, drain_in enters east beside its registers
+# drain_out leaves north above the drain block, east of the last lane's segment, and drain_in
+# enters east beside its registers
 set drain_out [concat drain_out_valid drain_out_credit [bus drain_out_tag 6] [bus drain_out_data 256]]
-place_pin_row $drain_out north $drain_x $core_width {M5 M7}
+set drain_out_from [expr {max($drain_x, 4 * $lane_segment + 2.0)}]
+place_pin_row $drain_out north $drain_out_from $core_width {M5 M7}
 set drain_in [concat drain_in_valid drain_in_credit [bus drain_in_tag 6] [bus drain_in_data 256]]
 place_pin_row $drain_in east 0 $drain_in_band {M4 M6}
 

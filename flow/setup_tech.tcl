@@ -32,7 +32,9 @@ set dont_use {
 }
 
 # DFFHQx4 is barred because it has no scan twin, so yosys maps flops to DFFHQN and the scan swap
-# finds an SDFH for each. BUFx2, BUFx3 and the small inverters never drive a clock net.
+# finds an SDFH for each. BUFx2, BUFx3 and the small inverters never drive a clock net. Clock gates
+# stay barred as in the kit, so that no tool adds or resizes one. The RTL instantiates ICGx2 LVT
+# and the clock tree stage sizes each gate by its load.
 set clock_buffers [list BUFx4_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour]
 set clock_root_buffer BUFx16f_ASAP7_75t_$flavour
 set clock_inverters [list CKINVDCx8_ASAP7_75t_$flavour CKINVDCx12_ASAP7_75t_$flavour CKINVDCx16_ASAP7_75t_$flavour]

@@ -6,7 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest ci clean
+.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest check-routed-selftest ci clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -90,6 +90,17 @@ check-selftest: $(FLOW)/place/hmt_place.odb
 	grep -q "FAIL chain 3 does not end on scan_out" $(FLOW)/check-bad/check.log
 	grep -c "^FAIL" $(FLOW)/check-bad/check.log
 
+# The floorplan check must also fail on a damaged copy of the routed database. It has no
+# prerequisite, so that a missing routed database fails here instead of starting a route.
+check-routed-selftest:
+	FLOW=$(FLOW) openroad -no_init -no_splash -exit tests/cases/floorplan_routed_bad.tcl > $(FLOW)/check-routed-bad.log 2>&1
+	! FLOW=$(FLOW) CHECK_ODB=$(FLOW)/check-routed-bad/hmt_route.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW)/check-routed-bad/check.log 2>&1
+	grep -q "FAIL 1 signal wires on M8" $(FLOW)/check-routed-bad/check.log
+	grep -q "FAIL 1 signal wires on M1" $(FLOW)/check-routed-bad/check.log
+	grep -q "FAIL 1 signal vias reach M8" $(FLOW)/check-routed-bad/check.log
+	grep -q "FAIL 1 clock wires on M1" $(FLOW)/check-routed-bad/check.log
+
 # LANDING CHECKS
 ci:
 	bash scripts/ci.sh
@@ -109,7 +120,7 @@ include scripts/rc/rc.mk
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb
 
-$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
+$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/cts/cts.log flow/cts.tcl
 

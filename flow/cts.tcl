@@ -3,6 +3,18 @@ open_stage place
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# ENABLE NETS
+# Every copy of a leaf gate is one more load on its enable net, so enables are buffered again
+# before the tree is built.
+estimate_parasitics -placement
+set repair_start [clock seconds]
+repair_design
+detailed_placement
+puts "runtime: repair_design on the enable nets [expr {[clock seconds] - $repair_start}] s"
+
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before the
 # registers around them. Their clock pins are taken off before the tree is built and hung on the
@@ -18,45 +30,54 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# scan_en is left free from here on, so that the shift paths from QN to SI get hold repair too.
+# Leaf gates drive their registers directly, so their output nets get no tree. The tree below
+# the clock port and each root gate is clustered from the slew bar: 20 sinks within 40 um for
+# one BUFx12f keeps a register clock pin near 40 ps at TT.
 unset_case_analysis [get_ports scan_en]
+set leaf_clock_nets {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [lsearch -exact $root_gates $inst] < 0} {
+        lappend leaf_clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set_cts_config -skip_nets [join $leaf_clock_nets " "]
+set tree_start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+puts "runtime: clock_tree_synthesis [expr {[clock seconds] - $tree_start}] s"
 set_propagated_clock [all_clocks]
 
-# Leaf nets below a clock net, through tree buffers only, so never below a clock gate. Dummy
-# loads of the tree builder are buffers with no output net.
-proc leaf_nets {net_name} {
+# Nets of the tree below a clock net, through tree buffers only, so never below a clock gate.
+# Dummy loads of the tree builder are buffers with no output net.
+proc tree_nets {net_name} {
     global block
-    set leaves {}
+    set nets {}
     set pending [list [$block findNet $net_name]]
     while {[llength $pending] > 0} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set has_flops 0
+        lappend nets $net
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                set has_flops 1
-            } elseif {[regexp {^(BUF|CKINV|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[regexp {^(BUF|CKINV|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
             }
         }
-        if {$has_flops} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $nets
 }
 
-# Nearest leaf driver to each SRAM clock pin
+# Each SRAM clock pin joins the nearest driver of a leaf net of the tree of its own clock or root
+# gate, which also clocks registers. A driver higher up the tree, clocked earlier, is taken only
+# where it is more than 20 um nearer.
 foreach entry $sram_clocks {
     lassign $entry pin net_name
     set pin_box [$pin getBBox]
@@ -64,24 +85,37 @@ foreach entry $sram_clocks {
     set pin_y [$pin_box yMin]
     set best ""
     set best_distance 0
-    foreach leaf [leaf_nets $net_name] {
-        foreach iterm [$leaf getITerms] {
+    foreach net [tree_nets $net_name] {
+        set penalty [ord::microns_to_dbu 20.0]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set penalty 0
+            }
+        }
+        foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                set wire [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                set distance [expr {$wire + $penalty}]
                 if {$best eq "" || $distance < $best_distance} {
-                    set best $leaf
+                    set best $net
                     set best_distance $distance
+                    set best_wire $wire
                 }
             }
         }
     }
     if {$best eq ""} {
-        error "no register leaf below $net_name for [[$pin getInst] getName]"
+        error "no tree net below $net_name for [[$pin getInst] getName]"
     }
     $pin connect $best
-    puts "sram clock: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    puts "sram clock: [[$pin getInst] getName] on [$best getName], [expr {$best_wire / 1000.0}] um from its driver"
 }
+
+# SCAN ORDER
+# Chains are reordered so that neighbours share a clock leaf, which leaves hold repair only the
+# links between leaves.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 write_db $flow/cts/hmt_cts_tree.odb
 
@@ -98,17 +132,24 @@ report_tns >> $flow/cts/timing_before_repair.rpt
 report_worst_slack -min >> $flow/cts/timing_before_repair.rpt
 
 # REPAIR
-# Setup is not repaired here. Most misses after the tree are clock-gate enables, which sizing
-# cannot mend, and repair_timing -setup ran for over 15 minutes without finishing its first pass
-# even on the worst path alone. The database is written before hold repair, so that a hold
-# repair that does not end still leaves a legal stage to route. Hold keeps a margin for the
-# difference between these estimates and extracted parasitics at FF.
-repair_design
-detailed_placement
-check_placement -verbose
-global_connect
-write_db $flow/cts/hmt_cts.odb
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
+# Setup at SS on the worst fifth of the failing endpoints, then hold at SS and FF with both
+# corners loaded. A setup repair of every failing endpoint ran for over 50 minutes on this
+# tree. Hold keeps a margin for the
+# difference between these estimates and extracted parasitics at FF. Each repair's runtime goes
+# to the log, since a pass that runs long points at a cause that sizing cannot mend.
+proc timed {label args} {
+    set start [clock seconds]
+    uplevel 1 $args
+    puts "runtime: $label [expr {[clock seconds] - $start}] s"
+}
+timed repair_design repair_design
+timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
+timed detailed_placement detailed_placement
+estimate_parasitics -placement
+report_wns > $flow/cts/timing_after_setup.rpt
+report_tns >> $flow/cts/timing_after_setup.rpt
+report_worst_slack -min >> $flow/cts/timing_after_setup.rpt
+timed repair_timing_hold repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,13 +17,19 @@ report_tns >> $flow/grt/timing_before_repair.rpt
 report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
 
 # REPAIR
-# Moved and new cells are routed again incrementally. Setup and hold are not repaired here:
-# on this block each repair_timing pass after the tree ran for over 15 minutes without
-# finishing, so timing repair after routing is left to a scripted ECO.
-repair_design
+# Electrical repair, then setup at SS and hold at SS and FF on global-route parasitics. Moved and
+# new cells are routed again incrementally.
+proc timed {label args} {
+    set start [clock seconds]
+    uplevel 1 $args
+    puts "runtime: $label [expr {[clock seconds] - $start}] s"
+}
 global_route -start_incremental
+timed repair_design repair_design
+timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
+timed repair_timing_hold repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose
 global_connect
 

@@ -35,6 +35,63 @@ proc overlaps {a b halo} {
     return [expr {$ax0 < $bx1 + $halo && $bx0 < $ax1 + $halo && $ay0 < $by1 + $halo && $by0 < $ay1 + $halo}]
 }
 
+# Tree nets of a clock are marked so by the tree builder and reach no clock pin. A leaf net,
+# from the last buffer or gate to the clock pins, routes like a signal, as the global router
+# keeps only the tree nets to the clock layers.
+proc is_clock {net} {
+    if {[$net getSigType] ne "CLOCK"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+set wire_opcodes [dict create]
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set wire_opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+set wire_decoder [odb::dbWireDecoder]
+
+# Metal of a routed wire as {shape layer length} items: each segment between two points of
+# a path with its length, each patch, and the top layer of each via. dbWire has no shape
+# list in this OpenROAD, so the wire is decoded.
+proc wire_metal {wire} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set decoder $::wire_decoder
+    $decoder begin $wire
+    set points [dict create]
+    set last {}
+    set metal {}
+    while 1 {
+        set opcode [dict get $::wire_opcodes [$decoder next]]
+        switch $opcode {
+            END_DECODE { break }
+            PATH { set last {} }
+            JUNCTION - SHORT - VWIRE { set last [dict get $points [$decoder getJunctionValue]] }
+            POINT - POINT_EXT {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne "" && $point ne $last} {
+                    set length [expr {double(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / $dbu}]
+                    lappend metal [list wire [$decoder getLayer] $length]
+                }
+                dict set points [$decoder getJunctionId] $point
+                set last $point
+            }
+            VIA - TECH_VIA {
+                if {$opcode eq "VIA"} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                lappend metal [list via [$via getTopLayer] 0.0]
+                dict set points [$decoder getJunctionId] $last
+            }
+            RECT { lappend metal [list patch [$decoder getLayer] 0.0] }
+        }
+    }
+    return $metal
+}
+
 proc check_all {} {
     global placed synthesized platform_settings
 
@@ -73,13 +130,16 @@ proc check_all {} {
 
     # PLACED UTILIZATION
     # The ceiling of 65% leaves room for the clock tree and later repair above the 53% start.
+    # Filler and decap cells fill the rows after routing, so they are left out of the sum.
     set before $::failures
     set placed_area 0.0
     set macros {}
     set cells {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set placed_area [expr {$placed_area + [area_of $master]}]
+        if {![$master isFiller]} {
+            set placed_area [expr {$placed_area + [area_of $master]}]
+        }
         if {[$master isBlock]} {
             lappend macros $inst
         } elseif {![$master isFiller]} {
@@ -233,18 +293,51 @@ proc check_all {} {
     if {![regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings]} {
         fail "the platform settings do not end signal routing at M7"
     }
+
+    # Via stacks down to the cell pins are allowed, so the lower bound holds for wires and
+    # patches only. The upper bound holds for the top layer of every via as well.
+    set lowest [dict create signal [[$tech findLayer M2] getRoutingLevel] clock [[$tech findLayer M4] getRoutingLevel]]
+    set misplaced [dict create]
+    set routed 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-                fail "[$net getName] has wire on [[$shape getTechLayer] getName]"
+        incr routed
+        set kind [expr {[is_clock $net] ? "clock" : "signal"}]
+        foreach metal [wire_metal $wire] {
+            lassign $metal shape layer length
+            set level [$layer getRoutingLevel]
+            if {$level <= $top_signal && ($shape eq "via" || $level >= [dict get $lowest $kind])} continue
+            set key [list $kind [$layer getName] $shape]
+            if {![dict exists $misplaced $key]} {
+                dict set misplaced $key [list 0 0.0 -1.0 ""]
             }
+            lassign [dict get $misplaced $key] count total longest longest_net
+            if {$length > $longest} {
+                set longest $length
+                set longest_net [$net getName]
+            }
+            dict set misplaced $key [list [incr count] [expr {$total + $length}] $longest $longest_net]
         }
     }
-    pass "signals end at M7" $before
+    foreach key [lsort [dict keys $misplaced]] {
+        lassign $key kind layer shape
+        lassign [dict get $misplaced $key] count total longest longest_net
+        switch $shape {
+            wire {
+                fail [format "%d %s wires on %s, %.2f um in all, longest %.2f um on %s" \
+                    $count $kind $layer $total $longest $longest_net]
+            }
+            patch { fail "$count $kind patches on $layer, first on $longest_net" }
+            via { fail "$count $kind vias reach $layer, first on $longest_net" }
+        }
+    }
+    if {$routed == 0} {
+        pass "signals end at M7, no routed wires to check" $before
+    } else {
+        pass "$routed routed nets keep signals on M2 to M7 and clock tree nets on M4 to M7" $before
+    }
 
     # SUPPLIES
     foreach name {VDD VSS} {

@@ -35,6 +35,18 @@ expect_fail insertion 'clk reaches a sink' $run scripts/own/clock_insertion.tcl 
 expect_fail power 'idle power is 100.00%' $run scripts/own/idle_power.tcl "$database" \
   "$out/bad_idle.vcd" bench/dut "$out/bad_full.vcd" bench/dut $cases/bad_design.sdc
 
+# Stage reports with one fault each
+margins=$cases/margins
+expect_fail margins 'cts worst setup slack -400.00 ps misses' tclsh scripts/own/stage_margins.tcl $margins/missed
+expect_fail margins_line 'grt report .* has no worst slack max line' tclsh scripts/own/stage_margins.tcl $margins/no_line
+expect_fail margins_value 'place report .* has an unreadable line' tclsh scripts/own/stage_margins.tcl $margins/unreadable
+
+# Platform copy with kit dont-use patterns dropped and the layer ranges widened
+setup=$cases/setup_bad
+expect_fail setup 'DONT_USE_CELLS in .* misses the kit.s dont-use pattern SDF' tclsh scripts/own/check_setup.tcl $setup
+expect_fail setup_stage_list 'dont_use_cells in .* misses the kit.s dont-use pattern' tclsh scripts/own/check_setup.tcl $setup
+expect_fail setup_layers 'MAX_ROUTING_LAYER M8 lies above the kit.s M7' tclsh scripts/own/check_setup.tcl $setup
+
 # MISSING INPUTS
 missing=$out/missing.odb
 expect_fail slvt_missing 'no database' $run scripts/own/slvt_share.tcl "$missing"
@@ -43,6 +55,8 @@ expect_fail utilization_missing 'no database' $run scripts/own/utilization.tcl "
 expect_fail insertion_missing 'no database' $run scripts/own/clock_insertion.tcl "$missing"
 expect_fail power_missing 'no file' $run scripts/own/idle_power.tcl "$database" \
   "$out/missing.vcd" bench/dut "$out/bad_full.vcd" bench/dut $cases/bad_design.sdc
+expect_fail margins_missing 'place has no report' tclsh scripts/own/stage_margins.tcl "$out/missing"
+expect_fail setup_missing 'no file' tclsh scripts/own/check_setup.tcl "$out/missing_platform"
 
 # A scope that matches nothing leaves every pin without activity
 expect_fail power_scope 'take their activity' $run scripts/own/idle_power.tcl "$database" \

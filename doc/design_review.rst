@@ -8,7 +8,10 @@ R11 are the faults of that review. S1 to S6 are the cases of a second review
 of the plan. M1 is a fault in the specification that the message model found
 (Trumpeter-HMT protocol models, Findings). C1 to C3 are the faults of a
 review of the change that keeps the lanes in step (run B2), given the
-requirements, the plan and the specification. Each was fixed in the
+requirements, the plan and the specification. F1 to F8 are the findings of
+the first full pass (run F1), and K1 to K10 the faults of a review of the
+changed clock structure, given only the requirements and the changed plan.
+Each was fixed in the
 Trumpeter-HMT specification and plan and in the Trumpeter-HMT interface, or
 settled there as a rule. No requirement was eased. The review also corrected
 the flop overhead at SS to about 150 ps and applied OCV to the clock paths
@@ -269,3 +272,182 @@ not run or fails.
        next cycle.
      - specification
      - Closed.
+
+   * - F1
+     - Every clock gate is ``ICGx1_ASAP7_75t_R``, barred from resizing. Leaf
+       gates drive subtrees of their own, so their clock arrives about
+       120 ps before the registers that compute their enables. Setup
+       -332.3 ps at SS, and 663 clock pins over 60 ps of slew at TT.
+     - high
+     - LVT gate sized by its load, leaf gates split by placement cluster and
+       driving their registers directly, root gates beside the clock pin
+       (Clock tree).
+     - clock tree stage report, own insertion check, sign-off clocks and
+       slack checks of a closing run
+     - Open. Run F2's tree has 48 register clock pins over 60 ps at TT
+       (137 ps worst) and a leaf gate clock on average one gate delay ahead
+       of its registers. Setup before repair is -233.5 ps.
+
+   * - F2
+     - Enables computed from the egress arbiter's grant arrive late in the
+       cycle at gates whose clock is early: output-queue heads, the
+       sequencer's command register and the hold buffer's release register
+       were F1's worst endpoints.
+     - high
+     - Those registers take a register enable (Clock gating).
+     - bench, coverage and mutants again; gated-flop share and idle power
+     - Fixed in the RTL. Bench, coverage and mutants pass on it (run F2).
+       Gated share and idle power not measured on it yet.
+
+   * - F3
+     - The tree is stock and insertion on ``clk`` spreads from 289 to 539 ps
+       at SS. Port registers are 93.6 ps apart against 55.6 ps.
+     - high
+     - Designed tree (Clock tree), port registers balanced to their mean.
+     - own insertion check, sign-off clocks check
+     - Open. Run F2: 313 to 544 ps at SS (mean 447 ps). No balancing of
+       port registers yet.
+
+   * - F4
+     - No timing repair after placement.
+     - high
+     - Setup and hold repair after the tree and after global route, and a
+       scripted ECO stage after detailed route.
+     - stage reports with repair runtimes
+     - Open. The clock tree and global route stages repair. Run F2's setup
+       repair after the tree did not finish in 15 minutes. No ECO stage yet.
+
+   * - F5
+     - Scan hold misses of up to 170 ps on QN-to-SI links between neighbours
+       on different clock branches.
+     - high
+     - Chains reordered by clock leaf after the tree, within their
+       membership (Scan stitching).
+     - hold after repair at SS and FF
+     - Open. Run F2: neighbours sharing a leaf rose from 1,903 to 11,709
+       of 14,725 links. Hold after repair not measured yet.
+
+   * - F6
+     - Detailed routing took 239 minutes at 14 threads and 39.6 GB, with
+       50,842 markers after its first pass, most of them end-of-line and
+       spacing on M2 (Trumpeter-HMT runs, F1).
+     - medium
+     - Not found yet. The grid's M5 to M7 straps on signal layers are one
+       candidate.
+     - detailed route of the closing run
+     - Open.
+
+   * - F7
+     - The final stage cut the pins of F1's older floorplan after routing,
+       which left 228 ``drain_in`` nets open and 36 M4.W.5 markers.
+     - high
+     - The floorplan draws pins at their final size.
+     - routing, LVS and DRC of a fresh routed run
+     - Open until a fresh run is routed.
+
+   * - F8
+     - The sign-off ``rtl`` check reports one output, 6,842 registers and
+       four macro inputs of F1's final netlist different from the RTL.
+     - medium
+     - To be diagnosed on a fresh run, on the synthesized netlist and with
+       and without the scan swap.
+     - sign-off ``rtl`` check
+     - Open.
+
+   * - K1
+     - A held request is released while its port is busy. If the hold
+       buffer's root gate closed with the release register still full, the
+       request would be sent again.
+     - high
+     - None needed. The root gate's enable stays on while any move slot is
+       active, and a request in the release register still counts in its
+       slot's list, so its slot cannot end and the gate stays open.
+     - reading of the RTL; ``+test=holdfull``
+     - Closed by reading. No bench run targets this case alone.
+
+   * - K2
+     - The ``mesh_out`` header registers keep leaf gates enabled by the
+       port's next valid, the OR of this cycle's grants, which is the same
+       late logic that failed in F1. About -290 ps is expected.
+     - high
+     - Gate by a registered early condition and load by the grant through a
+       register enable, or move the registers to the register-enable list.
+     - clock tree stage report
+     - Open. Run F2 has 311 failing header register endpoints before repair.
+
+   * - K3
+     - A leaf gate enable is checked one gate delay before its registers
+       against the gate's enable setup (92 ps for ``ICGx8DC`` at SS), about
+       110 ps more than a flop input, plus the wire to every copy. The
+       timing budget has no line for it.
+     - high
+     - A leaf-gate enable line in the budget, smaller gates for small parts,
+       and a placement margin on gate enables.
+     - clock tree stage report
+     - Open. In run F2 the hold buffer's entry gate enables are among the
+       worst endpoints (300 before repair, -233.5 ps worst).
+
+   * - K4
+     - The port budget section states 30 ps of port-register skew and the
+       clock tree section 55.6 ps. Header registers sit one leaf gate after
+       their ungated valid registers (36 to 47 ps at SS).
+     - medium
+     - One limit, the specification's 55.6 ps. Ungated port registers can
+       take an always-enabled copy of the leaf gate.
+     - sign-off clocks check
+     - Open.
+
+   * - K5
+     - Root gates beside the clock pin give every unit a second trunk, and
+       the ungated branches need delay padding of 150 ps or more, so the
+       300 ps insertion target cannot be met.
+     - medium
+     - Place each root gate at the centre of its sinks, or tap the root
+       gates from the root buffer.
+     - own insertion check
+     - Open. Run F2: 544 ps at SS.
+
+   * - K6
+     - The OCV budget counts 60 ps. Non-common clock paths of about 270 ps
+       on each side add 27 ps to the 45 ps of the data path.
+     - medium
+     - Budget 5% of the launch and capture clock paths below their common
+       point as well.
+     - stage reports
+     - Open.
+
+   * - K7
+     - The stage margins do not add up: a place margin of -55 ps cannot
+       leave +20 ps after the tree when the tree costs time.
+     - medium
+     - Margins derived from measured degradation between stages.
+     - own stage margin check
+     - Open.
+
+   * - K8
+     - An SRAM clock pin (27.6 fF) on a leaf net adds up to 25 ps of delay
+       and can push the net over 60 ps of slew at TT. SRAM inputs need 58 ps
+       of hold at every corner.
+     - medium
+     - A leaf buffer of its own for each SRAM, and the SRAM input hold in the
+       budget.
+     - sign-off clocks and hold checks
+     - Open.
+
+   * - K9
+     - A gate that drives SRAMs and registers but no other gate would count
+       as a leaf gate and be split, putting an SRAM below a leaf gate.
+     - low
+     - A gate that drives an SRAM counts as a root gate.
+     - clock tree stage log
+     - Open. In run F2 the SRAM clock pins are off their nets while gates
+       are split, so no SRAM was counted, but the rule is not written.
+
+   * - K10
+     - The split netlist has ``ICGx8DC`` and ``ICGx5`` copies that the RTL
+       does not have, and the plan does not say how equivalence matches
+       them.
+     - low
+     - Show a passing sign-off equivalence run on a netlist with the split.
+     - sign-off ``equiv`` check
+     - Open.

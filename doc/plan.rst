@@ -411,8 +411,11 @@ Clock gating
 ============
 
 The idle target is at most 15% of full-load cell power with at least 90% of
-flops behind a clock gate. Every gate is a ``hmt_clock_gate`` (an
-``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test input).
+flops behind a clock gate. Every gate is a ``hmt_clock_gate``, an LVT
+integrated clock gate with ``scan_en`` on its test input. The RTL names
+``ICGx2_ASAP7_75t_L``, and the flow sizes each gate by its load (see Clock
+tree). ``ICGx1`` and the RVT and SLVT gates are on the dont-use list, since
+clock nets keep off the weakest drives and the gates must stay LVT.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +450,13 @@ flops behind a clock gate. Every gate is a ``hmt_clock_gate`` (an
   32-bit counters, configuration) have leaf gates enabled by valid, write or
   increment.
 - Every enable is forced on while its domain is in reset.
+- Registers whose load follows the egress arbiter late in the cycle, and
+  which load in most busy cycles anyway, take a register enable instead of a
+  gate: the output-queue head registers, the sequencer's command register and
+  the hold buffer's release register (about 560 flops). In the first full run
+  (F1) their gate enables were the worst setup endpoints, up to -353 ps at
+  global route, because an enable computed from the arbiter's grant cannot
+  reach a gate whose clock arrives ahead of the registers that compute it.
 - Always clocked: port valid and credit registers, credit counters, reset
   synchronizers, handshake levels and root enable registers, about 100 flops.
 
@@ -617,7 +627,7 @@ Tcl stages then run in OpenROAD, each from the last one's database, and
    * - Stage
      - What it does
    * - floorplan
-     - 3:2 outline from the synthesized area at 53%, macros placed by query,
+     - the 3:2 outline of RTL freeze (258.12 x 172.80 um), macros placed by query,
        pins by side and layer, taps, soft blockages at channel mouths
    * - pdn
      - rails, M5 to M9 straps, M9 supply pins, macro grids
@@ -626,11 +636,14 @@ Tcl stages then run in OpenROAD, each from the last one's database, and
        placement, chain stitching, electrical and setup repair, detailed
        placement
    * - cts
-     - clock tree, SRAM clock pins on the register tree, constraints read
-       again with the tree built, hold repair at SS and FF
+     - leaf gates split by placement cluster, root gates beside the clock
+       pin, clock tree, SRAM clock pins on the register tree, constraints
+       read again with the tree built, setup repair at SS and hold repair at
+       SS and FF
    * - grt
-     - global route on M2 to M7 (clocks M4 to M7), slew and capacitance
-       repair on global-route parasitics with incremental routing
+     - global route on M2 to M7 (clock tree nets M4 to M7), slew,
+       capacitance, setup and hold repair on global-route parasitics with
+       incremental routing
    * - route
      - detailed route, antenna check, fill
    * - final
@@ -656,28 +669,67 @@ Scan stitching
 Clock tree
 ----------
 
-- The SRAM clock pins are taken off before the tree is built, because the
-  tree builder would otherwise give them a macro tree of their own, clocked
-  well ahead of the registers around them. Afterwards each is joined to the
-  nearest leaf net of the register tree of its own clock (``clk`` or its
-  root gate's output), never below a leaf gate.
-- ``scan_en`` is left free from this stage on, so that the shift paths from
-  QN to SI get hold repair as well.
-- Hold is repaired at SS and FF with a 15 ps margin, the difference we
-  allow between placement estimates and extracted parasitics. The stage
-  writes its database before hold repair as well, so that a repair that
-  does not end leaves a legal database. Setup is not repaired after the
-  tree, and timing after routing is left to a scripted ECO (see Stage
-  margins).
+The tree is built in four steps, each a script that finds its objects by
+query. Its targets are a clock slew of at most 60 ps at TT at every register
+clock pin (the specification's limit for ASAP7), port registers within
+55.6 ps (5% of the period) of their interface's mean arrival at every
+corner, and an insertion delay of about 300 ps at SS.
+
+- Leaf gates. A gate that drives only registers is a leaf gate. It drives its
+  registers directly, with no tree below it, so that its clock arrives one
+  gate delay before theirs. The synthesized gate of a wide register drives
+  registers that the placer spread over up to 150 x 70 um, so each leaf gate
+  is split by placement cluster: its registers are cut in two at the median
+  of the longer side until each part has at most 24 registers within a
+  25 um box, and every part gets its own copy of the gate on the same clock,
+  enable and test input, placed at the part's centre. ``ICGx8DC`` drives
+  40 fF with 46 ps of output slew at TT, which covers 24 clock pins of
+  0.49 fF and their wire in such a box, and parts of eight registers or
+  fewer take ``ICGx5`` at half the area. The enable nets, which now reach
+  every copy, are buffered again before the tree.
+- Root gates drive the leaf gates of a unit and its other registers. They
+  take ``ICGx8DC`` and sit in a row just inside the south edge beside the
+  ``clk`` pin, so that their trees start where the ungated tree starts.
+- The tree. The tree builder builds a tree below the clock port and below
+  each root gate, and none below a leaf gate. Sinks are clustered 20 to a
+  buffer within 40 um, and the builder pads the shorter branches with delay
+  buffers so that the branches of the root gates and the ungated registers
+  reach their registers together. Clock wires are estimated with the clock
+  figures of the RC table (23.7 ohm/um and 0.187 fF/um, fitted to F1's
+  clock nets), which replace the M5 figures that the technology set-up
+  writes first.
+- SRAM clock pins are taken off before the tree is built, because the tree
+  builder would otherwise give them a macro tree of their own, clocked well
+  ahead of the registers around them. Afterwards each is joined to the
+  nearest driver of a leaf net of the tree of its own clock or root gate, or
+  to a net higher up where that is more than 20 um nearer, and never below a
+  leaf gate.
+
+After the tree the constraints are read again, so that port budgets count
+from the registers' mean arrival. ``scan_en`` is left free from this stage
+on, so that the shift paths from QN to SI get hold repair as well. The stage
+then repairs slew and capacitance, setup at SS, and hold at SS and FF with
+both corners loaded and a 15 ps margin, the difference we allow between
+placement estimates and extracted parasitics. Global route repairs again on
+its own parasitics (hold margin 10 ps), and what is left after detailed
+routing is for the scripted ECO stage. Every repair's runtime is logged.
 
 Stage margins
 -------------
 
-Each stage is held to a setup slack at SS in ``func`` that leaves room for
-the stages after it. The margins come from the degradation that we expect
-from each step: about 20 ps from the tree's skew and OCV on the clock paths
-below the gates, about 10 ps from routing detours, and the extraction
-difference at the end.
+Each stage is held to a setup slack at SS in ``func``, read from its own
+report after its repair, that leaves room for the stages after it. The
+margins come from the change measured between stages in run F1, whose stages
+ran without repair after placement, so that the change is the stages' own:
+
+- Global route to extraction: the sign-off command read -332.3 ps on F1's
+  extracted parasitics where global route had read -352.7 ps, 20 ps better.
+  The global route margin is therefore 0 ps.
+- Clock tree to global route: -314.9 ps after F1's tree and -352.7 ps at
+  global route, 38 ps worse. The clock tree margin is +40 ps.
+- Placement to clock tree: placement is timed with ideal clocks, and the
+  tree's skew and OCV are repaired in the clock tree stage, whose margin
+  carries them. The placement margin is 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -687,21 +739,18 @@ difference at the end.
      - Setup margin at SS
      - Hold margin at SS and FF
    * - place
-     - WNS no worse than -55 ps (5% of the period)
+     - 0 ps
      - not judged, ideal clocks
    * - cts
-     - +20 ps
+     - +40 ps
      - +15 ps
    * - grt
-     - +10 ps
+     - 0 ps
      - +10 ps
 
-Whether a run met each margin is recorded with the run (Trumpeter-HMT
-runs). The first full run (F1) did not repair setup after the tree, because
-``repair_timing -setup`` did not finish its first pass in 15 minutes there.
-Most of its misses are enables of leaf clock gates, whose clock arrives about
-120 ps before the registers that compute the enable, and they call for RTL
-or clock-tree changes rather than sizing.
+The own stage margin check reads the three stage reports of a run and fails
+when one is missed. Whether a run met each margin is recorded with the run
+(Trumpeter-HMT runs).
 
 Routing and fill
 ----------------

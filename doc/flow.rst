@@ -1,0 +1,440 @@
+==================
+Trumpeter-HMT flow
+==================
+
+The flow takes the RTL through ORFS synthesis at the slow corner and then
+through the project's own Tcl stages in OpenROAD, each stage reading the
+database of the one before. Everything that the stages need from the kit
+comes from a run-time copy of the ORFS ASAP7 platform, which a set-up script
+writes under ``build/`` at build time and tightens for the block. The copy,
+the cell lists and the RC table are what a later block adopts, together with
+the stage margins and the correlation check of estimates against
+extraction.
+
+Technology set-up
+=================
+
+``make setup`` runs ``flow/setup_tech.tcl``. It copies
+``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7`` and writes three
+files into the copy:
+
+- ``config.mk`` gets a block headed ``# TIGHTENED FOR HMT`` at its end, which
+  sets the dont-use list, the clock-tree buffers and the routing layers for
+  ORFS synthesis.
+- ``cells.tcl`` is new. It holds the same dont-use list and the cell lists
+  that the OpenROAD stages read through ``flow/session.tcl``.
+- ``setRC.tcl`` is the kit's layer RC with our changes appended (see RC
+  table).
+
+Nothing is written into the installed kit, and no kit file is kept in the
+repository. The copy is rebuilt whenever the content of
+``flow/setup_tech.tcl`` or ``flow/rc_table.tcl`` changes.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Use
+     - Layers
+     - Where it is set
+   * - signal routing
+     - M2 to M7
+     - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER`` and
+       ``set_routing_layers -signal`` in every stage from placement on
+   * - clock tree nets
+     - M4 to M7
+     - ``MIN_CLK_ROUTING_LAYER`` and ``set_routing_layers -clock``
+   * - cell rails
+     - M1 and M2
+     - ``flow/pdn.tcl``
+   * - power straps
+     - M5 to M9, supply pins on M9
+     - ``flow/pdn.tcl``
+
+The kit's own defaults are the same signal and clock layers, but they are
+``?=`` assignments that the environment can override. The set-up writes them
+as plain assignments, and every stage from placement on sets them again, so
+a stray variable cannot widen them. The floorplan check in CI holds the placed
+design to them.
+
+Dont-use list
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Pattern
+     - From
+     - Reason
+   * - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``
+     - kit
+     - Fractional drives, which the kit bars to ease congestion.
+   * - ``SDF*``
+     - kit
+     - Scan flops enter only through the scan swap in placement, which
+       replaces each ``DFFHQN`` by the ``SDFH`` of the same drive.
+   * - ``DFFHQx4_ASAP7_75t_*``
+     - ours
+     - It has no scan twin, so synthesis must map every flop to a
+       ``DFFHQN`` that the scan swap can replace.
+   * - ``ICG*``
+     - kit
+     - No tool adds or resizes a clock gate. The RTL instantiates
+       ``ICGx2_ASAP7_75t_L`` through its wrapper, and the clock tree stage
+       sizes each gate by its load by swapping its master in the database,
+       which the dont-use list does not govern. ``ICGx1`` and the RVT and
+       SLVT gates are never chosen there.
+   * - ``*_ASAP7_75t_SL``
+     - ours
+     - Every SLVT cell is barred, which holds the SLVT share at 0% against
+       the specification's cap of 28%. The SLVT Liberty is still read (see
+       ``flow/config.mk``), so the dont-use list and not a missing file keeps
+       those cells out. F1 measured 0.00% with the own SLVT check.
+
+The weakest buffers and inverters are kept off clock nets by the clock-tree
+lists below rather than by the dont-use list, since they serve data paths.
+
+Set-up check
+------------
+
+``scripts/own/check_setup.tcl`` (``make own-setup``) reads the kit's
+``config.mk`` and the copy's ``config.mk`` and ``cells.tcl``. It evaluates
+the plain assignments of the make files in order and fails with a ``FAIL``
+line in these cases:
+
+- A file is missing, or a watched variable is set inside a conditional or
+  from another variable, so that its value cannot be judged.
+- The copy has no ``# TIGHTENED FOR HMT`` block.
+- ``DONT_USE_CELLS`` in ``config.mk`` or ``dont_use_cells`` in ``cells.tcl``
+  misses a pattern of the kit's list. A broader pattern of plain text and
+  ``*`` that matches the kit's pattern counts as keeping it.
+- ``MIN_ROUTING_LAYER`` or ``MIN_CLK_ROUTING_LAYER`` lies below the kit's,
+  ``MAX_ROUTING_LAYER`` lies above it, or the clock range leaves the signal
+  range. Layers are ordered as the kit's technology LEF lists its routing
+  layers.
+
+The own self-test (``make own-selftest``) runs it on
+``tests/cases/own/setup_bad``, a copy with ``SDF*`` and ``*xp*_ASAP7*``
+dropped and the layers widened to M1 to M8 with clocks from M3, and on a
+missing copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Copy
+     - Result
+     - Lines
+   * - a copy written by the set-up as committed
+     - PASS
+     - every kit pattern kept (4 patterns), layers inside the kit's
+   * - a copy written by the set-up of run F2, which replaced ``ICG*`` by
+       ``ICGx1_ASAP7*`` and ``ICG*_ASAP7_75t_R``
+     - FAIL
+     - ``DONT_USE_CELLS ... misses the kit's dont-use pattern ICG*``, the
+       same for ``cells.tcl``
+   * - ``tests/cases/own/setup_bad``
+     - FAIL, as expected
+     - ``SDF*`` missing in ``config.mk``, ``*xp*_ASAP7*`` missing in
+       ``cells.tcl``, M1 below M2, M8 above M7, M3 below M4
+   * - a missing copy
+     - FAIL, as expected
+     - ``no file at .../config.mk`` and ``.../cells.tcl``
+
+Cell lists
+==========
+
+``cells.tcl`` gives every list in LVT, the primary flavour. RVT cells are
+offered to synthesis and repair beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - List
+     - Cells
+     - Why
+   * - clock buffers
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f``
+     - ``BUFx2``, ``BUFx3`` and the small inverters never drive a clock
+       net. Sinks are clustered 20 to a ``BUFx12f`` within 40 um, chosen to
+       keep a register clock pin near 40 ps at TT, under the 60 ps slew bar.
+   * - clock root buffer
+     - ``BUFx16f``
+     - drives the tree from the clock pin and from each root gate
+   * - clock inverters
+     - ``CKINVDCx8``, ``CKINVDCx12``, ``CKINVDCx16``
+     - written for the tree builder, which no stage passes them to yet
+   * - clock gates
+     - ``ICGx2`` in the RTL wrapper, ``ICGx5`` and ``ICGx8DC`` after the
+       split
+     - A leaf gate of more than eight registers and every root gate take
+       ``ICGx8DC``, which drives 40 fF with 46 ps of slew at TT. Smaller
+       leaf clusters take ``ICGx5`` at half the area.
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - Synthesis leaves one of each, so placement gives every load its own.
+   * - tap and endcap
+     - ``TAPCELL``
+     - every 25 um in each row and at each row end, and 2 um clear of the
+       macros
+   * - fillers
+     - ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10``, in LVT and RVT
+     - Rows hold LVT and RVT cells and each implant needs fillers of its own
+       flavour, which T1 found with ``DPL-0050 No fillers found for RVTN``.
+   * - hold buffer
+     - ``BUFx2``
+     - written for hold repair, which picks its own buffer today
+
+Every name ends in ``_ASAP7_75t_L`` (``_R`` for the RVT fillers).
+
+RC table
+========
+
+Estimates before extraction come from the platform copy's ``setRC.tcl``.
+The set-up makes three changes to the kit's file:
+
+- Clock wires take M5's figures (``set_wire_rc -clock -layer M5``), since the
+  kit estimates every clock wire at 51 ohm/um, well above M5's 19 ohm/um.
+- ``flow/rc_table.tcl``, fitted to this block's extraction, is appended and
+  replaces the kit's signal layers, vias and average wire.
+- M8 and M9 get the extraction rules' resistance and M7's capacitance,
+  because the kit gives them no resistance and grid analysis stops on that.
+
+Note that the fitted table ends with a ``set_wire_rc -clock`` line of its
+own, which comes after the M5 line and replaces it. Clock wires are
+therefore estimated with the fitted clock average, not as M5.
+
+Per-layer figures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - R fitted (ohm/um)
+     - C fitted (fF/um)
+     - R kit (ohm/um)
+     - C kit (fF/um)
+   * - M2
+     - 29.69
+     - 0.1854
+     - 46.23
+     - 0.1845
+   * - M3
+     - 31.28
+     - 0.1723
+     - 36.33
+     - 0.1540
+   * - M4
+     - 18.00
+     - 0.2108
+     - 20.31
+     - 0.1894
+   * - M5
+     - 18.98
+     - 0.1689
+     - 19.30
+     - 0.1716
+   * - M6
+     - 11.87
+     - 0.1988
+     - 11.86
+     - 0.1761
+   * - M7
+     - 12.51
+     - 0.1768
+     - 12.53
+     - 0.1470
+   * - M8, M9
+     - 8.4, 8.9 (set-up, not fitted)
+     - 0.1470 (the kit's M7)
+     - none
+     - none
+   * - signal average
+     - 21.95
+     - 0.1873
+     - 32.32
+     - 0.1733
+   * - clock average
+     - 23.70
+     - 0.1869
+     - 51.40
+     - 0.1445
+
+The fitted vias are 17.6 to 17.7 ohm per cut for V1 to V3, 12.2 and 12.3 for
+V4 and V5, and 8.6 for V6, against the kit's 17.2, 11.8 and 8.2. M1, V7 and
+V8 keep the kit's figures.
+
+Fit
+---
+
+``make rc-fit RC_RUN=F1`` fitted the table to run F1:
+
+- ``scripts/rc/net_lengths.py`` reads the routed database and writes each
+  signal net's wire length on every layer and its via count on every cut.
+- ``scripts/rc/fit_rc.py`` reads each net's total capacitance and summed
+  resistance from the OpenRCX SPEF and fits per-layer C to the lengths, and
+  per-layer R and per-cut R to lengths and vias, by non-negative least
+  squares. Each net is weighted by the inverse of its length, so that the
+  relative error of short and long nets counts alike. Nets under 10 um are
+  left out. The signal and clock averages are the fitted layers weighted by
+  the wire that signal and clock nets put on each.
+
+On F1 the fit took 19,574 nets. Resistance fits within 0.1% per net. The
+capacitance error is 10.6% per net on average and 32.2% at the 95th
+percentile, because coupling varies from net to net and a per-layer figure
+cannot follow it.
+
+Correlation
+-----------
+
+``make rc-correlation`` times the 2,000 worst setup paths, one per endpoint,
+at SS in ``func`` on the global-route database with the table, and the same
+start and end pairs on the final database with its SPEF. It compares the data
+path delay from start point to end point. The specification's bounds are a
+mean absolute error within 5% and 95% of paths within 10%.
+``scripts/rc/correlate.py`` fails when either is missed or when a path has
+no extracted delay, and ``make rc-selftest`` shows it failing on estimates
+raised by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 22 24
+
+   * - Table, run F1
+     - Mean absolute error
+     - Bias
+     - Paths within 10%
+     - Worst path
+   * - kit
+     - 1.32%
+     - +0.65%
+     - 100.0%
+     - 6.8%
+   * - fitted
+     - 1.60%
+     - +1.03%
+     - 100.0%
+     - 8.8%
+
+Both meet the bounds. The fitted table was fitted and judged on the same run,
+so its figures on a run that it was not fitted to are not measured yet. No
+closing run has been made, and the correlation on it is not measured yet.
+
+Stage margins
+=============
+
+Each stage is held to a setup slack at SS in ``func`` that leaves room for
+the stages after it. The margins and how they are derived are given in the
+Trumpeter-HMT specification and plan, Stage margins. ``make own-margins``
+runs ``scripts/own/stage_margins.tcl`` on the stage reports under
+``build/flow``. It reads every ``worst slack max`` line of each stage's
+``timing.rpt`` (place, cts, grt), takes the worst, and fails when it misses
+the stage's margin or when a report or its line is missing or unreadable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Stage
+     - Setup margin at SS
+     - F1, no repair after placement
+     - F2, after the stage's repair
+     - Met
+   * - place
+     - 0 ps
+     - -21.32 ps
+     - -5.68 ps
+     - no
+   * - cts
+     - +40 ps (hold +15 ps)
+     - -314.85 ps
+     - not reached (setup repair stopped; -233.53 ps before it)
+     - no
+   * - grt
+     - 0 ps (hold +10 ps)
+     - -352.74 ps
+     - not reached
+     - no
+
+The margins come from F1, whose stages ran without repair after placement,
+so that the change between its stages is the stages' own. The margins of a
+run that closes the block are not measured yet.
+
+Stages and make targets
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Target
+     - Script
+     - Work
+   * - ``setup``
+     - ``flow/setup_tech.tcl``
+     - run-time platform copy, cell lists, RC
+   * - ``synth``
+     - ORFS with ``flow/config.mk``
+     - synthesis with the slow corner's Liberty, netlist and SDC
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - die, macros by query, channels, pins, rows, taps
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - rails, straps, M9 supply pins, macro grids
+   * - ``place``
+     - ``flow/place.tcl``
+     - tie cells, scan swap, port buffers, global placement, chains,
+       repair, detailed placement
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - clock gates split and placed, tree, SRAM clock pins, repair at SS and
+       FF
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - global route, repair on its parasitics with incremental routing
+   * - ``route``
+     - ``flow/route.tcl``
+     - detailed route, antenna check, fill
+   * - ``final``
+     - ``flow/final.tcl``
+     - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
+   * - ``views``
+     - ``flow/views.tcl``
+     - Liberty models at both corners (a session each), abstract LEF, SDC
+       of each mode, netlist, SPEF, GDS
+
+Each stage writes ``build/flow/STAGE/hmt_STAGE.odb`` with its log and a
+picture, and from placement on a ``timing.rpt``. The checks run on these: ``make check`` (the
+floorplan and chain check), ``make own`` and ``make own-setup``, ``make
+rc-fit`` and ``make rc-correlation``, ``make scan-sim`` and ``make
+signoff``. F1 ran the stage scripts from a script with the Makefile's
+commands rather than as one ``make signoff`` (Trumpeter-HMT runs, F1).
+
+Rebuilds by content
+-------------------
+
+When make starts, it computes the SHA-256 of every committed input (RTL,
+``design.json``, ``flow/config.mk``, ``flow/*.tcl`` and
+``constraints/*.sdc``) and rewrites its stamp under ``build/flow/hash`` only
+when the sum differs from the stored one. The set-up depends on the stamps
+of its script and the RC table, and synthesis on those of the RTL,
+``design.json``, ``flow/config.mk`` and ``constraints/func.sdc``. Each stage
+from the floorplan to the final database depends on the stamps of its own
+scripts, of ``flow/session.tcl`` and ``constraints/func.sdc``, on the
+platform copy and on the previous stage's database. The views depend on
+their script and the final GDS. A fresh checkout, a
+``touch`` or a branch switch that leaves a file's content as it was
+therefore rebuilds nothing, and an edit rebuilds the stage that reads the
+file and every stage after it.
+
+The installed kit, ORFS and the tools are not stamped. After a change to any
+of them, ``make clean`` and a removal of ``build/platform`` are needed to
+rebuild from them.

@@ -1,0 +1,413 @@
+=================================
+Trumpeter-HMT integration notes
+=================================
+
+``hmt`` is one flat ASAP7 block with 20 SRAM macros, placed at the mesh stop
+of an eight-tile cluster. It runs on ``clk`` at 900 MHz, with an APB side on
+``pclk`` at 100 MHz. Every mesh and drain port has its register at the pin.
+The die is 258.12 x 172.80 um, fixed at RTL freeze, with the core inset
+1.08 um on every side. Coordinates below are in um from the die's lower-left
+corner.
+
+The block is not signed off. The layout figures come from run F1, the first
+full pass on the frozen RTL, whose sign-off run ended in SIGNOFF FAIL
+(Trumpeter-HMT runs, F1). What is seen at the pins, cycle by cycle, is given
+in the Trumpeter-HMT interface.
+
+Pins
+====
+
+The floorplan script places the signal pins by edge and layer. They
+alternate between the two layers of their edge in the order given, spread
+evenly over their span. The west edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 10 20 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+     - Pitch on one layer
+   * - north
+     - ``mesh_*`` lane L, inputs and outputs interleaved bit by bit
+     - 4 x 203
+     - M5, M7
+     - x 1.08 + 45 L to 46.08 + 45 L
+     - 0.44 um
+   * - north
+     - ``drain_out_*``
+     - 264
+     - M5, M7
+     - x 174.54 to 257.04
+     - 0.63 um
+   * - east
+     - ``drain_in_*``
+     - 264
+     - M4, M6
+     - y 1.08 to 41.08
+     - 0.30 um
+   * - south
+     - ``scan_in``, ``pclk``, ``preset_n``, APB inputs, ``clk``, ``rst_n``,
+       ``scan_en``, APB outputs, ``scan_out``
+     - 118
+     - M5, M7
+     - x 95.96 to 170.54
+     - 1.26 um
+
+``clk`` is at x 137.36 on M7, 8 um east of the core's centre, and ``pclk`` at
+x 106.38 on M5. A pin is one minimum width across and an odd number of
+minimum widths long, because the DRC deck rejects widths that are even
+multiples of the minimum (rules M4.W.3 to M6.W.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Across (um)
+     - Along (um)
+   * - M4, M5
+     - 0.024
+     - 0.168
+   * - M6, M7
+     - 0.032
+     - 0.160
+
+The abstract LEF is written with ``-bloat_occupied_layers``, so every layer
+that the block uses is covered by an obstruction over the whole block. The
+block uses M1 to M9, so the top cannot route across it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Assumed at the pin
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - a ``BUFx8`` of the cluster's clock distribution
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - a ``BUFx8``
+
+Both modes carry 30 ps of setup and 8 ps of hold uncertainty and 5% derates
+(10% on the SRAMs). Every path between ``clk`` and ``pclk`` is inside the
+block and bounded there, so the top has no crossing to time.
+
+Insertion delay
+---------------
+
+F1's tree gave these arrivals at SS, measured on its clock tree database by
+the own insertion check. On its final database the latest ``clk`` sink was
+at the same 539.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Clock
+     - Sinks
+     - Earliest
+     - Mean
+     - Latest
+   * - ``clk``
+     - 14,698
+     - 289.2 ps
+     - 380.2 ps
+     - 539.1 ps
+   * - ``pclk``
+     - 63
+     - 123.6 ps
+     - 128.1 ps
+     - 130.1 ps
+
+The top must budget F1's 539.1 ps of ``clk`` insertion at SS until a new
+figure exists. The plan's target is about 300 ps. The clock tree stage has
+been rebuilt since F1, with leaf clock gates split by placement cluster and
+root gates beside the ``clk`` pin, and the insertion of that tree is not
+measured yet.
+
+Port budgets count from the clock arrival at one port register of the block
+(the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
+names. The neighbours' registers must be clocked at that arrival, or the
+difference comes out of the external delay. The sign-off bar holds the port
+registers of one interface within 55.6 ps of their mean, and the plan aims
+at 30 ps. F1 reached 93.6 ps at SS,
+with 739 of 1,356 port registers outside it, so the top must allow for that
+spread until the port registers are balanced.
+
+Ports
+=====
+
+Budgets and neighbours
+----------------------
+
+The external delays are the neighbour's share of each cycle in ``func``. The
+drivers and loads are what the constraints assume for the neighbours, and
+the top must not drive the inputs more weakly, or load the outputs more
+heavily, than this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 20 20 30
+
+   * - Ports
+     - Clock
+     - External delay, max and min
+     - Driver of inputs
+     - Load on outputs
+   * - ``mesh_*``
+     - ``clk``
+     - 445 ps, 0
+     - ``BUFx4`` (the mesh stop abuts)
+     - 3 fF (about 10 um and one register)
+   * - ``drain_*``
+     - ``clk``
+     - 500 ps, 0
+     - ``BUFx8`` repeater
+     - 10 fF (about 50 um to a repeater)
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns, 0
+     - ``BUFx2``
+     - 5 fF
+   * - ``scan_in``, ``scan_out`` 0 to 14
+     - ``clk``
+     - 555 ps, 0
+     - ``BUFx4``
+     - 5 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 555 ps, 0
+     - ``BUFx4``
+     - 5 fF
+   * - ``rst_n``, ``preset_n``
+     - own domain
+     - 1,000 ps to every endpoint, no hold check
+     - ``BUFx4``
+     -
+   * - ``scan_en``
+     -
+     - held at 0 in ``func``
+     - ``BUFx4``
+     -
+
+All drivers and loads are LVT cells of the kit (``_ASAP7_75t_L``). What is
+left inside the block for each interface is given in the Trumpeter-HMT
+specification and plan, Port budgets. In ``shift`` every pin is driven and
+strobed with 2 ns on each side of the 10 ns period.
+
+The reset bound lets an assertion take effect within one core cycle. It
+counts no clock latency and has no hold check. The release needs no timing
+from the top, since it is synchronized inside the block.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Reset
+     - Assertion
+     - Release
+     - Clears
+   * - ``rst_n``
+     - at once, at the pin
+     - synchronized to ``clk``
+     - the whole core, every table by a sweep after release
+   * - ``preset_n``
+     - at once, at the pin
+     - synchronized to ``pclk``
+     - the APB bridge and both halves of its handshake
+
+Either reset must be held low for at least 40 ns, alone or with the other.
+While a reset is low, and during the sweep after ``rst_n``, no port takes a
+transfer. The first credits come 257 to 262 ``clk`` edges after ``rst_n``
+rises, and the bridge ignores ``apb_psel`` at the first three ``pclk``
+edges after ``preset_n`` rises. The full rules are in the Trumpeter-HMT
+interface, Resets.
+
+The neighbours must keep the system rules of the Trumpeter-HMT interface
+(System rules):
+
+- ``rst_n`` is the cluster's core reset. The top must assert it together
+  with the reset of the mesh stop's tracker side, of the drain network and of
+  every home slice of the cluster.
+- After ``rst_n`` ends, no neighbour sends anything, credits included,
+  before it has received credits from the tracker.
+- A new home keeps a redirected request for a line whose data has not
+  arrived until that data arrives, and does not stop its class-2 input
+  meanwhile. This rule rests on reasoning, since the protocol model has one
+  page.
+
+Supplies and IR drop
+====================
+
+The block's supply pins are its M9 straps, running north to south over the
+full core height. Every 10.8 um across the die holds one ``VDD`` and one
+``VSS`` strap, each 1.6 um wide with 1.6 um between them, which gives 24 of
+each. The chip's grid meets the block on these straps. M8 straps run under
+them, and the block's own grid goes down through M7, M6 and M5 to the M1
+and M2 rails and to the macros' M4 supply pins.
+
+The specification's static IR limit is 2% per rail, 14 mV at 0.7 V, for the
+drop from the chip's supply to the cells. In a hierarchy the drops of the
+levels add, so the chip's grid above the M9 pins gets what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Share of the 2% limit
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - block, M9 pins to cells
+     - 0.93% (6.5 mV)
+     - 0.79% (5.5 mV)
+     - sign-off IR check, F1
+   * - chip grid above the M9 pins
+     - 1.07% (7.5 mV)
+     - 1.21% (8.5 mV)
+     - what F1 leaves
+
+The block's figures treat every M9 pin shape as an ideal source, at the power
+of the workload, with 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
+larger macro. A chip grid that feeds fewer straps raises the block's own
+drop, which is not measured yet. The sign-off command holds the block alone
+to the whole 2%, so the chip's share above is set here and not by that
+check, and it moves with the block's next measured drop.
+
+Power
+=====
+
+Full load is the workload run of the testbench, which reaches 4,000 lookups
+per 1,000 cycles (run B4). Idle is the same run's stretch with no traffic
+and no moves, after reset and the sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 52
+
+   * - Figure
+     - Value
+     - Source and conditions
+   * - block at full load
+     - 104.6 mW
+     - sign-off power check, F1, final netlist with its parasitics at TT.
+       An estimate, since the SRAMs have typical-only models.
+   * - supply current at full load
+     - 149 mA
+     - 104.6 mW at 0.7 V, an estimate as above
+   * - standard cells at full load
+     - 26.06 mW
+     - own idle-power check, F1, TT, 0.7 V, 25 C, macros and pads left out
+   * - standard cells at idle
+     - 2.22 mW, 8.52% of full load
+     - the same check, against the specification's 15%
+   * - macros at idle
+     - not measured yet
+     -
+   * - flops behind a clock gate
+     - 97.96%
+     - own gating check, F1, against the specification's 90%
+
+The two full-load figures come from different checks with different scopes,
+and neither separates the macros' share. The block's power density at
+104.6 mW is about 2.3 W/mm2 over the die.
+
+Scan and test mode
+==================
+
+The block has full scan in sixteen chains, ``scan_in[i]`` to
+``scan_out[i]``:
+
+- Chains 0 to 14 hold the flops of ``clk``, each chain a vertical band of
+  equal count, ordered up and down in y.
+- Chain 15 holds the 63 flops of ``pclk``, and its scan pins count on
+  ``pclk``.
+- In T1 the chains on ``clk`` held 977 flops each (980 on chain 8). F1's
+  chain lengths were not recorded. The scan shift simulation passed on all
+  16 chains of F1's final netlist.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns
+(100 MHz) from their pins. The clock gates are open through their test
+input, and the SRAM wrappers hold their enables low, so shifting never
+writes a macro. ``scan_en`` must be held at 0 in functional operation.
+
+Every scan flop is an ``SDFH``, which has only a QN output, so a chain
+inverts its data at each flop. The tester's patterns must count the
+inversions along each chain. No scan description file is written, and the
+chain order and inversions are read from the netlist, as the scan shift
+simulation does. Only ``func`` and ``shift`` are constrained, so capture
+and at-speed test have no constraints of their own.
+
+Hand-off views
+==============
+
+``make views`` writes a Liberty model at the slow and the fast corner, the
+abstract LEF, the SDC of each mode, the netlist, the SPEF and the GDS. The
+Liberty models are timed without the assumed drivers, so that the top's own
+drivers are counted once. The SRAMs have no layout in the kit, so the GDS
+holds them as empty cells and the top must supply their layout. F1's views
+were written from F1's final database, which is not signed off.
+
+Open items
+==========
+
+The open rows of the block's pending list, each with F1's figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - F1
+   * - slack
+     - setup -332.3 ps at SS in ``func`` (3,006 endpoints), hold -169.6 ps
+       at SS and -131.0 ps at FF. No timing repair ran after placement, and
+       the worst setup endpoints are enables of leaf clock gates.
+   * - clocks
+     - port-register spread 93.6 ps at SS against 55.6 ps, clock slew
+       154.6 ps at TT against 60 ps on 663 pins
+   * - electrical
+     - slew 371 ps against 320 ps on 269 pins at SS
+   * - routing, lvs, parasitics
+     - 228 ``drain_in`` nets open at the east pins, where the final stage cut
+       pins of an older floorplan shorter than the router's access point,
+       and 74 rule markers on M3 and M4
+   * - drc
+     - 36 M4.W.5 markers at the same east pins (x 258.1), on the 94 of 468
+       windows that the deck sampled
+   * - rtl
+     - 1 output, 6,842 registers and 4 macro inputs reported different from
+       the RTL of the landing commit, not diagnosed yet
+   * - insertion_clk
+     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps
+   * - floorplan_routed
+     - the floorplan check stops on a routed database, so its routing-layer
+       step has no result there
+
+Other weaknesses known from the scripts and runs:
+
+- The last pins of lane 3 end at x 181.08, while ``drain_out`` begins at
+  x 174.54, above the drain buffer's west edge. The two groups interleave
+  over 6.5 um of the north edge on the same layers. The Trumpeter-HMT
+  specification and plan, Pins, puts ``drain_out`` from x 185.
+- The committed floorplan draws the east pins at their final size, which
+  should remove F1's opens, but no routed run has used it yet.
+- Every SRAM figure, in timing and in power, rests on typical-only models.
+- The two-tracker deadlock case and the home-slice rule rest on reasoning
+  and the testbench, since the protocol models hold one tracker and one
+  page.

@@ -1,0 +1,114 @@
+=================================================
+F2, designed clock structure to the clock tree
+=================================================
+
+F2 is the first run of the clock structure that replaced F1's (Trumpeter-HMT specification and plan, Clock gating and Clock tree). It ran ``make place`` and ``make cts`` in the working tree at 8 threads, on the sources of this record's commit apart from the two changes listed at the end. It stopped in the clock tree stage's setup repair, so it has no global route.
+
+What changed against F1:
+
+- Every clock gate is ``ICGx2_ASAP7_75t_L`` in the RTL, and the clock tree stage sizes it.
+- The output-queue heads, the sequencer's command register and the hold buffer's release register load through a register enable instead of a clock gate, since their gate enables were F1's worst endpoints.
+- The outline is drawn at the frozen 258.12 x 172.80 um instead of being derived from the synthesized area.
+- New in the clock tree stage: leaf gates split by placement cluster, root gates in a row beside the ``clk`` pin, a tree clustered 20 sinks to a buffer within 40 um with no tree below a leaf gate, SRAM clock pins on the nearest leaf driver, chains reordered by clock leaf, and setup repair before hold repair.
+
+Bench, coverage and mutants on the new RTL (``signoff run signoff/hmt.toml --only lock,design,bench,coverage,mutants -j 4``)::
+
+   PASS  coverage     4 of 4 items passed, 173 s
+   PASS  mutants      2 of 2 items passed, 504 s
+   figures: ... bench_lookups_per_kcycle=4000 bench_drain_cycles_per_page=128 bench_decision_latency_cycles=5 bench_sample_drop_permille=18 ...
+   SIGNOFF PARTIAL hmt (not signed off): 5 passed
+
+Mutant 93 survives as in B4.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 69,953 cells (22,664 um2 with the macros), 1,512 fewer than the frozen RTL, and 52.8% starting utilization in the fixed outline. Placement took 1,012 s::
+
+   wns max -189.69    (before repair)
+   tns max -154702.25
+   wns max -5.68      (after repair)
+   tns max -42.73
+
+Clock tree
+----------
+
+The stage log::
+
+   clock gates: 142 leaf gates split into 1501, 12 root gates
+   runtime: repair_design on the enable nets 52 s
+   runtime: clock_tree_synthesis 67 s
+   scan reorder: chain 0, 979 flops, 138 leaf groups, shared leaf pairs 102 to 841 of 978, links 2911 to 3429 um, 6 repair buffers removed
+   ...
+   wns max -233.53
+   tns max -126078.65
+   worst slack min -146.62
+
+Over the 16 chains, neighbours that share a clock leaf rose from 1,903 to 11,709 of 14,725 links, and the links from 77.4 mm to 58.6 mm.
+
+Clock figures on the tree database, each corner in a session of its own with estimated parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, min, mean and max (ps)
+     - worst clock slew at a register (ps)
+     - register clock pins over 60 ps
+   * - SS
+     - 313, 447, 544
+     - 155
+     - 168
+   * - TT
+     - 238, 341, 415
+     - 137
+     - 48
+   * - FF
+     - 196, 282, 344
+     - 130
+     - 25
+
+The own insertion check read 200.7, 283.3 and 389.2 ps on the same database, with the slow and fast corners loaded and with the slow corner alone. The one-corner sessions above and the stage's own skew report (a root enable register at 466.8 ps) agree with each other and not with the check. The cause is not found, and the check's figure is not used.
+
+Before repair, 1,960 endpoints failed setup. Grouped by register (first attempt of the stage, on the same placement, before the chain reorder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - registers
+   * - 383
+     - output-queue head registers (register enable)
+   * - 361
+     - hold-buffer entries
+   * - 311
+     - ``mesh_out`` header registers
+   * - 300
+     - enables of the hold-buffer entry gates
+   * - 160
+     - hold-buffer free list
+   * - 96
+     - hold-buffer release register (register enable)
+
+The worst path runs from the hold buffer's free-list read pointer through the allocation of the four write ports to the enable of an entry gate's copy, 1,221 ps of logic and wire, of which 203 ps are the wire buffers that carry the enable to the gate's copies. The gate's clock arrives 78 ps before the launching register's, and the enable setup of the gate is 52 ps against a flop input's 20 to 25 ps.
+
+``repair_timing -setup`` on the worst fifth of the failing endpoints had not finished after 26 minutes and was stopped, as was an earlier attempt on every failing endpoint after 50 minutes. The stage therefore wrote no final database, and F2 has no hold repair and no global route.
+
+Diagnosis and what follows
+--------------------------
+
+The tree itself does what the plan asks only in part. Gated and ungated registers arrive within about 230 ps of each other at SS, against F1's 250 ps, but insertion is 544 ps against the plan's 300 ps and 48 register clock pins exceed 60 ps of slew at TT. The design review of the clock structure (Trumpeter-HMT design review, rows K1 to K10) predicted most of this: a leaf gate enable costs about 110 ps more than a flop input plus the wire to every copy (K3), the ``mesh_out`` header gates keep F1's late enable (K2), and root gates by the clock pin add a trunk that the ungated branches must match with delay buffers (K5). The repair cannot close 1,960 endpoints of up to 233 ps by sizing, because the misses are logic depth between registers that the placement judged with ideal clocks.
+
+The next changes, in order: the hold buffer's write enables and the ``mesh_out`` headers computed a cycle earlier or moved to register enables, root gates at the centre of their sinks, a leaf buffer for each SRAM, and split gate copies kept out of the macro halos.
+
+The floorplan and chain check on the tree database fails on keep-outs only::
+
+   FAIL u_holdbuf.g_entry\[7\].u_entry_gate.u_cell_4 lies within 2 um of u_xfer.g_drain\[0\].u_sram.u_macro
+   ...
+   pass 16 chains of 979 979 979 979 979 979 979 979 979 982 979 979 979 979 969 63 flops cover every scan flop
+
+Some copies of split gates were placed at their cluster's centre inside an SRAM halo and stayed there. Own checks on the tree database: SLVT 0%, 97.56% of flops behind a clock gate, utilization 58.96%.
+
+Not run or not checked: global and detailed route, hold repair, idle power and the scan shift simulation on the new RTL, port-register skew, and the sign-off command beyond the function groups. Two committed changes came after F2 ran: the dont-use list bars every clock gate again, as the kit does (F2 ran with LVT gates from ICGx2 up open to the flow's sizing), and the ``drain_out`` pins start east of the last lane's segment (in F2 they shared 6.5 um of the north edge with lane 3's pins).
+
+.. image:: f2_cts.png

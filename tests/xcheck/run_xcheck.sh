@@ -13,6 +13,11 @@ for tool in iverilog vvp jq; do
 done
 [ -f "$CELLS" ] || { echo "xcheck: FAIL, no cell models at $CELLS"; exit 1; }
 
+# The kit ships sequential models for RVT only. The LVT cells have the same function, so a
+# run-time copy with the LVT names serves the LVT clock gate of the wrapper.
+LVT_CELLS=$OUT/asap7sc7p5t_SEQ_LVT_TT.v
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$CELLS" > "$LVT_CELLS"
+
 RTL=$(cd "$ROOT" && jq -r '.files[]' design.json | sed "s|^|$ROOT/|")
 MACROS=$(ls "$ROOT"/rtl/macros/*.sv)
 
@@ -20,7 +25,7 @@ MACROS=$(ls "$ROOT"/rtl/macros/*.sv)
 simulate() {
   local name=$1
   shift
-  if ! iverilog -g2012 -o "$OUT/$name.vvp" -s hmt_xcheck_tb "$@" $MACROS -l "$CELLS" "$BENCH" \
+  if ! iverilog -g2012 -o "$OUT/$name.vvp" -s hmt_xcheck_tb "$@" $MACROS -l "$CELLS" -l "$LVT_CELLS" "$BENCH" \
        > "$OUT/$name.build.log" 2>&1; then
     echo "BUILD FAILED, see $OUT/$name.build.log"
     return

@@ -41,8 +41,8 @@ evenly over their span. The west edge has no pins.
      - ``drain_out_*``
      - 264
      - M5, M7
-     - x 174.54 to 257.04
-     - 0.63 um
+     - x 183.08 to 257.04
+     - 0.56 um
    * - east
      - ``drain_in_*``
      - 264
@@ -131,11 +131,12 @@ at the same 539.1 ps.
      - 128.1 ps
      - 130.1 ps
 
-The top must budget F1's 539.1 ps of ``clk`` insertion at SS until a new
-figure exists. The plan's target is about 300 ps. The clock tree stage has
-been rebuilt since F1, with leaf clock gates split by placement cluster and
-root gates beside the ``clk`` pin, and the insertion of that tree is not
-measured yet.
+The top must budget F1's 539.1 ps of ``clk`` insertion at SS until a routed
+figure of the new tree exists. The plan's target is about 300 ps. The clock
+tree stage has been rebuilt since F1, with leaf clock gates split by
+placement cluster and root gates beside the ``clk`` pin. On run F2's tree,
+with estimated parasitics, the latest ``clk`` sink was at 543.5 ps at SS
+(Trumpeter-HMT runs, F2).
 
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
@@ -394,17 +395,21 @@ The open rows of the block's pending list, each with F1's figure:
      - 1 output, 6,842 registers and 4 macro inputs reported different from
        the RTL of the landing commit, not diagnosed yet
    * - insertion_clk
-     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps
-   * - floorplan_routed
-     - the floorplan check stops on a routed database, so its routing-layer
-       step has no result there
+     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F2's
+       tree, not routed: 543.5 ps)
+   * - clock_layers_routed
+     - clock tree nets on M2 and M3 for 857 um in all, against the plan's M4
+       to M7
+   * - floorplan_keepout, stage_margins
+     - from F2, not F1: copies of split gates inside SRAM halos, and no run
+       with repair after the tree has reached global route
 
 Other weaknesses known from the scripts and runs:
 
-- The last pins of lane 3 end at x 181.08, while ``drain_out`` begins at
-  x 174.54, above the drain buffer's west edge. The two groups interleave
-  over 6.5 um of the north edge on the same layers. The Trumpeter-HMT
-  specification and plan, Pins, puts ``drain_out`` from x 185.
+- In F1 and F2 the last pins of lane 3 ended at x 181.08 while
+  ``drain_out`` began at x 174.54, so the two groups shared 6.5 um of the
+  north edge. The committed floorplan starts ``drain_out`` at x 183.08,
+  which no routed run has used yet.
 - The committed floorplan draws the east pins at their final size, which
   should remove F1's opens, but no routed run has used it yet.
 - Every SRAM figure, in timing and in power, rests on typical-only models.

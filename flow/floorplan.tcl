@@ -178,7 +178,8 @@ foreach {west east} {0 1 2 3} {
 # Pins alternate between the two layers of their edge, M5 and M7 on the north and south edges and
 # M4 and M6 on the east edge, and are spread evenly over their segment in the order given. A pin
 # is one minimum width wide and an odd number of minimum widths long, because the deck rejects
-# a shape whose width is an even multiple of the layer's minimum (rules M4.W.3 to M6.W.3).
+# a shape whose width is an even multiple of the layer's minimum (rules M4.W.3 to M6.W.3). Its
+# long side runs along the layer's direction, into the die, or the router finds no access point.
 set pin_sizes {M4 {0.024 0.168} M5 {0.024 0.168} M6 {0.032 0.160} M7 {0.032 0.160}}
 
 proc place_pin_row {names edge from to layers} {
@@ -194,8 +195,11 @@ proc place_pin_row {names edge from to layers} {
             south { set location [list $along 0] }
             east { set location [list $die_width $along] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size [dict get $pin_sizes $layer] \
-            -force_to_die_boundary
+        set size [dict get $pin_sizes $layer]
+        if {$edge eq "east"} {
+            set size [lreverse $size]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

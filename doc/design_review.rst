@@ -343,7 +343,10 @@ not run or fails.
      - high
      - The floorplan draws pins at their final size.
      - routing, LVS and DRC of a fresh routed run
-     - Open until a fresh run is routed.
+     - Open until a fresh run is routed. A trial on F2's tree found that the
+       new drawing left all 264 ``drain_in`` pins without an access point,
+       because they lay across their horizontal layer. Drawn along it, pin
+       access passes (Trumpeter-HMT runs, F2).
 
    * - F8
      - The sign-off ``rtl`` check reports one output, 6,842 registers and

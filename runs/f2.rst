@@ -109,6 +109,37 @@ The floorplan and chain check on the tree database fails on keep-outs only::
 
 Some copies of split gates were placed at their cluster's centre inside an SRAM halo and stayed there. Own checks on the tree database: SLVT 0%, 97.56% of flops behind a clock gate, utilization 58.96%.
 
-Not run or not checked: global and detailed route, hold repair, idle power and the scan shift simulation on the new RTL, port-register skew, and the sign-off command beyond the function groups. Two committed changes came after F2 ran: the dont-use list bars every clock gate again, as the kit does (F2 ran with LVT gates from ICGx2 up open to the flow's sizing), and the ``drain_out`` pins start east of the last lane's segment (in F2 they shared 6.5 um of the north edge with lane 3's pins).
+Global route and pin access trial
+---------------------------------
+
+To see routability before the timing closes, a trial script outside the flow took F2's tree database (chains reordered, no timing repair), ran ``repair_design`` (52 s) and the global route of the grt stage with its settings, and then one detailed-route pass at 14 threads. Global route took 317 s and ended with no overflow::
+
+   M2              775461        346313           44.66%             0 /  0 /  0
+   M3             1078527        469669           43.55%             0 /  0 /  0
+   M4              828154        314825           38.02%             0 /  0 /  0
+   M5              936951        237088           25.30%             0 /  0 /  0
+   M6              724479        210702           29.08%             0 /  0 /  0
+   M7              732781         63676            8.69%             0 /  0 /  0
+   Total          5076353       1642273           32.35%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1122180 um
+
+with WNS -292.2 ps on global-route parasitics. The power straps take 32% of M6 and M7 against 25 to 28% of M2 to M5. The detailed router then stopped in pin access::
+
+   [ERROR DRT-0074] No access point for PIN/drain_in_credit.
+   [ERROR DRT-0074] No access point for PIN/drain_in_data[101].
+
+All 264 ``drain_in`` pins had no access point. The floorplan drew every pin with the size of the north edge's vertical layers, so on the horizontal M4 and M6 of the east edge a pin was one width across in x and seven widths along the edge. The same trial with the east pins redrawn along their layer (0.168 by 0.024 um on M4, 0.160 by 0.032 um on M6) finished pin access in 446 s with no pin missing, and the floorplan now draws them so. F1 routed because its pins were still drawn at the older, larger size; the final stage's cut then opened them.
+
+Sign-off ``rtl`` check on F2's placed database (``signoff run signoff/hmt.toml --only rtl -D odb=build/flow/place/hmt_place.odb``, 440 s)::
+
+   OPEN  rtl          4 of 6 items passed, 440 s
+         fail registers: 6849 of 14839 registers' next states differ from the RTL
+         fail macros: 4 of 2248 macro inputs differ from the RTL: u_profiler.g_bank[3].u_sram.u_macro/wd_in[0], ...
+         note: 69 registers of the RTL have no partner: g_root_gate[5].u_root_gate.enable, u_regs.counter_step[7][3], ...
+         note: 60 registers of the final netlist have no partner: u_egress.g_port[1].priority_mask[10], ...
+
+The outputs now match, and the register and macro differences stand on a netlist whose synthesis used the current RTL, so ``hmt_egress``'s rewrite is not their cause. Registers without a partner on both sides point at registers that synthesis merged or renamed. The synthesized netlist alone has not been checked.
+
+Not run or not checked: a flow global route and detailed route, hold repair, idle power and the scan shift simulation on the new RTL, port-register skew, and the sign-off command beyond the function groups. Two committed changes came after F2 ran: the dont-use list bars every clock gate again, as the kit does (F2 ran with LVT gates from ICGx2 up open to the flow's sizing), and the ``drain_out`` pins start east of the last lane's segment (in F2 they shared 6.5 um of the north edge with lane 3's pins).
 
 .. image:: f2_cts.png

@@ -332,10 +332,11 @@ not run or fails.
        50,842 markers after its first pass, most of them end-of-line and
        spacing on M2 (Trumpeter-HMT runs, F1).
      - medium
-     - Not found yet. The grid's M5 to M7 straps on signal layers are one
-       candidate.
+     - Not found yet. The grid's straps on M5 to M7 were one candidate, but
+       they carry few markers.
      - detailed route of the closing run
-     - Open.
+     - Open. A trial pass on F2's tree gave 41,695 markers, 26,871 on M2
+       and 8,835 on M3 against 291 on M6 and M7 (Trumpeter-HMT runs, F2).
 
    * - F7
      - The final stage cut the pins of F1's older floorplan after routing,

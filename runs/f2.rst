@@ -130,6 +130,19 @@ with WNS -292.2 ps on global-route parasitics. The power straps take 32% of M6 a
 
 All 264 ``drain_in`` pins had no access point. The floorplan drew every pin with the size of the north edge's vertical layers, so on the horizontal M4 and M6 of the east edge a pin was one width across in x and seven widths along the edge. The same trial with the east pins redrawn along their layer (0.168 by 0.024 um on M4, 0.160 by 0.032 um on M6) finished pin access in 446 s with no pin missing, and the floorplan now draws them so. F1 routed because its pins were still drawn at the older, larger size; the final stage's cut then opened them.
 
+A first detailed-route pass on that trial database, with the east pins redrawn, at 10 threads (``-droute_end_iter 1``), took 32.8 minutes at a peak of 32.5 GB, against F1's 48 minutes at 14 threads::
+
+   [INFO DRT-0199]   Number of violations = 41695.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    500      0    199      0     62      0     12      0
+   EOL                  0   2916      0    603      0    334      0     25      0      2      0      1
+   Metal Spacing      251   1107      0   2045      0    506      0     54      0      9      0      0
+   Recheck             17   4115      0   2943      0    941      0    216      0     65      0      5
+   Short                0   4231    153   1230     19    641     27    160     13    173      7      9
+   eolKeepOut           0  14502      0   2014      0   1421      0    140      0     24      0      3
+
+Of the 41,695 markers, 26,871 lie on M2 and 8,835 on M3, and only 291 on M6 and M7, where the grid's straps run. The markers therefore come from pin access and wiring in the cell rows on M2 and M3, not from the straps on the signal layers, and the grid is not the first thing to change for routing time. The pass was not followed by further passes.
+
 Sign-off ``rtl`` check on F2's placed database (``signoff run signoff/hmt.toml --only rtl -D odb=build/flow/place/hmt_place.odb``, 440 s)::
 
    OPEN  rtl          4 of 6 items passed, 440 s

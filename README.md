@@ -64,7 +64,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Setup after the clock tree. In F2 the failing endpoints are the hold buffer's entries and allocation, its entry gate enables, the `mesh_out` header registers and the output-queue heads, by up to 233 ps before repair, and `repair_timing` does not converge on them. A leaf gate enable costs about 110 ps more than a flop input, and the enables reach every copy of a split gate (design review rows K2 and K3). The next changes are earlier enables or register enables for the hold buffer's writes and the `mesh_out` headers.
 - Clock insertion (543.5 ps at SS in F2) and clock slew at TT (48 pins over 60 ps). The root gates by the clock pin add a trunk that the ungated branches match with delay buffers (row K5). The own insertion check reads 389.2 ps on the same database, which is not explained.
 - Hold is not repaired in any run, and port-register skew is not balanced.
-- No run has been routed since F1, so the east-pin opens of F1 (its final stage cut an older floorplan's pins) and the router's runtime and markers are not judged on the current floorplan. A pin-access trial on F2's tree found the east pins drawn across their layer, with no access point; they are now drawn along it and pin access passes.
+- No run has been routed since F1, so the east-pin opens of F1 (its final stage cut an older floorplan's pins) and the router's runtime and markers are not judged on the current floorplan. A pin-access trial on F2's tree found the east pins drawn across their layer, with no access point; they are now drawn along it and pin access passes. A first router pass on that trial took 33 minutes at 10 threads with 41,695 markers, 86% of them on M2 and M3.
 - The `rtl` check reports 6,849 registers and 4 profiler macro inputs different on F2's placed database as well, with registers on both sides that have no partner; synthesis merging or renaming registers is the candidate cause.
 - Copies of split gates can land in SRAM halos (floorplan check on F2's tree).
 - F1's clock tree nets run 857 um on M2 and M3, below the plan's M4 to M7.

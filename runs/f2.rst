@@ -141,7 +141,7 @@ A first detailed-route pass on that trial database, with the east pins redrawn, 
    Short                0   4231    153   1230     19    641     27    160     13    173      7      9
    eolKeepOut           0  14502      0   2014      0   1421      0    140      0     24      0      3
 
-Of the 41,695 markers, 26,871 lie on M2 and 8,835 on M3, and only 291 on M6 and M7, where the grid's straps run. The markers therefore come from pin access and wiring in the cell rows on M2 and M3, not from the straps on the signal layers, and the grid is not the first thing to change for routing time. The pass was not followed by further passes.
+Of the 41,695 markers, 26,871 lie on M2 and 8,835 on M3, and only 291 on M6 and M7, where the grid's straps run. The markers therefore come from pin access and wiring in the cell rows on M2 and M3, not from the straps on the signal layers, and the grid is not the first thing to change for routing time. The second pass was stopped at 30% of its work so that the run would not outlast the session.
 
 Sign-off ``rtl`` check on F2's placed database (``signoff run signoff/hmt.toml --only rtl -D odb=build/flow/place/hmt_place.odb``, 440 s)::
 

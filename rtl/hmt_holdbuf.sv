@@ -121,23 +121,54 @@ module hmt_holdbuf
   end
 
   // ENTRY PICKS
-  logic [LANES-1:0][ENTRIES-1:0] pick_free;
+  // The next free entries are read from the ring a cycle ahead and kept decoded, so that the
+  // entry gates' enables start at registers. The read sees the ring as it will be after this
+  // cycle's release write.
+  logic [INDEX_W:0] read_sum;
+  logic [INDEX_W-1:0] free_read_next;
+  logic [LANES-1:0][INDEX_W-1:0] pick_entry_next;
   logic [LANES-1:0][INDEX_W-1:0] pick_entry;
+  logic [LANES-1:0][ENTRIES-1:0] pick_free;
+
+  assign read_sum = {1'b0, free_read} + (INDEX_W + 1)'(consumed);
+  assign free_read_next = (read_sum >= (INDEX_W + 1)'(ENTRIES)) ? INDEX_W'(read_sum - (INDEX_W + 1)'(ENTRIES)) : read_sum[INDEX_W-1:0];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [INDEX_W:0] position;
-      position = {1'b0, free_read} + (INDEX_W + 1)'(k);
+      position = {1'b0, free_read_next} + (INDEX_W + 1)'(k);
       if (position >= (INDEX_W + 1)'(ENTRIES)) begin
         position = position - (INDEX_W + 1)'(ENTRIES);
       end
-      pick_entry[k] = free_list[position[INDEX_W-1:0]];
+      if (read_load && (free_write == position[INDEX_W-1:0])) begin
+        pick_entry_next[k] = pick_index;
+      end else begin
+        pick_entry_next[k] = free_list[position[INDEX_W-1:0]];
+      end
     end
   end
 
+  // after reset the ring holds every entry in order from its start
+  logic [LANES-1:0][ENTRIES-1:0] pick_free_next;
+  logic [LANES-1:0][INDEX_W-1:0] pick_entry_reset;
+  logic [LANES-1:0][ENTRIES-1:0] pick_free_reset;
+
   for (genvar k = 0; k < LANES; k++) begin : g_pick
+    assign pick_entry_reset[k] = INDEX_W'(k);
+
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign pick_free[k][e] = (pick_entry[k] == INDEX_W'(e));
+      assign pick_free_next[k][e] = (pick_entry_next[k] == INDEX_W'(e));
+      assign pick_free_reset[k][e] = (k == e);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_entry <= pick_entry_reset;
+      pick_free <= pick_free_reset;
+    end else begin
+      pick_entry <= pick_entry_next;
+      pick_free <= pick_free_next;
     end
   end
 
@@ -474,16 +505,12 @@ module hmt_holdbuf
     end
   end
 
-  logic [INDEX_W:0] read_sum;
-
-  assign read_sum = {1'b0, free_read} + (INDEX_W + 1)'(consumed);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       free_read <= '0;
       free_write <= '0;
     end else begin
-      free_read <= (read_sum >= (INDEX_W + 1)'(ENTRIES)) ? INDEX_W'(read_sum - (INDEX_W + 1)'(ENTRIES)) : read_sum[INDEX_W-1:0];
+      free_read <= free_read_next;
       if (read_load) begin
         free_write <= (free_write == INDEX_W'(ENTRIES - 1)) ? '0 : free_write + 1'b1;
       end

@@ -6,7 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: setup synth floorplan pdn place cts grt route final views signoff check check-selftest check-routed-selftest ci clean
+.PHONY: setup synth floorplan pdn place cts grt route eco final views signoff check check-selftest check-routed-selftest ci clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -120,7 +120,7 @@ include scripts/rc/rc.mk
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb
 
-$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
+$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/cts/cts.log flow/cts.tcl
 
@@ -138,11 +138,19 @@ $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLA
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/route/route.log flow/route.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Repair on extracted parasitics, then the touched nets are routed again.
+eco: $(FLOW)/eco/hmt_eco.odb
+
+$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -log $(FLOW)/eco/eco.log flow/eco.tcl
+
 # FINAL DATABASE AND GDS
 # The SRAMs have no layout in the kit, so they stream as empty cells.
 final: $(FLOW)/final/hmt_final.gds
 
-$(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
+$(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/eco/hmt_eco.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/final/final.log flow/final.tcl
 

@@ -112,6 +112,9 @@ foreach entry $sram_clocks {
     puts "sram clock: [[$pin getInst] getName] on [$best getName], [expr {$best_wire / 1000.0}] um from its driver"
 }
 
+# BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # SCAN ORDER
 # Chains are reordered so that neighbours share a clock leaf, which leaves hold repair only the
 # links between leaves.

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 global_connect
 

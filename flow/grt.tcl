@@ -7,7 +7,11 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7. M1 carries only the cells' own pins and rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# F2's trial route left 26,871 of its 41,695 markers on M2 and 8,835 on M3, where cell pins
+# are reached, while M7 was 9% used. Less capacity on M2 and M3 moves wires up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_report_file $flow/grt/congestion.rpt -congestion_iterations 100 -verbose
 
 # TIMING ON GLOBAL ROUTES

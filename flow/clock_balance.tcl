@@ -1,0 +1,147 @@
+# Sourced by the clock tree stage once the tree is built and the SRAM clock pins are joined
+
+# DELAY CHAIN TRIM
+# The tree builder balances each gated branch against the registers beside it with chains of
+# delay buffers, but it estimates the gates' own delay high, so the registers below a chain
+# arrive about 45 ps after the gated ones (run F3's trial, 140 buffers). Each chain is cut
+# back from its end until the registers below it arrive near the mean of the clock's gated
+# registers. Arrivals are late ones at the slow corner.
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+    set inst [$iterm getInst]
+    return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc is_delay_buffer {inst} {
+    return [string match delaybuf_* [$inst getName]]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Register clock pins below a net, through tree buffers, delay buffers and clock gates
+proc register_pins_below {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [net_loads $current] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend pins $iterm
+            } elseif {[string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^BUF} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The target is the mean over the registers of clk behind at least one gate
+set gated {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+        if {[get_name $clocks] eq "clk"} {
+            lappend gated $clock_pin
+        }
+    }
+}
+set target [mean_arrival $gated]
+puts [format "clock balance: %d gated registers of clk arrive at %.1f ps on average" [llength $gated] $target]
+
+# Chains start at a delay buffer whose input is not another delay buffer's output
+set chains {}
+foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} {
+        continue
+    }
+    set input_driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input_driver [$iterm getInst]
+        }
+    }
+    if {$input_driver ne "" && [is_delay_buffer $input_driver]} {
+        continue
+    }
+    set chain [list $inst]
+    while 1 {
+        set loads [net_loads [[[lindex $chain end] findITerm Y] getNet]]
+        if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} {
+            break
+        }
+        lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains $chain
+}
+
+# Buffers come off the end of a chain while the registers below stay at or above the target
+set removed 0
+foreach chain $chains {
+    set pins [register_pins_below [[[lindex $chain end] findITerm Y] getNet]]
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set excess [expr {[mean_arrival $pins] - $target}]
+    set cut 0
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set buffer [lindex $chain $index]
+        set delay [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
+        if {$excess - $delay < 0} {
+            break
+        }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [net_loads $output] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set excess [expr {$excess - $delay}]
+        incr cut
+        incr removed
+    }
+    if {$cut > 0} {
+        puts [format "clock balance: %d of %d delay buffers cut from the chain of %d registers, %.1f ps left above the target" \
+            $cut [llength $chain] [llength $pins] $excess]
+    }
+}
+puts "clock balance: $removed delay buffers removed from [llength $chains] chains"
+estimate_parasitics -placement

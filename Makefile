@@ -120,16 +120,25 @@ include scripts/rc/rc.mk
 # CLOCK TREE
 cts: $(FLOW)/cts/hmt_cts.odb
 
-$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
+$(FLOW)/cts/hmt_cts_tree.odb: $(call stamps,flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/place/hmt_place.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/cts/cts.log flow/cts.tcl
+
+$(FLOW)/cts/hmt_cts_setup.odb: $(call stamps,flow/cts_repair.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/cts/hmt_cts_tree.odb
+	CORNERS=slow $(OPENROAD) -log $(FLOW)/cts/cts_setup.log flow/cts_repair.tcl
+
+$(FLOW)/cts/hmt_cts.odb: $(call stamps,flow/cts_hold.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/cts/hmt_cts_setup.odb
+	$(OPENROAD) -log $(FLOW)/cts/cts_hold.log flow/cts_hold.tcl
 
 # GLOBAL ROUTE
 grt: $(FLOW)/grt/hmt_grt.odb
 
-$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/cts/hmt_cts.odb
+$(FLOW)/grt/hmt_grt_setup.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/cts/hmt_cts.odb
 	@mkdir -p $(dir $@)
-	$(OPENROAD) -log $(FLOW)/grt/grt.log flow/grt.tcl
+	CORNERS=slow $(OPENROAD) -log $(FLOW)/grt/grt.log flow/grt.tcl
+
+$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt_hold.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/grt/hmt_grt_setup.odb
+	$(OPENROAD) -log $(FLOW)/grt/grt_hold.log flow/grt_hold.tcl
 
 # DETAILED ROUTE AND FILL
 route: $(FLOW)/route/hmt_route.odb

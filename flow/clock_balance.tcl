@@ -145,3 +145,73 @@ foreach chain $chains {
 }
 puts "clock balance: $removed delay buffers removed from [llength $chains] chains"
 estimate_parasitics -placement
+
+# EARLY LEAVES
+# Leaf nets of the tree whose registers still arrive well before the mean get a delay buffer
+# between their driver and their loads, one round at a time. A leaf net here drives only
+# register and clock gate clock pins, so a delay ahead of a leaf gate also moves its enable's
+# required time later. Leaf gates' own nets are left as they are.
+set delay_buffer BUFx4_ASAP7_75t_L
+set early_limit 18.0
+set all_registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[get_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq "clk"} {
+            lappend all_registers $clock_pin
+        }
+    }
+}
+set delays_added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set target [mean_arrival $all_registers]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![string match SDFH* $master] && ![string match ICG* $master]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set pins [register_pins_below $net]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set early [expr {$target - [mean_arrival $pins]}]
+        if {$early < $early_limit} {
+            continue
+        }
+        set name "clock_delay_${round}_$added"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        foreach iterm [net_loads $net] {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts [format "clock balance: round %d, target %.1f ps, %d delay buffers added" $round $target $added]
+    incr delays_added $added
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement

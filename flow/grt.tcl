@@ -21,8 +21,8 @@ report_tns >> $flow/grt/timing_before_repair.rpt
 report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
 
 # REPAIR
-# Electrical repair, then setup at SS and hold at SS and FF on global-route parasitics. Moved and
-# new cells are routed again incrementally.
+# Electrical repair, then setup at SS on global-route parasitics, in a session with the slow
+# corner alone, as in the clock tree stage. Moved and new cells are routed again incrementally.
 proc timed {label args} {
     set start [clock seconds]
     uplevel 1 $args
@@ -31,7 +31,6 @@ proc timed {label args} {
 global_route -start_incremental
 timed repair_design repair_design
 timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
-timed repair_timing_hold repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose
@@ -39,7 +38,7 @@ global_connect
 
 # TIMING AFTER REPAIR
 estimate_parasitics -global_routing
-set report $flow/grt/timing.rpt
+set report $flow/grt/timing_setup.rpt
 report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
@@ -51,5 +50,4 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
 report_design_area >> $report
 
-write_db $flow/grt/hmt_grt.odb
-save_stage_image grt {Nets/Power false} {Nets/Ground false}
+write_db $flow/grt/hmt_grt_setup.odb

@@ -197,6 +197,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 75,762
      - 
+   * - F3 cts
+     - delay chains trimmed, hold buffer's free entries read a cycle ahead (trial)
+     - clock tree, setup repair stopped
+     - -145.8 before repair
+     - -91,363 before repair
+     - -152.0 before repair
+     - 
+     - 
+     - 
+     - 
 
 Records
 =======
@@ -211,5 +221,6 @@ Records
 - `T1, first trial of scan, clock tree and routing <t1.rst>`__
 - `F1, first full pass on the frozen RTL <f1.rst>`__
 - `F2, designed clock structure to the clock tree <f2.rst>`__
+- `F3, clock tree trials and the repair's runtime <f3.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

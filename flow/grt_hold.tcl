@@ -1,0 +1,46 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+read_db $flow/grt/hmt_grt_setup.odb
+read_sdc $project/constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE AGAIN
+# Global routes are not kept in the database, so the hold session routes the placement again with
+# the settings of the setup session.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_report_file $flow/grt/congestion_hold.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+
+# HOLD REPAIR
+# Hold at SS and FF with both corners loaded
+global_route -start_incremental
+set start [clock seconds]
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# TIMING AFTER REPAIR
+estimate_parasitics -global_routing
+set report $flow/grt/timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
+report_design_area >> $report
+
+write_db $flow/grt/hmt_grt.odb
+save_stage_image grt {Nets/Power false} {Nets/Ground false}

@@ -377,7 +377,9 @@ not run or fails.
      - Gate by a registered early condition and load by the grant through a
        register enable, or move the registers to the register-enable list.
      - clock tree stage report
-     - Open. Run F2 has 311 failing header register endpoints before repair.
+     - Open. Run F2 has 311 failing header register endpoints before repair,
+       F3's tree 326. After the repairs of run F4 no header register is among
+       the ten worst endpoints at global route (-54.9 ps worst).
 
    * - K3
      - A leaf gate enable is checked one gate delay before its registers
@@ -388,8 +390,11 @@ not run or fails.
      - A leaf-gate enable line in the budget, smaller gates for small parts,
        and a placement margin on gate enables.
      - clock tree stage report
-     - Open. In run F2 the hold buffer's entry gate enables are among the
-       worst endpoints (300 before repair, -233.5 ps worst).
+     - Partly fixed. The hold buffer now reads its next free entries a cycle
+       ahead into registers, so its entry gate enables start at a register
+       (runs F3 and F4). On F3's tree 239 entry gate enables still failed
+       before repair, and none is among F4's ten worst endpoints at
+       global route.
 
    * - K4
      - The port budget section states 30 ps of port-register skew and the
@@ -409,7 +414,9 @@ not run or fails.
      - Place each root gate at the centre of its sinks, or tap the root
        gates from the root buffer.
      - own insertion check
-     - Open. Run F2: 544 ps at SS.
+     - Open. Run F2: 544 ps at SS. Run F4, with the builder's delay chains
+       trimmed and early leaves delayed: 532 ps at the latest register, a
+       mean of 442 ps.
 
    * - K6
      - The OCV budget counts 60 ps. Non-common clock paths of about 270 ps
@@ -426,7 +433,8 @@ not run or fails.
      - medium
      - Margins derived from measured degradation between stages.
      - own stage margin check
-     - Open.
+     - Margins written (placement 0, clock tree +40, global route 0 ps).
+       Run F4 misses all three: -6.5, -43.8 and -54.9 ps.
 
    * - K8
      - An SRAM clock pin (27.6 fF) on a leaf net adds up to 25 ps of delay

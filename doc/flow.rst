@@ -340,27 +340,31 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 10 16 16 20 24 14
 
    * - Stage
      - Setup margin at SS
      - F1, no repair after placement
      - F2, after the stage's repair
+     - F4, after the stage's repair
      - Met
    * - place
      - 0 ps
      - -21.32 ps
      - -5.68 ps
+     - -6.53 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
      - -314.85 ps
      - not reached (setup repair stopped; -233.53 ps before it)
+     - -43.81 ps (hold +6.57 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
      - -352.74 ps
      - not reached
+     - -54.90 ps (setup session only, hold not repaired)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -394,15 +398,25 @@ Stages and make targets
      - tie cells, scan swap, port buffers, global placement, chains,
        repair, detailed placement
    * - ``cts``
-     - ``flow/cts.tcl``
-     - clock gates split and placed, tree, SRAM clock pins, repair at SS and
-       FF
+     - ``flow/cts.tcl``, ``flow/clock_gates.tcl``,
+       ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
+       ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
+     - clock gates split and placed, tree, delay chains trimmed and early
+       leaves delayed, SRAM clock pins, chains by clock leaf
+       (``hmt_cts_tree.odb``); setup repair at SS in a session with the slow
+       corner alone (``hmt_cts_setup.odb``); hold repair at SS and FF
    * - ``grt``
-     - ``flow/grt.tcl``
-     - global route, repair on its parasitics with incremental routing
+     - ``flow/grt.tcl``, ``flow/grt_hold.tcl``
+     - global route and setup repair at SS with incremental routing, the slow
+       corner alone (``hmt_grt_setup.odb``); global route again and hold
+       repair at SS and FF
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - OpenRCX extraction, electrical, hold and setup repair on it, touched
+       nets routed again, fill
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -412,7 +426,8 @@ Stages and make targets
        of each mode, netlist, SPEF, GDS
 
 Each stage writes ``build/flow/STAGE/hmt_STAGE.odb`` with its log and a
-picture, and from placement on a ``timing.rpt``. The checks run on these: ``make check`` (the
+picture, and the clock tree and global route stages also the databases
+between their sessions, and from placement on a ``timing.rpt``. The checks run on these: ``make check`` (the
 floorplan and chain check), ``make own`` and ``make own-setup``, ``make
 rc-fit`` and ``make rc-correlation``, ``make scan-sim`` and ``make
 signoff``. F1 ran the stage scripts from a script with the Makefile's

@@ -207,6 +207,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F4 place
+     - hold buffer reads its next free entries a cycle ahead, 6 threads
+     - detailed placement
+     - -6.5
+     - -24.1
+     - not judged
+     - 
+     - 
+     - 70,001 synthesized
+     - 22,706 synthesized, 24,766 placed
+   * - F4 cts
+     - hold buffer look-ahead, delay chains trimmed, early leaves delayed, setup repair at SS alone
+     - clock tree with setup and hold repair
+     - -43.8
+     - -904
+     - +6.6
+     - 
+     - 
+     - 
+     - 26,638, 61%
+   * - F4 grt
+     - M2 and M3 thinned for global route, setup repair at SS alone, no hold session
+     - global route with setup repair
+     - -54.9
+     - -1,446
+     - -33.9 at SS
+     - 0
+     - 
+     - 87,113
+     - 26,660, 61%
 
 Records
 =======
@@ -222,5 +252,6 @@ Records
 - `F1, first full pass on the frozen RTL <f1.rst>`__
 - `F2, designed clock structure to the clock tree <f2.rst>`__
 - `F3, clock tree trials and the repair's runtime <f3.rst>`__
+- `F4, repaired clock tree, global route and route <f4.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

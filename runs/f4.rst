@@ -1,0 +1,130 @@
+=================================================
+F4, repaired clock tree, global route and route
+=================================================
+
+F4 is the first run since F1 to pass the clock tree with its repairs and to reach the router. It ran the committed RTL of commit 1e8e31e (the hold buffer's free entries read a cycle ahead) and the flow of commit 4682336, stage by stage from a clean build folder: synthesis and placement at 6 threads, the clock tree and global route at 6 and 8 threads, and detailed routing at 14. Two stages were not run as the flow has them, to fit the session: the hold session of global route (``grt_hold.tcl``), so the route started from the setup session's database with no hold repair after the clock tree, and the router ran with ``DROUTE_END_ITER=4``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - runtime
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - area (um2)
+   * - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 22,706 with the macros, 70,001 cells
+   * - placement
+     - 1,166 s
+     - -6.5
+     - -24.1
+     - 
+     - 24,766, 57%
+   * - clock tree, before repair
+     - tree 13 minutes
+     - -136.7
+     - -84,390
+     - -115.2 at SS
+     - 
+   * - clock tree, setup repair at SS alone
+     - 1,055 s
+     - -46.8
+     - -1,421
+     - 
+     - 
+   * - clock tree, hold repair at SS and FF
+     - 643 s
+     - -43.8
+     - -904
+     - +6.6
+     - 26,638, 61%
+   * - global route, before repair
+     - 239 s
+     - -80.3
+     - -13,693
+     - -18.6 at SS
+     - 
+   * - global route, setup repair at SS alone
+     - 1,014 s
+     - -54.9
+     - -1,446
+     - -33.9 at SS
+     - 26,660, 61%
+
+The setup repair ran in a session with the slow corner alone in both stages and finished in about 17 minutes each, where F2's and F3's with both corners loaded had not finished in 20 to 50 minutes. The hold repair of the clock tree stage inserted 11,389 buffers on 4,746 endpoints, 3.2% of the cell area. Own checks on the global-route database: SLVT 0.00% of 87,113 cells, 97.59% of flops behind a clock gate, utilization 61.04%.
+
+Against the stage margins of the plan (placement 0, clock tree +40, global route 0 ps), every stage misses: -6.5, -43.8 and -54.9 ps.
+
+Clock tree
+----------
+
+::
+
+   clock gates: 142 leaf gates split into 1540, 12 root gates
+   clock balance: 10753 gated registers of clk arrive at 436.0 ps on average
+   clock balance: 20 delay buffers removed from 49 chains
+   clock balance: round 1, target 434.9 ps, 93 delay buffers added
+   clock balance: round 2, target 441.0 ps, 31 delay buffers added
+   clock balance: round 3, target 443.1 ps, 16 delay buffers added
+
+Insertion on the repaired tree at SS, in a session with the slow corner alone (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - gates above
+     - min
+     - mean
+     - max
+   * - 359 registers (``pclk`` ones among them)
+     - 0
+     - 75.7
+     - 432.0
+     - 481.2
+   * - 5,673 registers
+     - 1
+     - 86.5
+     - 443.6
+     - 532.1
+   * - 8,857 registers
+     - 2
+     - 364.1
+     - 441.7
+     - 525.5
+   * - 1,391 leaf gate clock pins
+     - 1
+     - 319.9
+     - 404.6
+     - 484.6
+   * - 20 SRAM clock pins
+     - 0 or 1
+     - 262.9
+     - 
+     - 490.2
+
+Against F2's tree the mean of the ungated registers came down from 469 to 432 ps and now sits at the gated mean, but the latest register is still at 532 ps against the plan's 300 ps, and registers behind gates still spread over about 160 ps. The largest skew the stage reports is a root gate's enable register (470.0 ps) against its gate (184.3 ps), a path that has room for it. The floorplan and chain check on the tree database passes every item, keep-outs included, so the split gate copies stayed out of the SRAM halos this time.
+
+Global route
+------------
+
+The new adjustments (0.5 on M2, 0.35 on M3, 0.2 above) took 26% of the demand off M2 against F2's trial, with no overflow::
+
+   M2              514603        255651           49.68%             0 /  0 /  0
+   M3              899295        432853           48.13%             0 /  0 /  0
+   M4              835992        363867           43.53%             0 /  0 /  0
+   M5              949144        275567           29.03%             0 /  0 /  0
+   M6              822636        253730           30.84%             0 /  0 /  0
+   M7              834505         89944           10.78%             0 /  0 /  0
+   Total          4856175       1671612           34.42%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1150271 um
+
+The 149 endpoints left after the repair are led by the hold buffer's free count and list counts (``usable_free`` at -54.9 ps, ``list_count``) and a lane's queue read pointer, all paths through the hold decision and release logic.

@@ -4,34 +4,35 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt routed and filled: the 20 SRAM macros and the pins (run F1)](runs/final.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and reached the clock tree, where setup repair did not converge on 1,960 failing endpoints. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to the router. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree (see its record for two later set-up changes). B4 is the bench, coverage and mutant run on the frozen RTL, and F2's function run repeats it on the RTL with register enables. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, and F2's and F4's function runs repeat it on the changed RTL. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -332.3 ps, TNS -175,654 ps on the routed block, no repair after placement | F1 |
-| setup after the clock tree | stage margin +40 ps | -233.5 ps before repair; repair stopped after 26 minutes | F2 |
-| hold at SS and FF | no negative slack | -169.6 ps at SS, -131.0 ps at FF (scan paths), not repaired | F1 |
-| setup after placement | stage margin 0 ps | WNS -5.7 ps, TNS -42.7 ps | F2 |
-| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F2 |
-| data flits of one page on `drain_out` | within 128 cycles | 128 | F2 |
-| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F2 |
-| bench, coverage and mutants | all pass | pass (mutant 93 survives, as in B4) | F2 |
-| instances | about 50,000 | 69,953 cells after synthesis, 75,762 after the clock tree | F2 |
+| setup after placement | stage margin 0 ps | WNS -6.5 ps, TNS -24.1 ps | F4 |
+| setup after the clock tree | stage margin +40 ps | WNS -43.8 ps, TNS -904 ps after repair (-136.7 ps before) | F4 |
+| setup after global route | stage margin 0 ps | WNS -54.9 ps, TNS -1,446 ps after setup repair, no overflow | F4 |
+| hold at SS and FF | no negative slack | +6.6 ps after the clock tree's repair (11,389 buffers); -33.9 ps at SS at global route, not repaired there | F4 |
+| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
+| data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
+| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
+| bench, coverage and mutants | all pass | pass (mutant 93 survives, as in B4) | F4 |
+| instances | about 50,000 | 70,001 cells after synthesis, 87,113 at global route | F4 |
 | routing and DRC | clean | 228 open nets and 36 M4.W.5 markers at the east pins, 648 router markers | F1 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
-| outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.8% | F2 |
-| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F2 |
-| flops behind a clock gate | at least 90% | 97.56% | F2 |
-| idle power against full load | at most 15% | 8.52% at TT, final database; not measured on the RTL with register enables | F1 |
+| outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
+| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F4 |
+| flops behind a clock gate | at least 90% | 97.59% | F4 |
+| idle power against full load | at most 15% | 8.52% at TT, final database; not measured on the changed RTL | F1 |
 | static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 93.6 ps at SS | F1 |
 | clock slew at register clock pins, TT | at most 60 ps | 137 ps worst, 48 pins over | F2 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 543.5 ps at the latest sink, 446.7 ps mean | F2 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 532.1 ps at the latest register, 442 ps mean | F4 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 
 ## Using it
@@ -42,7 +43,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, four-state reset check, flow through placement, floorplan and scan chain check, early sign-off |
 | `make signoff` | every stage from a clean build to GDS, the hand-off views, the whole `signoff` run in both modes and the project's own checks (several hours) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views` | the flow stages; each writes its database under `build/flow/` and reruns when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views` | the flow stages; each writes its database under `build/flow/` and reruns when its inputs' content changes |
 | `make check`, `make check-selftest` | the floorplan and chain check, and its failure on a damaged database |
 | `make own STAGE=...`, `make own-selftest` | the own checks (SLVT share, gated flops, utilization, clock insertion, idle power) and their failures on bad inputs, with the stage margin and set-up checks |
 | `make own-margins`, `make own-setup`, `make own-views`, `make own-views-selftest` | stage margins against the plan, the technology set-up against the kit, the hand-off views against the block and their failure on damaged views (the last two need a routed run) |
@@ -55,18 +56,17 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). F1's layout is of 57bff6f, F2's of 1ecea24.
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e.
 
 ## What is open
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup after the clock tree. In F2 the failing endpoints are the hold buffer's entries and allocation, its entry gate enables, the `mesh_out` header registers and the output-queue heads, by up to 233 ps before repair, and `repair_timing` does not converge on them. A leaf gate enable costs about 110 ps more than a flop input, and the enables reach every copy of a split gate (design review rows K2 and K3). The next changes are earlier enables or register enables for the hold buffer's writes and the `mesh_out` headers.
-- Clock insertion (543.5 ps at SS in F2) and clock slew at TT (48 pins over 60 ps). The root gates by the clock pin add a trunk that the ungated branches match with delay buffers (row K5). The own insertion check reads 389.2 ps on the same database, which is not explained.
-- Hold is not repaired in any run, and port-register skew is not balanced.
-- No run has been routed since F1, so the east-pin opens of F1 (its final stage cut an older floorplan's pins) and the router's runtime and markers are not judged on the current floorplan. A pin-access trial on F2's tree found the east pins drawn across their layer, with no access point; they are now drawn along it and pin access passes. A first router pass on that trial took 33 minutes at 10 threads with 41,695 markers, 86% of them on M2 and M3.
-- The `rtl` check reports 6,849 registers and 4 profiler macro inputs different on F2's placed database as well, with registers on both sides that have no partner; synthesis merging or renaming registers is the candidate cause.
-- Copies of split gates can land in SRAM halos (floorplan check on F2's tree).
+- Setup at every stage. After F4's repairs the clock tree misses its margin by 84 ps and global route by 55 ps; the worst endpoints are the hold buffer's free and list counts and the egress arbitration from the credit counters into the output-queue heads and `mesh_out` headers, about 1,080 ps of logic and wire (runs F3 and F4).
+- Clock insertion (532 ps at SS in F4, against the plan's 300 ps) and the spread of arrivals behind the gates (about 160 ps), which the hold repair buys back with 11,389 buffers. Clock slew at TT is not remeasured since F2. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
+- Port-register skew is not balanced.
+- No run has been routed to the end since F1; see the record of F4 for its router passes. The route stage's global-route hold session and the ECO stage have not run yet.
+- The `rtl` check reports 6,825 registers and 4 profiler macro inputs different on the synthesized netlist alone (F3), as on F2's placement, so the scan swap and the layout are not the cause, while the bench passes on the same netlist in `gatesim` (24 of 24 runs). The cause is not found.
 - F1's clock tree nets run 857 um on M2 and M3, below the plan's M4 to M7.
 - No single `make signoff` has run end to end.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.

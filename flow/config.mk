@@ -22,7 +22,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding. With Yosys's recoding, the rtl check could not pair
+# 6,825 registers with the RTL on the synthesized netlist, and 3,371 without it (Trumpeter-HMT runs, F4).
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SKIP_REPORT_METRICS = 1

@@ -128,3 +128,29 @@ The new adjustments (0.5 on M2, 0.35 on M3, 0.2 above) took 26% of the demand of
    [INFO GRT-0018] Total wirelength: 1150271 um
 
 The 149 endpoints left after the repair are led by the hold buffer's free count and list counts (``usable_free`` at -54.9 ps, ``list_count``) and a lane's queue read pointer, all paths through the hold decision and release logic.
+
+The rtl check and state machine recoding
+----------------------------------------
+
+The ``rtl`` check on F4's synthesized netlist alone fails as on F2's placement. Yosys's state machine pass recodes some registers, for example a lane's two-bit decision kind, which the netlist holds in three flops. A second synthesis of the same RTL with ``-nofsm`` (70,383 cells, 22,730 um2, against 70,001 and 22,706) keeps the decision kind in two flops, and the check on it (``signoff run signoff/hmt.toml --only rtl -D odb=...``) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized netlist
+     - registers different
+     - of them outright
+     - RTL registers without a partner
+     - netlist registers without a partner
+   * - with state machine recoding (F3)
+     - 6,825 of 14,815
+     - 399
+     - 89
+     - 75
+   * - with ``-nofsm``
+     - 3,371 of 15,010
+     - 34 (``u_regs`` counters)
+     - 31
+     - 10
+
+The four profiler macro inputs (``wd_in[0]``) still differ. In the netlist the write-back queue entries have no flop for bit 0, the entry's valid bit, which every write loads with 1 and which has no reset, nor for bits 55 to 63, which are always 0. That is the likely cause of those four. The flow now synthesizes with ``-nofsm``. The counters' differences and the hold buffer's unmatched free pointers are not explained yet.

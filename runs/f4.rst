@@ -153,4 +153,4 @@ The ``rtl`` check on F4's synthesized netlist alone fails as on F2's placement. 
      - 31
      - 10
 
-The four profiler macro inputs (``wd_in[0]``) still differ. In the netlist the write-back queue entries have no flop for bit 0, the entry's valid bit, which every write loads with 1 and which has no reset, nor for bits 55 to 63, which are always 0. That is the likely cause of those four. The flow now synthesizes with ``-nofsm``. The counters' differences and the hold buffer's unmatched free pointers are not explained yet.
+The four profiler macro inputs (``wd_in[0]``) still differ. In the netlist the write-back queue entries have no flop for bit 0, the entry's valid bit, which every write loads with 1 and which has no reset, nor for bits 55 to 63, which are always 0. That is the likely cause of those four. The flow now synthesizes with ``-nofsm``. The 34 counter registers of ``u_regs`` that differ follow a similar pattern: the step register of a counter that takes one event a cycle has upper bits that are 0 from reset on, and synthesis removes them. The hold buffer's unmatched free pointers are not explained yet. Registers that only ever hold a constant serve no function, so the next RTL change removes them.

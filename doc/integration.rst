@@ -136,7 +136,9 @@ figure of the new tree exists. The plan's target is about 300 ps. The clock
 tree stage has been rebuilt since F1, with leaf clock gates split by
 placement cluster and root gates beside the ``clk`` pin. On run F2's tree,
 with estimated parasitics, the latest ``clk`` sink was at 543.5 ps at SS
-(Trumpeter-HMT runs, F2).
+(Trumpeter-HMT runs, F2). On run F4's repaired tree, with the tree builder's
+delay chains trimmed, the latest register was at 532.1 ps and the mean at
+442 ps (Trumpeter-HMT runs, F4).
 
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
@@ -393,16 +395,19 @@ The open rows of the block's pending list, each with F1's figure:
        windows that the deck sampled
    * - rtl
      - 1 output, 6,842 registers and 4 macro inputs reported different from
-       the RTL of the landing commit, not diagnosed yet
+       the RTL of the landing commit. The synthesized netlist alone differs
+       too, mostly from state machine recoding, which the flow now turns
+       off, and from registers that only ever hold a constant
    * - insertion_clk
-     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F2's
-       tree, not routed: 543.5 ps)
+     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F4's
+       tree, not routed: 532.1 ps)
    * - clock_layers_routed
      - clock tree nets on M2 and M3 for 857 um in all, against the plan's M4
        to M7
    * - floorplan_keepout, stage_margins
-     - from F2, not F1: copies of split gates inside SRAM halos, and no run
-       with repair after the tree has reached global route
+     - from F2 and F4, not F1: copies of split gates inside SRAM halos on
+       F2's tree (F4's tree passes), and F4 missing every stage margin
+       (placement -6.5, clock tree -43.8, global route -54.9 ps)
 
 Other weaknesses known from the scripts and runs:
 

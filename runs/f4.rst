@@ -129,6 +129,46 @@ The new adjustments (0.5 on M2, 0.35 on M3, 0.2 above) took 26% of the demand of
 
 The 149 endpoints left after the repair are led by the hold buffer's free count and list counts (``usable_free`` at -54.9 ps, ``list_count``) and a lane's queue read pointer, all paths through the hold decision and release logic.
 
+Detailed route
+--------------
+
+The router started from the setup session's global-route database and ran five passes (``DROUTE_END_ITER=4``) at 14 threads, in 6,512 s at a peak of 38.1 GB, against F1's 239 minutes for ten passes::
+
+   [INFO DRT-0199]   Number of violations = 33662.
+   [INFO DRT-0199]   Number of violations = 6939.
+   [INFO DRT-0199]   Number of violations = 5920.
+   [INFO DRT-0199]   Number of violations = 236.
+   [INFO DRT-0199]   Number of violations = 20.
+   Viol/Layer          M2     M4
+   EOL                  2      0
+   Metal Spacing        1      4
+   Short                1      0
+   eolKeepOut          12      0
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 110208 filler instances.
+
+The first pass left 20,213 markers on M2 and 6,711 on M3, against F2's trial's 26,871 and 8,835, so thinning M2 and M3 for global route cut the first pass's markers by a fifth. The pass cap left 20 markers, which a later pass or the ECO stage's route must clear. No east pin was left without access.
+
+.. image:: f4_route.png
+
+Sign-off timing on the route database
+-------------------------------------
+
+``signoff run signoff/hmt.toml --only parasitics,slack,clocks,electrical -j 4 -D odb=.../route/hmt_route.odb`` extracted the routed block afresh and timed both modes at every corner (about 13 minutes a group)::
+
+   OPEN  slack        29 of 36 items passed, 773 s
+         fail setup/func/SS: -0.054108 ns (at least 0), u_ingress.g_lane[1].u_lane.dec_hdr[4]$_DFF_P_/QN to u_holdbuf.usable_free[5]$_SDFF_PP1_/D; 105 of 33398 endpoints miss, by 0.9539 ns in all
+         fail hold/func/SS: -0.015087 ns (at least 0), u_ftable.g_bank[0].g_way[1].u_sram.u_macro/rd_out[43] to u_sequencer.read_word1[43]$_DFF_P_/D; 11 of 33371 endpoints miss
+         fail hold/func/FF: -0.0261 ns (at least 0), u_ingress.g_lane[3].u_lane.l4_table_new_home[0]$_DFF_P_/QN to u_sequencer.read_word0[36]$_DFF_P_/SI; 157 of 33371 endpoints miss, by 1.038 ns in all
+   OPEN  electrical   7 of 13 items passed, 768 s
+         fail slew/func/SS: 411 pins over; worst _112306_/A 0.4183 ns (at most 0.32)
+   FAIL  parasitics   3 of 4 items passed, 770 s
+         fail pending/*: nothing fails under the pending row hmt:parasitics:*: remove the row
+
+Against F1's routed block, setup went from -332.3 ps (3,006 endpoints) to -54.1 ps (105), and hold at FF from -131.0 ps to -26.1 ps, with no ECO stage yet. Setup is within 1 ps of the global-route estimate (-54.9 ps). The parasitics check passes, so the pending row for F1's open nets is removed. The clocks group had not finished when this record was written. The floorplan check on the route database passes every item but the clock layers: 363 clock wires on M2 (76.0 um) and 1,448 on M3 (220.8 um), against F1's 857 um, stay below the plan's M4 to M7.
+
+What F4 leaves open: the ECO stage (hold at FF, the slew misses, setup), the hold session of global route, the 20 router markers, the clock checks, DRC, LVS and the rest of the sign-off run, and a ``make signoff`` from a clean checkout.
+
 The rtl check and state machine recoding
 ----------------------------------------
 

@@ -237,6 +237,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 87,113
      - 26,660, 61%
+   * - F4 route
+     - route from the global-route setup database, five router passes, 14 threads; sign-off timing on it
+     - detailed route
+     - -54.1 (sign-off)
+     - -954 (sign-off)
+     - -15.1 (SS), -26.1 (FF)
+     - 
+     - 20 router markers
+     - 
+     - 
 
 Records
 =======

@@ -2,9 +2,9 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt routed and filled: the 20 SRAM macros and the pins (run F1)](runs/final.png)
+![hmt routed and filled: the 20 SRAM macros and the pins (run F4)](runs/f4_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to the router. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
@@ -12,17 +12,17 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -332.3 ps, TNS -175,654 ps on the routed block, no repair after placement | F1 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -54.1 ps, TNS -954 ps on the routed block (sign-off extraction, no ECO) | F4 |
 | setup after placement | stage margin 0 ps | WNS -6.5 ps, TNS -24.1 ps | F4 |
 | setup after the clock tree | stage margin +40 ps | WNS -43.8 ps, TNS -904 ps after repair (-136.7 ps before) | F4 |
 | setup after global route | stage margin 0 ps | WNS -54.9 ps, TNS -1,446 ps after setup repair, no overflow | F4 |
-| hold at SS and FF | no negative slack | +6.6 ps after the clock tree's repair (11,389 buffers); -33.9 ps at SS at global route, not repaired there | F4 |
+| hold at SS and FF | no negative slack | -15.1 ps at SS, -26.1 ps at FF (157 endpoints) on the routed block; +6.6 ps after the clock tree's repair (11,389 buffers) | F4 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass (mutant 93 survives, as in B4) | F4 |
 | instances | about 50,000 | 70,001 cells after synthesis, 87,113 at global route | F4 |
-| routing and DRC | clean | 228 open nets and 36 M4.W.5 markers at the east pins, 648 router markers | F1 |
+| routing and DRC | clean | 20 router markers after five passes (6,512 s at 14 threads), no open net in sign-off extraction; DRC not run | F4 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
@@ -65,9 +65,9 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Setup at every stage. After F4's repairs the clock tree misses its margin by 84 ps and global route by 55 ps; the worst endpoints are the hold buffer's free and list counts and the egress arbitration from the credit counters into the output-queue heads and `mesh_out` headers, about 1,080 ps of logic and wire (runs F3 and F4).
 - Clock insertion (532 ps at SS in F4, against the plan's 300 ps) and the spread of arrivals behind the gates (about 160 ps), which the hold repair buys back with 11,389 buffers. Clock slew at TT is not remeasured since F2. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
 - Port-register skew is not balanced.
-- No run has been routed to the end since F1; see the record of F4 for its router passes. The route stage's global-route hold session and the ECO stage have not run yet.
+- F4's route ran five passes and left 20 markers; the global-route hold session and the ECO stage have not run yet, nor DRC, LVS and the rest of the sign-off on F4. Slew misses 320 ps on 411 pins at SS.
 - The `rtl` check reports 6,825 registers and 4 profiler macro inputs different on the synthesized netlist alone (F3), as on F2's placement, so the scan swap and the layout are not the cause, while the bench passes on the same netlist in `gatesim` (24 of 24 runs). The cause is not found.
-- F1's clock tree nets run 857 um on M2 and M3, below the plan's M4 to M7.
+- Clock tree nets still run on M2 and M3 (297 um in F4, 857 um in F1), below the plan's M4 to M7.
 - No single `make signoff` has run end to end.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.

@@ -2,9 +2,13 @@ BUILD ?= build
 FLOW ?= $(BUILD)/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 THREADS := 8
+# Detailed routing scales with threads where the other stages do not; its count is pinned too,
+# since a route repeats exactly only at the same count.
+ROUTE_THREADS := 14
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-OPENROAD = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(THREADS) -exit
+openroad_at = QT_QPA_PLATFORM=offscreen FLOW=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(1) \
+	/usr/bin/time -f '%e s, %M kB' -o $@.time openroad -no_init -no_splash -threads $(1) -exit
+OPENROAD = $(call openroad_at,$(THREADS))
 
 .PHONY: setup synth floorplan pdn place cts grt route eco final views signoff check check-selftest check-routed-selftest ci clean
 .SECONDARY:
@@ -145,7 +149,7 @@ route: $(FLOW)/route/hmt_route.odb
 
 $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/grt/hmt_grt.odb
 	@mkdir -p $(dir $@)
-	$(OPENROAD) -log $(FLOW)/route/route.log flow/route.tcl
+	$(call openroad_at,$(ROUTE_THREADS)) -log $(FLOW)/route/route.log flow/route.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Repair on extracted parasitics, then the touched nets are routed again.

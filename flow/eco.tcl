@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
 open_stage route
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -10,105 +11,36 @@ proc timed {label args} {
     puts "runtime: $label [expr {[clock seconds] - $start}] s"
 }
 
+# CELLS BEFORE THE ECO
+# The hold session compares against this list to find the nets that must be routed again.
+set cells [open $flow/eco/cells_route.txt w]
+foreach inst [$block getInsts] {
+    puts $cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+close $cells
+
 # EXTRACTED PARASITICS
 # One RC rule set exists for the kit, so both corners take the same extraction.
 define_process_corner -ext_model_index 0 X
 timed extraction extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow/eco/hmt_route.spef
 read_spef -corner slow $flow/eco/hmt_route.spef
-read_spef -corner fast $flow/eco/hmt_route.spef
-report_wns > $flow/eco/timing_before.rpt
-report_tns >> $flow/eco/timing_before.rpt
-report_worst_slack -max >> $flow/eco/timing_before.rpt
-report_worst_slack -min >> $flow/eco/timing_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow/eco/timing_before.rpt
-
-# CELLS BEFORE THE ECO
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# REPAIR ON THE ROUTED DESIGN
-# Electrical misses first, then hold at SS and FF and setup at SS. New and changed nets are
-# estimated from their global routes until they are routed again.
-remove_fillers
-global_route -start_incremental
-timed repair_design repair_design
-timed repair_timing_hold repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
-timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-
-# LEGALIZATION
-# Only new and resized cells move. Every other cell is locked while the placer runs.
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-    }
-}
-timed detailed_placement detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# NETS TO ROUTE AGAIN
-# A net is routed again when one of its cells is new, resized or moved, since its pins changed.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set destroyed 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $flow/eco/congestion.rpt
-
-# DETAILED ROUTE AND FILL
-detailed_route -output_drc $flow/eco/drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-if {![design_is_routed]} {
-    error "nets left unrouted"
-}
-check_antennas -report_file $flow/eco/antenna.rpt
-set fillers {}
-foreach cell $filler_cells {
-    lappend fillers $cell [regsub {_L$} $cell _R]
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# TIMING AFTER THE ECO
-timed extraction extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow/eco/hmt_eco.spef
-read_spef -corner slow $flow/eco/hmt_eco.spef
-read_spef -corner fast $flow/eco/hmt_eco.spef
-set report $flow/eco/timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+set report $flow/eco/timing_route.rpt
+report_wns > $report
+report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
-write_db $flow/eco/hmt_eco.odb
-save_stage_image eco {Nets/Power false} {Nets/Ground false}
+# ELECTRICAL AND SETUP REPAIR
+# At SS alone, as at the tree and global route. Repair on F4's routed database sized 30 cells
+# and swapped pins on 32, which took setup from -54.6 to -1.1 ps in 354 s. The scan enable is
+# released from case analysis so that its nets, a third of F4's slew misses, are repaired too.
+# Nets that the repair creates have no extracted parasitics and are read as pin loads alone
+# (EST-0027) until the hold session routes and extracts them.
+remove_fillers
+timed repair_design repair_design -slew_margin 10 -cap_margin 10
+timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+report_wns > $flow/eco/timing_setup.rpt
+report_tns >> $flow/eco/timing_setup.rpt
+report_check_types -max_slew -max_capacitance -violators >> $flow/eco/timing_setup.rpt
+write_db $flow/eco/hmt_eco_setup.odb

@@ -23,13 +23,15 @@ report_worst_slack -min >> $flow/grt/timing_before_repair.rpt
 # REPAIR
 # Electrical repair, then setup at SS on global-route parasitics, in a session with the slow
 # corner alone, as in the clock tree stage. Moved and new cells are routed again incrementally.
+# Slews are repaired to 20% under the limit, since F4's extraction read up to 30% more slew than
+# these estimates on the scan enable's nets, and 411 pins missed the limit at sign-off.
 proc timed {label args} {
     set start [clock seconds]
     uplevel 1 $args
     puts "runtime: $label [expr {[clock seconds] - $start}] s"
 }
 global_route -start_incremental
-timed repair_design repair_design
+timed repair_design repair_design -slew_margin 20
 timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt

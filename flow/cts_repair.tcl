@@ -26,7 +26,8 @@ proc timed {label args} {
     puts "runtime: $label [expr {[clock seconds] - $start}] s"
 }
 timed repair_design repair_design
-timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
+# The repair aims at the stage's own margin of +40 ps, which covers what global routing costs.
+timed repair_timing_setup repair_timing -setup -setup_margin 40 -repair_tns 20 -max_passes 10
 timed detailed_placement detailed_placement
 estimate_parasitics -placement
 report_wns > $flow/cts/timing_after_setup.rpt

@@ -32,7 +32,7 @@ proc timed {label args} {
 }
 global_route -start_incremental
 timed repair_design repair_design -slew_margin 20
-timed repair_timing_setup repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 10
+timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose

@@ -36,6 +36,8 @@ step gating make own-gating STAGE=build/flow/final/hmt_final.odb
 step utilization make own-utilization STAGE=build/flow/final/hmt_final.odb
 step insertion make own-insertion STAGE=build/flow/final/hmt_final.odb
 step power make own-power STAGE=build/flow/final/hmt_final.odb
+step margins make own-margins
+step correlation make rc-correlation
 step scan make scan-sim NETLIST=build/flow/final/hmt_final.v
 step xcheck bash tests/xcheck/run_xcheck.sh
 

@@ -414,9 +414,11 @@ Stages and make targets
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
    * - ``eco``
-     - ``flow/eco.tcl``
-     - OpenRCX extraction, electrical, hold and setup repair on it, touched
-       nets routed again, fill
+     - ``flow/eco.tcl``, ``flow/eco_hold.tcl``
+     - OpenRCX extraction read back into the timer, electrical and setup
+       repair at SS alone (``hmt_eco_setup.odb``); hold repair at SS and FF
+       on the same parasitics, new and changed cells legalized with the
+       rest locked, their nets routed again, fill, extraction and timing
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -432,6 +434,10 @@ floorplan and chain check), ``make own`` and ``make own-setup``, ``make
 rc-fit`` and ``make rc-correlation``, ``make scan-sim`` and ``make
 signoff``. F1 ran the stage scripts from a script with the Makefile's
 commands rather than as one ``make signoff`` (Trumpeter-HMT runs, F1).
+
+The thread counts are pinned in the Makefile: 8 for every stage, and 14 for
+detailed routing and the ECO's hold session, whose router scales with them.
+The router's results repeat exactly only at the same count.
 
 Rebuilds by content
 -------------------

@@ -13,6 +13,8 @@ proc timed {label args} {
 
 # CELLS BEFORE THE ECO
 # The hold session compares against this list to find the nets that must be routed again.
+# Fillers go first, since every row is filled again after the repair.
+remove_fillers
 set cells [open $flow/eco/cells_route.txt w]
 foreach inst [$block getInsts] {
     puts $cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -37,7 +39,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 # released from case analysis so that its nets, a third of F4's slew misses, are repaired too.
 # Nets that the repair creates have no extracted parasitics and are read as pin loads alone
 # (EST-0027) until the hold session routes and extracts them.
-remove_fillers
 timed repair_design repair_design -slew_margin 10 -cap_margin 10
 timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 report_wns > $flow/eco/timing_setup.rpt

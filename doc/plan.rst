@@ -431,10 +431,10 @@ clock nets keep off the weakest drives and the gates must stay LVT.
        sweep
    * - slot s (``MOVES``)
      - slot not FREE, or a move request about to be accepted into it
-   * - transfer path
-     - ``drain_in_valid`` at the pin, or a slot from FREEZE to COMMIT
-   * - hold buffer
-     - a hold decision forming in L3, or a non-empty buffer
+   * - transfer path and hold buffer
+     - any slot not FREE, or a move request about to be accepted. Flits
+       and hold decisions come only for a busy slot, and a slot with held
+       requests stays busy, so the two gates share one enable register.
    * - output queues
      - a valid lookup in L3 or L4, or a non-empty queue or pass buffer
 

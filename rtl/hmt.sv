@@ -225,32 +225,38 @@ module hmt
   // ROOT CLOCK GATES
   // Each enable is registered beside its gate and held on during reset, so that gated flops take their reset.
   localparam int ROOTS = LANES + 4 + MOVES;
+  localparam int ENABLES = ROOTS - 1;
   localparam int QUEUE_ROOT = LANES;
-  localparam int HOLD_ROOT = LANES + 1;
-  localparam int XFER_ROOT = LANES + 2;
-  localparam int PROFILER_ROOT = LANES + 3;
-  localparam int SLOT_ROOT = LANES + 4;
+  localparam int XFER_ROOT = LANES + 1;
+  localparam int PROFILER_ROOT = LANES + 2;
+  localparam int SLOT_ROOT = LANES + 3;
+  localparam int HOLD_ROOT = SLOT_ROOT + MOVES;
 
   logic [LANES-1:0] lane_clock_enable_next;
   logic queue_clock_enable_next;
-  logic holdbuf_clock_enable_next;
   logic xfer_clock_enable_next;
   logic profiler_clock_enable_next;
   logic [MOVES-1:0] slot_clock_enable_next;
-  logic [ROOTS-1:0] root_enable_next;
-  logic [ROOTS-1:0] root_enable;
+  logic [ENABLES-1:0] root_enable_next;
+  logic [ENABLES-1:0] root_enable;
+  logic [ROOTS-1:0] root_gate_enable;
   logic [ROOTS-1:0] root_clk;
 
-  assign root_enable_next = {slot_clock_enable_next, profiler_clock_enable_next, xfer_clock_enable_next, holdbuf_clock_enable_next, queue_clock_enable_next, lane_clock_enable_next};
+  assign root_enable_next = {slot_clock_enable_next, profiler_clock_enable_next, xfer_clock_enable_next, queue_clock_enable_next, lane_clock_enable_next};
 
   always_ff @(posedge clk) begin
-    root_enable <= root_enable_next | {ROOTS{rst}};
+    root_enable <= root_enable_next | {ENABLES{rst}};
   end
+
+  // A lane decides hold only for a slot that was busy in the lookup's L3 cycle, and a slot with
+  // held requests stays busy. The hold buffer's gate therefore shares the transfer path's enable
+  // register, which is on while any slot is busy.
+  assign root_gate_enable = {root_enable[XFER_ROOT], root_enable};
 
   for (genvar g = 0; g < ROOTS; g++) begin : g_root_gate
     hmt_clock_gate u_root_gate (
       .clk(clk),
-      .enable(root_enable[g]),
+      .enable(root_gate_enable[g]),
       .scan_en(scan_en),
       .gated_clk(root_clk[g])
     );
@@ -464,18 +470,15 @@ module hmt
     .dec_slot(dec_slot),
     .dec_hdr(dec_hdr),
     .hold_drain(hold_drain),
-    .mt_active(mt_active),
     .mt_page(mt_page),
     .rel_mode(rel_mode),
     .rel_home(rel_home),
-    .slot_clock_enable_next(slot_clock_enable_next),
     .rel_valid(rel_valid),
     .rel_hdr(rel_hdr),
     .rel_ready(rel_ready),
     .hb_nonempty(hb_nonempty),
     .hold_free_count(hold_free_count),
-    .hold_in_use(hold_in_use),
-    .holdbuf_clock_enable_next(holdbuf_clock_enable_next)
+    .hold_in_use(hold_in_use)
   );
 
   // TRANSFER PATH

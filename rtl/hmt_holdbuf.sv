@@ -18,11 +18,9 @@ module hmt_holdbuf
   input  logic [LANES-1:0][HDR_W-1:0] dec_hdr,
 
   // SLOTS
-  input  logic [MOVES-1:0] mt_active,
   input  logic [MOVES-1:0][PAGE_W-1:0] mt_page,
   input  logic [MOVES-1:0][1:0] rel_mode,
   input  logic [MOVES-1:0][TILE_W-1:0] rel_home,
-  input  logic [MOVES-1:0] slot_clock_enable_next,
   input  logic hold_drain,
 
   // RELEASE
@@ -33,8 +31,7 @@ module hmt_holdbuf
   // STATUS
   output logic [MOVES-1:0] hb_nonempty,
   output logic [COUNT_W-1:0] hold_free_count,
-  output logic [COUNT_W-1:0] hold_in_use,
-  output logic holdbuf_clock_enable_next
+  output logic [COUNT_W-1:0] hold_in_use
 );
 
   // SIZES
@@ -43,11 +40,6 @@ module hmt_holdbuf
   localparam int STORED_W = HDR_W - PAGE_W;
   localparam int LOW_W = HDR_PAGE_LSB;
   localparam logic [1:0] RELEASE_REDIRECT = 2'd1;
-
-  // ROOT GATE ENABLE
-  // A lane decides hold only for a slot that was busy in the lookup's L3 cycle, and a slot
-  // with held requests stays busy, so the buffer idles while every slot is free.
-  assign holdbuf_clock_enable_next = (|mt_active) || (|slot_clock_enable_next);
 
   // STORAGE
   logic [ENTRIES-1:0][STORED_W-1:0] entry_data;

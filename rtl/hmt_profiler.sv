@@ -33,6 +33,18 @@ module hmt_profiler
 
   localparam int QUEUE_DEPTH = 2;
 
+  // Queued and bypassed entries are always valid and zero above the second count, so only the
+  // fields between are stored.
+  localparam int FIELDS_W = PF_COUNT1_LSB + PF_COUNT_W - PF_TAG_LSB;
+
+  function automatic logic [ENTRY_W-1:0] valid_entry(input logic [FIELDS_W-1:0] fields);
+    logic [ENTRY_W-1:0] entry;
+    entry = '0;
+    entry[PF_VALID] = 1'b1;
+    entry[PF_TAG_LSB +: FIELDS_W] = fields;
+    return entry;
+  endfunction
+
   // SAMPLER
   logic [1:0] sample_count;
   logic [1:0] start_lane;
@@ -137,7 +149,7 @@ module hmt_profiler
   logic [TILE_W-1:0] update_home;
   logic update_bypass;
   logic [PF_BANKS-1:0] update_from_bank;
-  logic [ENTRY_W-1:0] update_bypass_entry;
+  logic [FIELDS_W-1:0] update_bypass_fields;
   logic [1:0] update_bank;
   logic [PF_ROW_W-1:0] update_row;
   logic [ENTRY_W-1:0] update_result;
@@ -145,7 +157,7 @@ module hmt_profiler
   // WRITE-BACK QUEUES
   logic queue_valid [PF_BANKS][QUEUE_DEPTH];
   logic [PF_ROW_W-1:0] queue_row [PF_BANKS][QUEUE_DEPTH];
-  logic [ENTRY_W-1:0] queue_entry [PF_BANKS][QUEUE_DEPTH];
+  logic [FIELDS_W-1:0] queue_fields [PF_BANKS][QUEUE_DEPTH];
   logic queue_turn [PF_BANKS];
   logic queue_load [PF_BANKS][QUEUE_DEPTH];
   logic queue_pop [PF_BANKS][QUEUE_DEPTH];
@@ -191,18 +203,18 @@ module hmt_profiler
   assign read_row = pf_row(read_page);
 
   // BYPASS IN P1
-  logic [ENTRY_W-1:0] bypass_entry;
+  logic [FIELDS_W-1:0] bypass_fields;
 
   assign read_skip = read_match_update | (|read_match_queue);
 
   // The update in P2 is newer than any queued copy of the same row
   always_comb begin
     if (read_match_update) begin
-      bypass_entry = update_result;
+      bypass_fields = update_result[PF_TAG_LSB +: FIELDS_W];
     end else if (read_match_queue[0]) begin
-      bypass_entry = queue_entry[read_bank][0];
+      bypass_fields = queue_fields[read_bank][0];
     end else begin
-      bypass_entry = queue_entry[read_bank][1];
+      bypass_fields = queue_fields[read_bank][1];
     end
   end
 
@@ -220,7 +232,7 @@ module hmt_profiler
     update_home <= read_home;
     update_bypass <= read_skip;
     update_from_bank <= bank_read;
-    update_bypass_entry <= bypass_entry;
+    update_bypass_fields <= bypass_fields;
   end
 
   assign update_bank = pf_bank(update_page);
@@ -271,7 +283,7 @@ module hmt_profiler
       end else begin
         bank_address[b] = queue_row[b][bank_pop_slot[b]];
       end
-      bank_write_data[b] = sweeping ? '0 : queue_entry[b][bank_pop_slot[b]];
+      bank_write_data[b] = sweeping ? '0 : valid_entry(queue_fields[b][bank_pop_slot[b]]);
     end
   end
 
@@ -300,7 +312,7 @@ module hmt_profiler
   logic [PF_COUNT_W-1:0] new_count1;
 
   always_comb begin
-    old_entry = update_bypass ? update_bypass_entry : '0;
+    old_entry = update_bypass ? valid_entry(update_bypass_fields) : '0;
     for (int b = 0; b < PF_BANKS; b++) begin
       old_entry = old_entry | (update_from_bank[b] ? bank_read_data[b] : '0);
     end
@@ -399,15 +411,15 @@ module hmt_profiler
       );
 
       logic [PF_ROW_W-1:0] row;
-      logic [ENTRY_W-1:0] entry;
+      logic [FIELDS_W-1:0] fields;
 
       always_ff @(posedge queue_clk[b][k]) begin
         row <= update_row;
-        entry <= update_result;
+        fields <= update_result[PF_TAG_LSB +: FIELDS_W];
       end
 
       assign queue_row[b][k] = row;
-      assign queue_entry[b][k] = entry;
+      assign queue_fields[b][k] = fields;
 
       always_ff @(posedge clk) begin
         if (rst) begin

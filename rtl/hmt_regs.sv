@@ -202,7 +202,6 @@ module hmt_regs
   // EVENT COUNTS
   // The events of a cycle are summed into a register first, so that the wires from the units and the sum stay off the counter carry path
   logic [3:0] event_total [COUNTERS];
-  logic [3:0] counter_step [COUNTERS];
 
   function automatic logic [3:0] ones(input logic [LANES-1:0] pulses);
     logic [3:0] total;
@@ -211,6 +210,17 @@ module hmt_regs
       total = total + 4'(pulses[i]);
     end
     return total;
+  endfunction
+
+  // Each step register holds the most events that its counter can take in one cycle
+  function automatic int step_width(input int counter);
+    if (counter == COUNTER_ERRORS) begin
+      return $clog2(2 * LANES + 2);
+    end else if (counter <= COUNTER_HOLDS) begin
+      return $clog2(LANES + 1);
+    end else begin
+      return 1;
+    end
   endfunction
 
   assign event_total[COUNTER_LOOKUPS] = ones(lookup_pulse);
@@ -222,24 +232,25 @@ module hmt_regs
   assign event_total[COUNTER_SAMPLES_DROPPED] = 4'(sample_dropped_pulse);
   assign event_total[COUNTER_ERRORS] = ones(answer_dropped_pulse) + ones(class_error_pulse) + 4'(stray_flit_pulse);
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COUNTERS; c++) begin
-      if (rst) begin
-        counter_step[c] <= '0;
-      end else begin
-        counter_step[c] <= event_total[c];
-      end
-    end
-  end
-
   // COUNTERS
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    localparam int STEP_W = step_width(c);
+
+    logic [STEP_W-1:0] step;
     logic counter_clk;
     logic [31:0] count;
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        step <= '0;
+      end else begin
+        step <= STEP_W'(event_total[c]);
+      end
+    end
+
     hmt_clock_gate u_gate (
       .clk(clk),
-      .enable(rst | (counter_step[c] != '0)),
+      .enable(rst | (step != '0)),
       .scan_en(scan_en),
       .gated_clk(counter_clk)
     );
@@ -248,7 +259,7 @@ module hmt_regs
       if (rst) begin
         count <= '0;
       end else begin
-        count <= count + 32'(counter_step[c]);
+        count <= count + 32'(step);
       end
     end
 

@@ -845,7 +845,8 @@ control logic. The bench has these runs:
    * - ``+test=profiler``
      - sampling with the rotating lane at full load, update, halving at 255,
        tie, threshold, A, A and A, B, A in one bank, a row rewritten with
-       fewer bits set, drops
+       fewer bits set, a row returning through its bank's write-back queue
+       beside a same-row twin in the bank that differs in bit 1, drops
    * - ``+test=move``
      - one move with requests in every phase, a slow new home with
        back-to-back requests, old epochs, stray flits, a move back to the

@@ -2724,6 +2724,68 @@ module hmt_tb;
     note($sformatf("A B C in bank %0d: each page counted exactly %0d samples", bank, bursts));
   endtask
 
+  // A row sampled again while its update waits in the write-back queue takes the queued value of its
+  // own bank. Every lane sends T, A, D and A in four consecutive cycles. T has A's row, tag and
+  // requester in the bank that differs from A's in bit 1, and D is another row of T's bank, so T is
+  // still queued, with a lower count, when A returns. Each page keeps its exact count: with
+  // THRESHOLD at that count plus two, one more sample must not move the page and a second must.
+  task automatic profile_twin_rows(logic [1:0] bank, int bursts);
+    page_t pages[3];
+    tile_t sources[3];
+    int counts[3];
+    int order[4];
+    bit exact;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    configure(8'd255, 1'b1, 1'b0);
+    pages[0] = page_for(bank, owned_tile(bank), random_upper());
+    pages[1] = pages[0] ^ page_t'(2);
+    pages[2] = page_for(bank ^ 2'd2, owned_tile(bank + 4), random_upper());
+    while (row_of(pages[2]) == row_of(pages[0]))
+      pages[2] = page_for(bank ^ 2'd2, owned_tile(bank + 4), random_upper());
+    sources[0] = foreign_tile();
+    sources[1] = sources[0];
+    sources[2] = foreign_tile();
+    counts = '{2 * bursts, bursts, bursts};
+    order = '{1, 0, 2, 0};
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_before);
+    for (int n = 0; n < bursts; n++) begin
+      wait_until_quiet(200);
+      for (int lane = 0; lane < 4; lane++)
+        foreach (order[i])
+          queue_request(lane, pages[order[i]], sources[order[i]]);
+    end
+    wait_until_quiet(200);
+    apb_read_value(REG_SAMPLES_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("A beside its twin in bank %0d: %0d samples dropped", bank, dropped_after - dropped_before));
+
+    exact = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      configure(8'(counts[i] + 2), 1'b1, 1'b1);
+      for (int probe = 0; probe < 2; probe++) begin
+        int earlier;
+        bit moved;
+        earlier = freezes.size();
+        for (int n = 0; n < 4; n++)
+          queue_request(0, pages[i], sources[i]);
+        wait_sent(0, 100);
+        wait_cycles(FREEZE_WINDOW);
+        moved = freezes.size() > earlier;
+        if (moved != (probe == 1) || (moved && freezes[earlier].page != pages[i])) begin
+          fail($sformatf("A beside its twin in bank %0d: page %0d %s after %0d more samples, expected a move after 2 of %0d",
+                         bank, i, moved ? "moved" : "did not move", probe + 1, counts[i] + 2));
+          exact = 1'b0;
+        end
+        if (moved)
+          wait_until_quiet(2000);
+      end
+    end
+    if (exact)
+      note($sformatf("A beside its twin in bank %0d: counted exactly %0d, %0d and %0d samples", bank, counts[0],
+                     counts[1], counts[2]));
+  endtask
+
   task automatic test_profiler();
     page_t pages[$];
     tile_t sources[$];
@@ -2828,6 +2890,8 @@ module hmt_tb;
     profile_count("A B A in one bank", 2, 24);
     for (int bank = 0; bank < 4; bank++)
       profile_rows(2'(bank), 8);
+    for (int bank = 0; bank < 4; bank++)
+      profile_twin_rows(2'(bank), 8);
     configure(8'd8, 1'b1, 1'b1);
     pattern_pages(1, 0);
     profile_pattern("one row, two banks alternating", 24, -1, 1'b1);

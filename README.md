@@ -56,7 +56,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells; a new mutant survives in the profiler's bypass, listed below). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e. F5's is of the RTL before the fourth change.
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells). A mutant of the profiler's bypass bank select survived that change, and the profiler test now counts a row beside a same-row twin in the bank that differs in bit 1 (all mutants 30 of 30, control 19 of 20 with 93 the only survivor). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e. F5's is of the RTL before the fourth change.
 
 ## What is open
 
@@ -69,7 +69,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - The `rtl` check failed on every netlist up to F4 because synthesis recoded state machines, removed constant registers and merged equal ones. Synthesis now keeps state encodings and the RTL holds no such registers; on the synthesized netlist of commit 62bce7d the check proves every register and macro input. It has not run on a routed database of that RTL.
 - Clock tree nets still run on M2 and M3 (297 um in F4, 857 um in F1), below the plan's M4 to M7.
 - No single `make signoff` has run end to end.
-- Mutant 93 survives; it does not change a pin (run B4). Mutant 6 of the current draw survives too: the bank bit of the profiler's bypass read from write-back queue slot 0, which needs a bench case with three samples in one bank while another bank's slot 0 holds a different row. Row M1 of the review table cannot be reached from the pins.
+- Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 
 ## Documents

@@ -152,16 +152,12 @@ $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLA
 	$(call openroad_at,$(ROUTE_THREADS)) -log $(FLOW)/route/route.log flow/route.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Electrical and setup repair at SS on extracted parasitics, then hold at both corners, after
-# which the touched nets are routed again.
+# Setup repair by threshold-voltage swaps on extracted parasitics, which changes no wire.
 eco: $(FLOW)/eco/hmt_eco.odb
 
-$(FLOW)/eco/hmt_eco_setup.odb: $(call stamps,flow/eco.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
+$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
 	@mkdir -p $(dir $@)
-	CORNERS=slow $(OPENROAD) -log $(FLOW)/eco/eco.log flow/eco.tcl
-
-$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco_hold.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/eco/hmt_eco_setup.odb
-	$(call openroad_at,$(ROUTE_THREADS)) -log $(FLOW)/eco/eco_hold.log flow/eco_hold.tcl
+	$(OPENROAD) -log $(FLOW)/eco/eco.log flow/eco.tcl
 
 # FINAL DATABASE AND GDS
 # The SRAMs have no layout in the kit, so they stream as empty cells.

@@ -414,11 +414,10 @@ Stages and make targets
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/eco_hold.tcl``
-     - OpenRCX extraction read back into the timer, electrical and setup
-       repair at SS alone (``hmt_eco_setup.odb``); hold repair at SS and FF
-       on the same parasitics, new and changed cells legalized with the
-       rest locked, their nets routed again, fill, extraction and timing
+     - ``flow/eco.tcl``
+     - OpenRCX extraction read back into the timer at both corners, setup
+       repair by threshold-voltage swaps alone (no wire changes), fill,
+       timing
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -436,11 +435,39 @@ signoff``. F1 ran the stage scripts from a script with the Makefile's
 commands rather than as one ``make signoff`` (Trumpeter-HMT runs, F1).
 
 The thread counts are pinned in the Makefile: 8 for every stage, and 14 for
-detailed routing and the ECO's hold session, whose router scales with them.
+detailed routing, which scales with them.
 The router's results repeat exactly only at the same count.
 
-Rebuilds by content
--------------------
+ECO on the routed block
+-----------------------
+
+The ECO reads the routed database, extracts it with OpenRCX and reads the
+SPEF back for each corner, so that it times the block as sign-off does
+(F4's routed database read -54.6 ps of setup at SS here, against -54.1 ps in
+the sign-off command). Repair on these parasitics is effective: on F4's
+routed database, sizing 30 cells and swapping pins on 32 took setup from
+-54.6 to -1.1 ps in 354 s, where global route's repair had stopped at
+-54.9 ps.
+
+Those moves change cells' outlines and pins, so their nets must be routed
+again, and that has not worked on this router. On F4 we removed the wires of
+the 1,212 nets touched by the setup repair and 479 hold buffers, and ran
+incremental global routing and the detailed router over the routed block.
+The router did not keep the other nets' wires: its first pass read
+1,665,145 markers at 30% of the block and 2,641,450 at 60%, where the
+block's own first pass read 7,482 and 14,622, so we stopped it. Routing the
+whole block again from its guides would work but doubles the routing time.
+
+The ECO stage therefore swaps cells to their LVT twins only, which share the
+outline and pins of the RVT cells, so that no wire changes, and it checks
+that every changed cell is its own twin. On F4's routed database it swapped
+171 cells in 781 s and took setup from -54.6 to -44.4 ps (TNS from -1,040 to
+-444 ps), with both corners loaded. Hold (-26.4 ps at FF on F4, whose route
+started before the hold session of global route) is repaired at global route
+with its margin and only reported by the ECO. The repair's later phases
+sized cells and swapped pins even with the swap sequence given, until each
+was skipped by its option.
+
 
 When make starts, it computes the SHA-256 of every committed input (RTL,
 ``design.json``, ``flow/config.mk``, ``flow/*.tcl`` and

@@ -1,9 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
 open_stage route
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 proc timed {label args} {
     set start [clock seconds]
@@ -11,37 +9,74 @@ proc timed {label args} {
     puts "runtime: $label [expr {[clock seconds] - $start}] s"
 }
 
-# CELLS BEFORE THE ECO
-# The hold session compares against this list to find the nets that must be routed again.
-# Fillers go first, since every row is filled again after the repair.
-remove_fillers
-set cells [open $flow/eco/cells_route.txt w]
-foreach inst [$block getInsts] {
-    puts $cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-close $cells
-
 # EXTRACTED PARASITICS
-# One RC rule set exists for the kit, so both corners take the same extraction.
+# One RC rule set exists for the kit, so both corners take the same extraction. Extraction alone
+# does not annotate the timer, so the SPEF is read back for each corner.
 define_process_corner -ext_model_index 0 X
 timed extraction extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow/eco/hmt_route.spef
 read_spef -corner slow $flow/eco/hmt_route.spef
+read_spef -corner fast $flow/eco/hmt_route.spef
 set report $flow/eco/timing_route.rpt
 report_wns > $report
 report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+# SETUP REPAIR BY THRESHOLD VOLTAGE
+# Cells on failing paths are swapped to their LVT twins, which share the footprint and pins, so
+# no wire changes. Repairs that resize or add cells need their nets routed again, and on this
+# router a detailed route over the routed block routed every net again on top of its wires
+# (2.6 million markers at 60% of the first pass, against 14,622 in the block's own route), so the
+# ECO keeps to swaps.
+# Hold is repaired at global route and only reported here.
+# The repair's later phases size cells and swap pins even with a move sequence given, so each is
+# skipped, and every changed cell is checked to be its own twin.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        error "the ECO added $name ($master)"
+    }
+    set before [dict get $masters $name]
+    if {$master eq $before} {
+        continue
+    }
+    if {[regsub {_[LR]$} $master {}] ne [regsub {_[LR]$} $before {}]} {
+        error "the ECO changed $name from $before to $master"
+    }
+    incr swapped
+}
+puts "eco: $swapped cells swapped to their LVT twins"
+
+# FILL AND TIMING AFTER THE ECO
+set fillers {}
+foreach cell $filler_cells {
+    lappend fillers $cell [regsub {_L$} $cell _R]
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+set report $flow/eco/timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
-# ELECTRICAL AND SETUP REPAIR
-# At SS alone, as at the tree and global route. Repair on F4's routed database sized 30 cells
-# and swapped pins on 32, which took setup from -54.6 to -1.1 ps in 354 s. The scan enable is
-# released from case analysis so that its nets, a third of F4's slew misses, are repaired too.
-# Nets that the repair creates have no extracted parasitics and are read as pin loads alone
-# (EST-0027) until the hold session routes and extracts them.
-timed repair_design repair_design -slew_margin 10 -cap_margin 10
-timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-report_wns > $flow/eco/timing_setup.rpt
-report_tns >> $flow/eco/timing_setup.rpt
-report_check_types -max_slew -max_capacitance -violators >> $flow/eco/timing_setup.rpt
-write_db $flow/eco/hmt_eco_setup.odb
+write_db $flow/eco/hmt_eco.odb
+save_stage_image eco {Nets/Power false} {Nets/Ground false}

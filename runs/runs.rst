@@ -247,6 +247,46 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 20 router markers
      - 
      - 
+   * - F4 eco
+     - the ECO stage on F4's route: threshold-voltage swaps alone, both corners
+     - ECO
+     - -44.4
+     - -444
+     - -26.4 (FF)
+     - 
+     - 
+     - 
+     - 
+   * - F5 place
+     - synthesis with -nofsm, 8 threads
+     - detailed placement
+     - -24.3
+     - -40.6
+     - not judged
+     - 
+     - 
+     - 70,383 synthesized
+     - 22,730 synthesized, 24,800 placed
+   * - F5 cts
+     - setup repair aimed at the +40 ps margin
+     - clock tree with setup and hold repair
+     - -46.5
+     - -4,032
+     - +6.2
+     - 
+     - 
+     - 
+     - 26,623, 61%
+   * - F5 grt
+     - setup repair aimed at +5 ps, slews to 20% under the limit, hold session
+     - global route with setup and hold repair
+     - -77.5
+     - -15,094
+     - +10.0
+     - 0
+     - 
+     - 87,654
+     - 26,746, 61%
 
 Records
 =======
@@ -263,5 +303,6 @@ Records
 - `F2, designed clock structure to the clock tree <f2.rst>`__
 - `F3, clock tree trials and the repair's runtime <f3.rst>`__
 - `F4, repaired clock tree, global route and route <f4.rst>`__
+- `F5, every stage at its margin, and the ECO on F4's route <f5.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -1,0 +1,137 @@
+========================================================
+F5, every stage at its margin, and the ECO on F4's route
+========================================================
+
+F5 ran the RTL of commit 1e8e31e, synthesized without state machine recoding (``-nofsm``), and the flow of commit df9f0de with the ECO stage of commit 3090292, from a clean clone, stage by stage with ``make``: 8 threads for every stage and 14 for detailed routing, as the Makefile now pins them. It is the first run to go through the hold session of global route. The setup repairs aimed at each stage's margin from the plan: +40 ps after the tree and +5 ps at global route.
+
+Beside it, the ECO stage was tried on F4's routed database, and the sign-off clocks group finished on F4's route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - runtime
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - area (um2)
+   * - synthesis
+     - 318 s
+     - 
+     - 
+     - 
+     - 22,730 with the macros, 70,383 cells
+   * - placement, before repair
+     - 
+     - -277.6
+     - -178,127
+     - 
+     - 
+   * - placement
+     - 1,215 s
+     - -24.3
+     - -40.6
+     - 
+     - 24,800, 57%
+   * - clock tree, before repair
+     - tree 329 s
+     - -156.3
+     - -95,313
+     - -105.5 at SS
+     - 
+   * - clock tree, setup repair at SS alone
+     - 2,695 s (repair 2,479 s)
+     - -49.1
+     - -5,412
+     - 
+     - 
+   * - clock tree, hold repair at SS and FF
+     - 1,209 s (repair 827 s)
+     - -46.5
+     - -4,032
+     - +6.2
+     - 26,623, 61%
+   * - global route, before repair
+     - 322 s
+     - -79.0
+     - -23,786
+     - -41.4
+     - 
+   * - global route, setup repair at SS alone
+     - 2,032 s (repair 1,166 s)
+     - -79.7
+     - -21,294
+     - -16.5
+     - 26,702, 61%
+   * - global route, hold repair at SS and FF
+     - 1,179 s (repair 454 s)
+     - -77.5
+     - -15,094
+     - +10.0
+     - 26,746, 61%
+
+Placement's own repair ended at +1.0 ps; detailed placement and the scan stitch that follows it lost 25 ps (-24.3 ps in the stage report), against F4's -6.5 ps. Synthesis without state machine recoding gave 382 more cells than F4's netlist.
+
+Stage margins
+-------------
+
+Aiming the clock tree's setup repair at +40 ps did not bring the stage nearer its margin. The repair ran 2,479 s, against F4's 1,055 s aimed at 0 ps, and ended at -49.1 ps (F4: -46.8 ps), because the worst endpoints are the same few structural paths through the hold buffer's free-entry logic. At global route the setup repair changed little on this run: the repair's own figure was -55.9 ps when it stopped, and after legalization and incremental routing the stage read -79.7 ps, within 1 ps of the figure before the repair. The hold session then inserted 544 buffers on 441 endpoints, to +10.0 ps at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin (ps)
+     - F4 (ps)
+     - F5 (ps)
+   * - place
+     - 0
+     - -6.5
+     - -24.3
+   * - cts
+     - +40
+     - -43.8
+     - -46.5
+   * - grt
+     - 0
+     - -54.9
+     - -77.5
+
+Clock skew at the hold buffer
+-----------------------------
+
+F5's worst endpoints at global route are the hold buffer's ``pick_free`` registers, which F4 did not show. On the path from the output queues' counts (``u_egress.queue_count``) to ``pick_free[17]``, the launching register's leaf net carries a delay buffer that the clock tree stage added because the leaf was 27 ps early, and the buffer's 50 ps took it 23 ps past the mean, while the ``pick_free`` leaf nets under the hold buffer's root gate arrive about 70 ps before the mean and were not delayed. In one session at SS with placement parasitics::
+
+   clkbuf_leaf_23_g_root_gate[4].u_root_gate.gated_clk_regs/Y (BUFx8_ASAP7_75t_L)   416.7
+   clock_delay_3_16/Y (BUFx4_ASAP7_75t_L)                                            467.0
+   u_egress.queue_count[10]$_SDFF_PP0_/CLK                                           468.4
+   ...
+   clkbuf_leaf_12_g_root_gate[5].u_root_gate.gated_clk_regs/Y (BUFx8_ASAP7_75t_L)   368.7 (capture)
+   slack (VIOLATED)                                                                  -37.6
+
+So about 100 ps of the 1,111 ps cycle is lost to skew on this path. Two faults of the early-leaf step in the clock tree stage follow: a single BUFx4 can overshoot the mean by up to 32 ps where a leaf is only just past the 18 ps limit, and the ``pick_free`` leaves were not found early at the tree stage although they are 70 ps early at global route. The second is not explained yet. Both are for the next run; F5 went on unchanged.
+
+ECO on F4's routed database
+---------------------------
+
+F4's routed database was read back with OpenRCX extraction, and the SPEF read back into the timer for the slow corner (extraction alone does not annotate it). The result matched sign-off's extraction: -54.6 ps of setup at SS against the sign-off command's -54.1 ps, and 419.4 ps worst slew against 418.3 ps.
+
+1. Setup repair at SS alone with every move type: 30 cells resized (7 up, 23 to LVT) and pins swapped on 32, -54.6 to -1.1 ps in 354 s. The same repair aimed at +5 ps, after an electrical repair with the scan enable freed from case analysis (112 buffers on 79 nets): 29 cells resized, 50 pin swaps, 2 clones, setup met at SS, in 282 s.
+2. Hold repair with both corners loaded on the same parasitics: 479 buffers on 326 endpoints in 86 s. New and changed cells were legalized with every other cell locked (largest move 17.1 um), and the wires of the 1,212 nets on their pins removed. Incremental global routing and the detailed router then ran over the routed block. The router routed every net again on top of the wires it kept, and its first pass grew to 1,665,145 markers at 30% of the block and 2,641,450 at 60%, against 7,482 and 14,622 in F4's own route at the same points. We stopped it after 35 minutes of that pass.
+3. Since cells that change outline or pins cannot be routed again on this router, the ECO stage now swaps cells to their LVT twins alone, with both corners loaded. The repair's later phases resized three cells and swapped pins on 18 even with the swap sequence given, which would have left wires on the wrong pins, so every other move is now skipped by its option and the stage checks that each changed cell is its own twin. On F4's routed database: 171 cells swapped in 781 s, setup from -54.6 to -44.4 ps and TNS from -1,040 to -444 ps, hold unchanged at -26.4 ps (FF).
+
+Clocks group on F4's route
+--------------------------
+
+The sign-off clocks group, which had not finished in F4's own sign-off run, took 2,770 s on F4's route database::
+
+   OPEN  clocks       11 of 16 items passed, 2770 s
+         fail port_skew/func/SS/clk: 0.10541 ns (at most 0.05555), u_egress.g_port[3].hdr_register[27]$_DFF_P_/CLK at 0.483, mean 0.3776; 300 of 1369 port registers over
+         fail slew/func/TT: 135.45 ps (at most 60), u_egress.g_port[3].response_credits[0]$_SDFF_PP0_/CLK; 61 of 14889 pins over
+         fail port_skew/func/TT/clk: 0.074477 ns (at most 0.05555) ...; 142 of 1369 port registers over
+         fail port_skew/func/FF/clk: 0.062577 ns (at most 0.05555), u_xfer.drain_out_data[46]$_DFF_P_/CLK at 0.2984, mean 0.2359; 20 of 1369 port registers over
+
+Against F1 (93.6 ps at SS, 739 port registers over; 663 pins over 60 ps at TT) the port-register skew is 105.4 ps with 300 over, and clock slew at TT 135.5 ps on 61 pins.

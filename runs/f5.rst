@@ -103,7 +103,7 @@ Aiming the clock tree's setup repair at +40 ps did not bring the stage nearer it
 Clock skew at the hold buffer
 -----------------------------
 
-F5's worst endpoints at global route are the hold buffer's ``pick_free`` registers, which F4 did not show. On the path from the output queues' counts (``u_egress.queue_count``) to ``pick_free[17]``, the launching register's leaf net carries a delay buffer that the clock tree stage added because the leaf was 27 ps early, and the buffer's 50 ps took it 23 ps past the mean, while the ``pick_free`` leaf nets under the hold buffer's root gate arrive about 70 ps before the mean and were not delayed. In one session at SS with placement parasitics::
+F5's worst endpoints at global route are the hold buffer's ``pick_free`` registers, which F4 did not show. On the path from the output queues' counts (``u_egress.queue_count``) to ``pick_free[17]``, in one session at SS with placement parasitics, the launching clock arrives at 468.4 ps and the capturing clock at 371.0 ps::
 
    clkbuf_leaf_23_g_root_gate[4].u_root_gate.gated_clk_regs/Y (BUFx8_ASAP7_75t_L)   416.7
    clock_delay_3_16/Y (BUFx4_ASAP7_75t_L)                                            467.0
@@ -112,7 +112,13 @@ F5's worst endpoints at global route are the hold buffer's ``pick_free`` registe
    clkbuf_leaf_12_g_root_gate[5].u_root_gate.gated_clk_regs/Y (BUFx8_ASAP7_75t_L)   368.7 (capture)
    slack (VIOLATED)                                                                  -37.6
 
-So about 100 ps of the 1,111 ps cycle is lost to skew on this path. Two faults of the early-leaf step in the clock tree stage follow: a single BUFx4 can overshoot the mean by up to 32 ps where a leaf is only just past the 18 ps limit, and the ``pick_free`` leaves were not found early at the tree stage although they are 70 ps early at global route. The second is not explained yet. Both are for the next run; F5 went on unchanged.
+The two clocks part after 134 ps, at the root buffers ahead of the root gates of the output queues and of the hold buffer, and each then runs through about 330 ps of its own gate and buffers. Three parts make up the 97 ps between them:
+
+- OCV. The capturing register's late arrival is 433.1 ps and its early one 371.0 ps, so the 5% derates on the unshared clock paths cost about 60 ps, as the plan's budget foresees for paths that part at the root gates.
+- The early-leaf step of the clock tree stage. The launching leaf was 27 ps before the mean of all registers (447.7 ps late), just past the step's 18 ps limit, and the one BUFx4 that it received (50 ps) took it 20 ps past the mean.
+- The capturing leaf's late arrival is itself 15 ps before the mean, within the limit.
+
+So the tree's depth, through OCV, costs most of the cycle that these paths miss, which is one more reason for the plan's 300 ps insertion. The early-leaf step should also choose a delay that does not overshoot the mean. Both are for the next run; F5 went on unchanged.
 
 ECO on F4's routed database
 ---------------------------

@@ -62,10 +62,11 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup at every stage. After F4's repairs the clock tree misses its margin by 84 ps and global route by 55 ps; the worst endpoints are the hold buffer's free and list counts and the egress arbitration from the credit counters into the output-queue heads and `mesh_out` headers, about 1,080 ps of logic and wire (runs F3 and F4).
-- Clock insertion (532 ps at SS in F4, against the plan's 300 ps) and the spread of arrivals behind the gates (about 160 ps), which the hold repair buys back with 11,389 buffers. Clock slew at TT is not remeasured since F2. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
-- Port-register skew is not balanced.
-- F4's route ran five passes and left 20 markers; the global-route hold session and the ECO stage have not run yet, nor DRC, LVS and the rest of the sign-off on F4. Slew misses 320 ps on 411 pins at SS.
+- Setup at every stage. F5 misses every stage margin (placement -24.3 ps, clock tree -46.5 ps, global route -77.5 ps); the worst endpoints are the hold buffer's free-entry and count registers fed from the lanes and the output-queue counts, about 1,000 ps of logic, whose launching and capturing clocks share only the first 134 ps of the tree, so OCV on the rest costs about 60 ps (runs F4 and F5). Aiming the tree's setup repair at its +40 ps margin took 2,479 s and gained nothing.
+- Clock insertion (532 ps at SS in F4, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repair buys back with about 10,000 buffers. The tree stage's early-leaf delay can overshoot the mean by up to 32 ps. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
+- Port-register skew 105.4 ps at SS against 55.6 ps, with 300 of 1,369 port registers over, and clock slew 135.5 ps at TT on 61 pins against 60 ps (F4's route, sign-off clocks group).
+- The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). On F4's route the swaps took setup from -54.6 to -44.4 ps, where a repair free to resize cells reached -1.1 ps. Hold and slew must therefore be met before detailed routing.
+- DRC, LVS and the whole sign-off have not run on a route since F1. Slew misses 320 ps on 411 pins in F4's route, mostly the scan enable's nets; global route now repairs slews to 20% under the limit.
 - The `rtl` check failed on every netlist up to F4 because synthesis recoded state machines, removed constant registers and merged equal ones. Synthesis now keeps state encodings and the RTL holds no such registers; on the synthesized netlist of commit 62bce7d the check proves every register and macro input. It has not run on a routed database of that RTL.
 - Clock tree nets still run on M2 and M3 (297 um in F4, 857 um in F1), below the plan's M4 to M7.
 - No single `make signoff` has run end to end.

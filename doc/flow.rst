@@ -340,36 +340,44 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 16 20 24 14
+   :widths: 10 14 14 18 18 18 8
 
    * - Stage
      - Setup margin at SS
      - F1, no repair after placement
      - F2, after the stage's repair
      - F4, after the stage's repair
+     - F5, repair aimed at the margin
      - Met
    * - place
      - 0 ps
      - -21.32 ps
      - -5.68 ps
      - -6.53 ps
+     - -24.30 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
      - -314.85 ps
      - not reached (setup repair stopped; -233.53 ps before it)
      - -43.81 ps (hold +6.57 ps)
+     - -46.48 ps (hold +6.17 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
      - -352.74 ps
      - not reached
      - -54.90 ps (setup session only, hold not repaired)
+     - -77.54 ps (hold +10.01 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
-so that the change between its stages is the stages' own. The margins of a
-run that closes the block are not measured yet.
+so that the change between its stages is the stages' own. F5 repaired
+setup at the tree to +40 ps and at global route to +5 ps, and still missed
+each margin by about as much as F4, because the worst paths are a few
+structural ones through the hold buffer's free-entry logic that sizing
+cannot bring in (Trumpeter-HMT runs, F5). The margins of a run that closes
+the block are not measured yet.
 
 Stages and make targets
 =======================

@@ -383,7 +383,9 @@ The open rows of the block's pending list, each with F1's figure:
        the worst setup endpoints are enables of leaf clock gates.
    * - clocks
      - port-register spread 93.6 ps at SS against 55.6 ps, clock slew
-       154.6 ps at TT against 60 ps on 663 pins
+       154.6 ps at TT against 60 ps on 663 pins. On F4's route: 105.4 ps at
+       SS with 300 of 1,369 port registers over, 74.5 ps at TT, 62.6 ps at
+       FF, and clock slew 135.5 ps at TT on 61 pins
    * - electrical
      - slew 371 ps against 320 ps on 269 pins at SS
    * - routing, lvs, parasitics
@@ -395,9 +397,11 @@ The open rows of the block's pending list, each with F1's figure:
        windows that the deck sampled
    * - rtl
      - 1 output, 6,842 registers and 4 macro inputs reported different from
-       the RTL of the landing commit. The synthesized netlist alone differs
-       too, mostly from state machine recoding, which the flow now turns
-       off, and from registers that only ever hold a constant
+       the RTL of the landing commit. The causes were state machine
+       recoding, which the flow now turns off, and registers that only ever
+       held a constant or equalled another, which the RTL no longer has. On
+       the synthesized netlist of the current RTL the check proves every
+       register; no routed run of that RTL exists yet
    * - insertion_clk
      - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F4's
        tree, not routed: 532.1 ps)
@@ -406,8 +410,9 @@ The open rows of the block's pending list, each with F1's figure:
        to M7
    * - floorplan_keepout, stage_margins
      - from F2 and F4, not F1: copies of split gates inside SRAM halos on
-       F2's tree (F4's tree passes), and F4 missing every stage margin
-       (placement -6.5, clock tree -43.8, global route -54.9 ps)
+       F2's tree (F4's tree passes), and F4 and F5 missing every stage
+       margin (F5: placement -24.3, clock tree -46.5, global route
+       -77.5 ps)
 
 Other weaknesses known from the scripts and runs:
 
@@ -418,6 +423,9 @@ Other weaknesses known from the scripts and runs:
 - The committed floorplan draws the east pins at their final size, which
   should remove F1's opens, but no routed run has used it yet.
 - Every SRAM figure, in timing and in power, rests on typical-only models.
+- The ECO stage can only swap cells to their LVT twins, because a detailed
+  route over the routed block routed every net again (Trumpeter-HMT runs,
+  F5), so hold and slew must be met before detailed routing.
 - The two-tracker deadlock case and the home-slice rule rest on reasoning
   and the testbench, since the protocol models hold one tracker and one
   page.

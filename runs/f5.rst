@@ -120,6 +120,65 @@ The two clocks part after 134 ps, at the root buffers ahead of the root gates of
 
 So the tree's depth, through OCV, costs most of the cycle that these paths miss, which is one more reason for the plan's 300 ps insertion. The early-leaf step should also choose a delay that does not overshoot the mean. Both are for the next run; F5 went on unchanged.
 
+Detailed route and ECO
+----------------------
+
+The router started from the hold session's database, without a pass cap, at 14 threads, and ran 7,480 s at a peak of 38.9 GB. Its first passes::
+
+   [INFO DRT-0199]   Number of violations = 33777.
+   [INFO DRT-0199]   Number of violations = 6520.
+   [INFO DRT-0199]   Number of violations = 5524.
+   [INFO DRT-0199]   Number of violations = 320.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 4.
+   Viol/Layer          M4
+   Metal Spacing        4
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 111224 filler instances.
+
+Four markers stayed through all 64 passes, each an M4 spacing between the first read-data pin (``read_data[0]``) of one SRAM and the outline of the SRAM below it in a stacked pair: drain buffer 0 over 2 and 1 over 3 (y 87.9 um), directory buffer 1 over 3 and 0 over 2 (y 55.0 um). The pairs stand with too little room between their facing edges for the lowest pin's wire, a floorplan fault for the next run. Total wire 971,721 um. The floorplan check on the route database passes every item but the clock layers (334 clock wires on M2, 70.7 um, and 1,409 on M3, 182.4 um).
+
+The ECO stage extracted the routed block and timed it at both corners: setup -65.4 ps (TNS -8,444 ps), hold -4.4 ps, no slew miss. It swapped 295 cells to their LVT twins in 266 s (stage 804 s), to -63.3 ps and TNS -3,965 ps. The worst endpoints are still the ``pick_free`` registers; the hold misses are profiler SRAM data inputs (``wd_in``) at -4.4 ps.
+
+.. image:: f5_route.png
+
+Sign-off timing on the route database
+-------------------------------------
+
+``signoff run signoff/hmt.toml --only parasitics,slack,electrical -j 3 -D odb=.../route/hmt_route.odb`` (about 18 minutes), on the route database before the ECO::
+
+   OPEN  slack        33 of 36 items passed, 1102 s
+         fail setup/func/SS: -0.064891 ns (at least 0), u_ingress.g_lane[3].u_lane.dec_valid$_SDFF_PP0_/QN to u_holdbuf.pick_free[17]$_SDFF_PP0_/D; 467 of 33366 endpoints miss, by 8.095 ns in all
+         fail hold/func/FF: -0.004151 ns (at least 0), u_profiler.g_queue[3].g_slot[1].entry[10]$_DFF_P_/QN to u_profiler.g_bank[3].u_sram.u_macro/wd_in[10]; 10 of 33339 endpoints miss, by 0.01927 ns in all
+   OPEN  electrical   7 of 13 items passed, 1093 s
+         fail slew/func/SS: 54 pins over; worst _063765_/A 0.3614 ns (at most 0.32), u_holdbuf.g_stage[0].stage_stored[15]$_DFF_P_/SI 0.3534 ns (at most 0.32)
+         fail slew/func/TT: 10 pins over ...  fail slew/func/FF: 12 pins over
+   PASS  parasitics   3 of 3 items passed, 1099 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off on the route database
+     - F4
+     - F5
+   * - setup at SS
+     - -54.1 ps, 105 endpoints, TNS -954 ps
+     - -64.9 ps, 467 endpoints, TNS -8,095 ps
+   * - hold at SS
+     - -15.1 ps
+     - met
+   * - hold at FF
+     - -26.1 ps, 157 endpoints
+     - -4.2 ps, 10 endpoints
+   * - pins over 320 ps of slew at SS
+     - 411
+     - 54
+   * - router markers
+     - 20 (five passes)
+     - 4 (no cap)
+
+The hold session of global route and the slew margin did what they were for: hold at FF went from -26.1 to -4.2 ps and slew misses from 411 to 54 pins. Setup is worse than F4's, for the reasons above. The ECO's own extracted timing matches sign-off within 1 ps (-65.4 against -64.9 ps before its swaps). The sign-off command was not run on the ECO's or the final database, nor its clocks, DRC and LVS groups, before this record.
+
 ECO on F4's routed database
 ---------------------------
 

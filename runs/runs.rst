@@ -287,6 +287,26 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 87,654
      - 26,746, 61%
+   * - F5 route
+     - no pass cap, 14 threads; sign-off timing on the route database
+     - detailed route
+     - -64.9 (sign-off)
+     - -8,095 (sign-off)
+     - met (SS), -4.2 (FF)
+     - 
+     - 4 router markers
+     - 
+     - 
+   * - F5 eco
+     - 295 cells swapped to LVT, both corners
+     - ECO and final database, GDS
+     - -63.3
+     - -3,965
+     - -4.4
+     - 
+     - 
+     - 
+     - 
 
 Records
 =======

@@ -307,6 +307,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - B5
+     - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 70,153 synthesized
+     - 22,717 synthesized
 
 Records
 =======

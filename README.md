@@ -8,21 +8,21 @@ The design is **not signed off**. Run F1 took the frozen RTL through scan, clock
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, and F2's and F4's function runs repeat it on the changed RTL. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -54.1 ps, TNS -954 ps on the routed block (sign-off extraction, no ECO) | F4 |
-| setup after placement | stage margin 0 ps | WNS -6.5 ps, TNS -24.1 ps | F4 |
-| setup after the clock tree | stage margin +40 ps | WNS -43.8 ps, TNS -904 ps after repair (-136.7 ps before) | F4 |
-| setup after global route | stage margin 0 ps | WNS -54.9 ps, TNS -1,446 ps after setup repair, no overflow | F4 |
-| hold at SS and FF | no negative slack | -15.1 ps at SS, -26.1 ps at FF (157 endpoints) on the routed block; +6.6 ps after the clock tree's repair (11,389 buffers) | F4 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -64.9 ps, TNS -8,095 ps on the routed block (sign-off extraction, before the ECO); -63.3 ps after the ECO's LVT swaps (stage's own extraction) | F5 |
+| setup after placement | stage margin 0 ps | WNS -24.3 ps, TNS -40.6 ps | F5 |
+| setup after the clock tree | stage margin +40 ps | WNS -46.5 ps, TNS -4,032 ps after repair (-156.3 ps before) | F5 |
+| setup after global route | stage margin 0 ps | WNS -77.5 ps, TNS -15,094 ps after setup and hold repair, no overflow | F5 |
+| hold at SS and FF | no negative slack | met at SS, -4.2 ps at FF (10 endpoints, profiler SRAM data inputs) on the routed block | F5 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
-| bench, coverage and mutants | all pass | pass (mutant 93 survives, as in B4) | F4 |
-| instances | about 50,000 | 70,001 cells after synthesis, 87,113 at global route | F4 |
-| routing and DRC | clean | 20 router markers after five passes (6,512 s at 14 threads), no open net in sign-off extraction; DRC not run | F4 |
+| bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
+| instances | about 50,000 | 70,383 cells after synthesis, 87,654 at global route; 70,153 after synthesis of the current RTL | F5, B5 |
+| routing and DRC | clean | 4 router markers (M4 spacing at stacked SRAM pairs) after 64 passes, 7,480 s at 14 threads; no open net in sign-off extraction; DRC not run | F5 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |

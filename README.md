@@ -30,8 +30,8 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | flops behind a clock gate | at least 90% | 97.59% | F4 |
 | idle power against full load | at most 15% | 8.52% at TT, final database; not measured on the changed RTL | F1 |
 | static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 93.6 ps at SS | F1 |
-| clock slew at register clock pins, TT | at most 60 ps | 137 ps worst, 48 pins over | F2 |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 105.4 ps at SS, 300 of 1,369 port registers over | F4 |
+| clock slew at register clock pins, TT | at most 60 ps | 135.5 ps worst, 61 pins over (sign-off, routed) | F4 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 532.1 ps at the latest register, 442 ps mean | F4 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 

@@ -179,6 +179,20 @@ Sign-off timing on the route database
 
 The hold session of global route and the slew margin did what they were for: hold at FF went from -26.1 to -4.2 ps and slew misses from 411 to 54 pins. Setup is worse than F4's, for the reasons above. The ECO's own extracted timing matches sign-off within 1 ps (-65.4 against -64.9 ps before its swaps). The sign-off command was not run on the ECO's or the final database, nor its clocks, DRC and LVS groups, before this record.
 
+Own checks on the final database
+--------------------------------
+
+The final stage (581 s) wrote the database, netlist, SPEF and GDS. On ``hmt_final.odb``::
+
+   PASS SLVT is 0.00% of 87654 cells, at most 28%
+   PASS 97.59% of flops behind a clock gate, at least 90%
+   PASS utilization 61.24%, at most 70%
+   FAIL clk reaches a sink 364.6 ps after its edge, above 300 ps
+   PASS pclk insertion at most 164.9 ps, within 300 ps
+   FAIL cts worst setup slack -46.48 ps misses the margin of 40.00 ps    (make own-margins, with place and grt)
+
+The own insertion check again reads less than one-corner timing sessions (F4's tree: 532.1 ps latest), as on F2, and the cause is still not found. Idle power, the scan shift simulation and the four-state check were not run on F5's final netlist.
+
 ECO on F4's routed database
 ---------------------------
 

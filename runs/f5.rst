@@ -191,7 +191,7 @@ The final stage (581 s) wrote the database, netlist, SPEF and GDS. On ``hmt_fina
    PASS pclk insertion at most 164.9 ps, within 300 ps
    FAIL cts worst setup slack -46.48 ps misses the margin of 40.00 ps    (make own-margins, with place and grt)
 
-The own insertion check again reads less than one-corner timing sessions (F4's tree: 532.1 ps latest), as on F2, and the cause is still not found. Idle power, the scan shift simulation and the four-state check were not run on F5's final netlist.
+The own insertion check again reads less than one-corner timing sessions (F4's tree: 532.1 ps latest), as on F2, and the cause is still not found. Idle power, the scan shift simulation and the four-state check were not run on F5's final netlist. The RC correlation (``make rc-correlation``: the 2,000 worst setup paths at global route against F5's final extraction, with the table fitted to F1) was started and had not finished when this record was written, so F5 has no correlation figure.
 
 ECO on F4's routed database
 ---------------------------

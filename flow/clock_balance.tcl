@@ -151,7 +151,10 @@ estimate_parasitics -placement
 # between their driver and their loads, one round at a time. A leaf net here drives only
 # register and clock gate clock pins, so a delay ahead of a leaf gate also moves its enable's
 # required time later. Leaf gates' own nets are left as they are.
-set delay_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 on a leaf load adds about 50 ps at SS, so a leaf 20 ps early ended 30 ps late (run
+# F5's worst path). Each new buffer is therefore tried in three sizes and keeps the one that
+# lands nearest the mean, and it is taken out again where none beats the leaf's own arrival.
+set delay_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set early_limit 18.0
 set all_registers {}
 foreach inst [$block getInsts] {
@@ -163,11 +166,12 @@ foreach inst [$block getInsts] {
     }
 }
 set delays_added 0
+set refused {}
 for {set round 1} {$round <= 3} {incr round} {
     set target [mean_arrival $all_registers]
-    set added 0
+    set added {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || [lsearch -exact $refused [$net getName]] >= 0} {
             continue
         }
         set driver ""
@@ -191,8 +195,8 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$early < $early_limit} {
             continue
         }
-        set name "clock_delay_${round}_$added"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+        set name "clock_delay_${round}_[llength $added]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_buffers 0]] $name]
         set output [odb::dbNet_create $block "${name}_net"]
         $output setSigType CLOCK
         foreach iterm [net_loads $net] {
@@ -204,14 +208,47 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [$driver getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        incr added
+        lappend added [list $buffer $net $pins $early]
     }
-    puts [format "clock balance: round %d, target %.1f ps, %d delay buffers added" $round $target $added]
-    incr delays_added $added
-    if {$added == 0} {
+    if {[llength $added] == 0} {
+        puts [format "clock balance: round %d, target %.1f ps, no leaf early by %.0f ps or more" \
+            $round $target $early_limit]
         break
     }
     estimate_parasitics -placement
+
+    set kept 0
+    foreach entry $added {
+        lassign $entry buffer net pins early
+        set best_master ""
+        set best_error $early
+        foreach master_name $delay_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            set deviation [expr {abs([mean_arrival $pins] - $target)}]
+            if {$deviation < $best_error} {
+                set best_master $master_name
+                set best_error $deviation
+            }
+        }
+        if {$best_master eq ""} {
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [net_loads $output] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            lappend refused [$net getName]
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+        incr kept
+    }
+    puts [format "clock balance: round %d, target %.1f ps, %d delay buffers tried, %d kept" \
+        $round $target [llength $added] $kept]
+    incr delays_added $kept
+    estimate_parasitics -placement
 }
+puts "clock balance: $delays_added delay buffers on early leaves, [llength $refused] leaves left as they were"
 detailed_placement
 estimate_parasitics -placement

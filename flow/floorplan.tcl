@@ -68,6 +68,11 @@ set small_height [um [$small getHeight]]
 set pair_channel 12.0
 set pair_width [expr {2 * $small_width + $pair_channel}]
 
+# Macros stacked in one column stand 2.16 um (eight rows) apart. Abutted, the lowest read_data
+# pin of the upper macro left its M4 wire too close to the lower macro's outline (run F5's four
+# remaining router markers).
+set stack_gap 2.16
+
 # DRAIN BUFFER
 # A 2 x 2 block on the east edge, all pins facing the central channel, which opens south to the
 # drain-in registers beside the drain_in pins and north to the drain-out registers.
@@ -78,13 +83,14 @@ set drain_channel 16.0
 set drain_in_band 40.0
 set drain_x [expr {$core_width - 2 * $drain_width - $drain_channel}]
 set drain_east [expr {$core_width - $drain_width}]
-set drain_top [expr {$drain_in_band + 2 * $drain_height}]
+set drain_top [expr {$drain_in_band + 2 * $drain_height + $stack_gap}]
 set drain_out_band [expr {$core_height - $drain_top}]
 if {$drain_out_band < 25.0} {
     error [format "the drain-out band is %.1f um, under the 25 um its registers need" $drain_out_band]
 }
-place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[0].}] $drain_x [expr {$drain_in_band + $drain_height}] MY
-place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[1].}] $drain_east [expr {$drain_in_band + $drain_height}] R0
+set drain_upper [expr {$drain_in_band + $drain_height + $stack_gap}]
+place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[0].}] $drain_x $drain_upper MY
+place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[1].}] $drain_east $drain_upper R0
 place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[2].}] $drain_x $drain_in_band MY
 place_sram [find_macro fakeram7_64x256 {u_xfer.g_drain[3].}] $drain_east $drain_in_band R0
 
@@ -112,13 +118,14 @@ foreach bank {0 1 2 3} {
 # Two facing pairs abut the drain block's west side, back to back with it, and sit 10 um below
 # the forwarding table, between the drain-in registers and the sequencer.
 set directory_x [expr {$drain_x - $pair_width}]
-set directory_y [expr {$table_y - 10.0 - 2 * $small_height}]
+set directory_y [expr {$table_y - 10.0 - 2 * $small_height - $stack_gap}]
 set directory_east [expr {$directory_x + $small_width + $pair_channel}]
 if {$directory_y < 20.0} {
     error [format "the directory buffer starts at y %.1f, under 20 um from the south edge" $directory_y]
 }
-place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[0].}] $directory_x [expr {$directory_y + $small_height}] MY
-place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[1].}] $directory_east [expr {$directory_y + $small_height}] R0
+set directory_upper [expr {$directory_y + $small_height + $stack_gap}]
+place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[0].}] $directory_x $directory_upper MY
+place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[1].}] $directory_east $directory_upper R0
 place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[2].}] $directory_x $directory_y MY
 place_sram [find_macro fakeram7_128x64 {u_xfer.g_directory[3].}] $directory_east $directory_y R0
 

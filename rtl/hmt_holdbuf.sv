@@ -47,13 +47,15 @@ module hmt_holdbuf
 
   // FREE ENTRIES
   // Free entries are kept as a list of indices in a ring. The writers of a cycle take the
-  // next ones in lane order, and a release puts its entry at the end.
+  // next ones in lane order, and a released entry goes in at the end a cycle after its release.
   logic [ENTRIES-1:0][INDEX_W-1:0] free_list;
   logic [INDEX_W-1:0] free_read;
   logic [INDEX_W-1:0] free_write;
   logic [ENTRIES-1:0] pick_select;
   logic [INDEX_W-1:0] pick_index;
   logic read_load;
+  logic freed;
+  logic [INDEX_W-1:0] freed_entry;
   logic [COUNT_W-1:0] free_count;
   logic [COUNT_W-1:0] usable_free;
 
@@ -113,11 +115,15 @@ module hmt_holdbuf
   end
 
   // ENTRY PICKS
-  // The next free entries are read from the ring a cycle ahead and kept decoded, so that the
-  // entry gates' enables start at registers. The read sees the ring as it will be after this
-  // cycle's release write.
+  // The next free entries are picked a cycle ahead and kept decoded, so that the entry gates'
+  // enables start at registers. The ring places ahead of the read pointer are read from
+  // registers alone, and this cycle's writer count only selects among them.
+  localparam int AHEAD = 2 * LANES;
+
   logic [INDEX_W:0] read_sum;
   logic [INDEX_W-1:0] free_read_next;
+  logic [AHEAD-1:0][INDEX_W-1:0] ring_ahead;
+  logic [LANES:0] consumed_is;
   logic [LANES-1:0][INDEX_W-1:0] pick_entry_next;
   logic [LANES-1:0][INDEX_W-1:0] pick_entry;
   logic [LANES-1:0][ENTRIES-1:0] pick_free;
@@ -126,16 +132,27 @@ module hmt_holdbuf
   assign free_read_next = (read_sum >= (INDEX_W + 1)'(ENTRIES)) ? INDEX_W'(read_sum - (INDEX_W + 1)'(ENTRIES)) : read_sum[INDEX_W-1:0];
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int j = 0; j < AHEAD; j++) begin
       logic [INDEX_W:0] position;
-      position = {1'b0, free_read_next} + (INDEX_W + 1)'(k);
+      position = {1'b0, free_read} + (INDEX_W + 1)'(j);
       if (position >= (INDEX_W + 1)'(ENTRIES)) begin
         position = position - (INDEX_W + 1)'(ENTRIES);
       end
-      if (read_load && (free_write == position[INDEX_W-1:0])) begin
-        pick_entry_next[k] = pick_index;
-      end else begin
-        pick_entry_next[k] = free_list[position[INDEX_W-1:0]];
+      ring_ahead[j] = free_list[position[INDEX_W-1:0]];
+    end
+  end
+
+  for (genvar c = 0; c <= LANES; c++) begin : g_consumed
+    assign consumed_is[c] = (consumed == 3'(c));
+  end
+
+  // No pick bypasses this cycle's ring write. The entries that held requests take were in the
+  // ring and counted when their lookups issued, and the write goes in behind all of them.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      pick_entry_next[k] = '0;
+      for (int c = 0; c <= LANES; c++) begin
+        pick_entry_next[k] = pick_entry_next[k] | ({INDEX_W{consumed_is[c]}} & ring_ahead[k + c]);
       end
     end
   end
@@ -262,15 +279,29 @@ module hmt_holdbuf
   assign release_at_or_below = (release_first << 1) - 1'b1;
 
   // RELEASE PIPELINE
-  // A release is chosen and taken off its list in one cycle and read out in the next, so the
-  // choice and the wide entry read lie in different cycles.
+  // A release is chosen and taken off its list in one cycle and read out in a later one, so
+  // the choice and the wide entry read lie in different cycles. Picks wait in two places
+  // and are taken while one is empty, so neither the lists nor the picks follow the egress grant.
+  localparam int PICKS = 2;
+
+  logic [PICKS-1:0] queued_valid;
+  logic [PICKS-1:0][MOVES-1:0] queued_owner;
+  logic [PICKS-1:0][ENTRIES-1:0] queued_select;
+  logic [PICKS-1:0][INDEX_W-1:0] queued_index;
+  logic queue_write;
+  logic queue_read;
   logic pick_valid;
   logic [MOVES-1:0] pick_owner;
   logic [MOVES-1:0] rel_owner;
   logic pick_load;
 
+  assign pick_valid = queued_valid[queue_read];
+  assign pick_owner = queued_owner[queue_read];
+  assign pick_select = queued_select[queue_read];
+  assign pick_index = queued_index[queue_read];
+
   assign read_load = pick_valid && (!rel_valid || rel_ready);
-  assign pick_load = (|releasable) && (!pick_valid || read_load);
+  assign pick_load = (|releasable) && !(&queued_valid);
 
   // PICK STAGE
   logic [INDEX_W-1:0] head_entry;
@@ -303,25 +334,35 @@ module hmt_holdbuf
     end
   end
 
+  // A pick and a read name the same place only when the queue is empty or full, and then one of
+  // them cannot happen.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_valid <= 1'b0;
+      queued_valid <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
       release_above <= '1;
     end else begin
       if (pick_load) begin
-        pick_valid <= 1'b1;
+        queued_valid[queue_write] <= 1'b1;
+        queue_write <= !queue_write;
         release_above <= ~release_at_or_below;
-      end else if (read_load) begin
-        pick_valid <= 1'b0;
+      end
+
+      if (read_load) begin
+        queued_valid[queue_read] <= 1'b0;
+        queue_read <= !queue_read;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_load) begin
-      pick_owner <= release_first;
-      pick_select <= head_select;
-      pick_index <= head_entry;
+  for (genvar p = 0; p < PICKS; p++) begin : g_queued
+    always_ff @(posedge clk) begin
+      if (pick_load && (queue_write == 1'(p))) begin
+        queued_owner[p] <= release_first;
+        queued_select[p] <= head_select;
+        queued_index[p] <= head_entry;
+      end
     end
   end
 
@@ -380,9 +421,18 @@ module hmt_holdbuf
   end
 
   // A request is held until egress takes it, so it still counts in its slot's list.
+  logic [MOVES-1:0] queued_slots;
+
+  always_comb begin
+    queued_slots = '0;
+    for (int p = 0; p < PICKS; p++) begin
+      queued_slots = queued_slots | ({MOVES{queued_valid[p]}} & queued_owner[p]);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
-      hb_nonempty[s] = (list_count[s] != '0) || (pick_valid && pick_owner[s]) || (rel_valid && rel_owner[s]);
+      hb_nonempty[s] = (list_count[s] != '0) || queued_slots[s] || (rel_valid && rel_owner[s]);
       for (int n = 0; n < LANES; n++) begin
         if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
           hb_nonempty[s] = 1'b1;
@@ -497,13 +547,27 @@ module hmt_holdbuf
     end
   end
 
+  // An entry returns to the ring and to the counts in the cycle after its request is loaded for
+  // release, so neither follows the egress grant. The lanes see one entry fewer for that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freed <= 1'b0;
+    end else begin
+      freed <= read_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_entry <= pick_index;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_read <= '0;
       free_write <= '0;
     end else begin
       free_read <= free_read_next;
-      if (read_load) begin
+      if (freed) begin
         free_write <= (free_write == INDEX_W'(ENTRIES - 1)) ? '0 : free_write + 1'b1;
       end
     end
@@ -513,9 +577,27 @@ module hmt_holdbuf
     always_ff @(posedge clk) begin
       if (rst) begin
         free_list[e] <= INDEX_W'(e);
-      end else if (read_load && (free_write == INDEX_W'(e))) begin
-        free_list[e] <= pick_index;
+      end else if (freed && (free_write == INDEX_W'(e))) begin
+        free_list[e] <= freed_entry;
       end
+    end
+  end
+
+  // the decisions arrive late from the lanes, so they only select among counts made here
+  logic [COUNT_W-1:0] free_after;
+  logic [LANES:0][COUNT_W-1:0] usable_option;
+  logic [COUNT_W-1:0] usable_next;
+
+  assign free_after = free_count - COUNT_W'(consumed) + COUNT_W'(freed);
+
+  for (genvar c = 0; c <= LANES; c++) begin : g_usable
+    assign usable_option[c] = free_after - COUNT_W'(c);
+  end
+
+  always_comb begin
+    usable_next = '0;
+    for (int c = 0; c <= LANES; c++) begin
+      usable_next = usable_next | ({COUNT_W{consumed_next == 3'(c)}} & usable_option[c]);
     end
   end
 
@@ -524,8 +606,8 @@ module hmt_holdbuf
       free_count <= COUNT_W'(ENTRIES);
       usable_free <= COUNT_W'(ENTRIES);
     end else begin
-      free_count <= free_count - COUNT_W'(consumed) + COUNT_W'(read_load);
-      usable_free <= free_count - COUNT_W'(consumed) + COUNT_W'(read_load) - COUNT_W'(consumed_next);
+      free_count <= free_after;
+      usable_free <= usable_next;
     end
   end
 

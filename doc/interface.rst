@@ -463,6 +463,8 @@ A lane issues a class-0 request from L1 only when both hold:
   to the hold buffer or an output queue. While a slot waits for nothing but
   its held requests, this rule counts the hold buffer as full (see Hold lists
   under sustained traffic).
+  An entry whose request is read out for release counts as free from the
+  clock edge after the one at which it is read.
 - The lane's output queue (6 entries) has at least as many free entries as
   the lane's own class-0 requests in flight, counting the one that issues.
 
@@ -858,6 +860,8 @@ read as 0 and ignore writes. Every register is reset by ``rst_n`` only.
 
 Counters are 32 bits and wrap. A slot is busy when it is not FREE. Released
 requests are not counted again.
+STATUS[23:16] is the count that the issue rule uses, so a released entry
+stays in it until the edge after its request is read out.
 
 CTRL.cluster is written once after each core reset, before sampling is
 enabled. A later change of the cluster is not supported, because the

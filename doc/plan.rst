@@ -247,7 +247,8 @@ L1 issues only while the free entries cover every lookup in flight and those
 issuing, so 16 entries are the least that never loses a request. On top of that, each slot can keep
 four held requests, one burst from every lane, before class 0 stops at the
 ports. That gives 4 x ``MOVES`` + 16 entries, 32 at ``MOVES`` = 4. An entry
-is a 96-bit header and a 5-bit next pointer, 3,232 flops in all. Each slot
+holds the header without its 36-bit page number, which its slot already
+keeps, and a 5-bit next pointer: 65 bits, 2,080 flops in all. Each slot
 has its own first-in, first-out list, and the buffer has four write ports and
 one release per cycle.
 

@@ -104,6 +104,7 @@ check-routed-selftest:
 	grep -q "FAIL 1 signal wires on M1" $(FLOW)/check-routed-bad/check.log
 	grep -q "FAIL 1 signal vias reach M8" $(FLOW)/check-routed-bad/check.log
 	grep -q "FAIL 1 clock wires on M1" $(FLOW)/check-routed-bad/check.log
+	grep -q "FAIL 1 nets with two or more connections have no wire, first rst_n" $(FLOW)/check-routed-bad/check.log
 
 # LANDING CHECKS
 ci:
@@ -152,12 +153,14 @@ $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLA
 	$(call openroad_at,$(ROUTE_THREADS)) -log $(FLOW)/route/route.log flow/route.tcl
 
 # ECO ON THE ROUTED DATABASE
-# Setup repair by threshold-voltage swaps on extracted parasitics, which changes no wire.
+# Setup repair by threshold-voltage swaps on extracted parasitics, which changes no wire. One
+# session chooses the swaps, and a second applies them to the routed database.
 eco: $(FLOW)/eco/hmt_eco.odb
 
-$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
+$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl flow/eco_apply.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/eco/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(FLOW)/eco/eco_apply.log flow/eco_apply.tcl
 
 # FINAL DATABASE AND GDS
 # The SRAMs have no layout in the kit, so they stream as empty cells.

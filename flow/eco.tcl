@@ -43,7 +43,7 @@ global_route -start_incremental
 timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -57,26 +57,14 @@ foreach inst [$block getInsts] {
     if {[regsub {_[LR]$} $master {}] ne [regsub {_[LR]$} $before {}]} {
         error "the ECO changed $name from $before to $master"
     }
-    incr swapped
+    lappend swaps "$name $master"
 }
-puts "eco: $swapped cells swapped to their LVT twins"
+puts "eco: [llength $swaps] cells swapped to their LVT twins"
 
-# FILL AND TIMING AFTER THE ECO
-set fillers {}
-foreach cell $filler_cells {
-    lappend fillers $cell [regsub {_L$} $cell _R]
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-set report $flow/eco/timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-
-write_db $flow/eco/hmt_eco.odb
-save_stage_image eco {Nets/Power false} {Nets/Ground false}
+# SWAP LIST
+# The incremental global router drops the detailed wires of every net on a changed cell, so
+# this session's database is not kept (run F5 lost 858 nets so). The swaps are applied to the
+# routed database in a session of their own.
+set file [open $flow/eco/swaps.txt w]
+puts $file [join $swaps "\n"]
+close $file

@@ -339,6 +339,25 @@ proc check_all {} {
         pass "$routed routed nets keep signals on M2 to M7 and clock tree nets on M4 to M7" $before
     }
 
+    # UNROUTED NETS
+    # On a routed database every signal net with two or more connections has a wire. A stage
+    # that changes cells can drop the wires of their nets without an error (run F5's ECO).
+    if {$routed > 0} {
+        set before $::failures
+        set unrouted {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            if {[$net getWire] eq "NULL"} {
+                lappend unrouted [$net getName]
+            }
+        }
+        if {[llength $unrouted] > 0} {
+            fail "[llength $unrouted] nets with two or more connections have no wire, first [lindex $unrouted 0]"
+        }
+        pass "every net with two or more connections has a wire" $before
+    }
+
     # SUPPLIES
     foreach name {VDD VSS} {
         set before $::failures

@@ -1,5 +1,6 @@
 # Writes a copy of the routed database with wires that the floorplan check must find off their
 # layers: a signal wire on M8 and one on M1, a signal via up to M8, and a clock wire on M1.
+# One more net loses its wire, which the check must find unrouted.
 set flow [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "build/flow"}]
 read_db $flow/route/hmt_route.odb
 set block [ord::get_db_block]
@@ -30,6 +31,9 @@ $encoder newPath [$tech findLayer M7] ROUTED
 $encoder addPoint [$box xMax] [$box yMax]
 $encoder addTechVia [$tech findVia VIA78]
 $encoder end
+
+set net [$block findNet rst_n]
+odb::dbWire_destroy [$net getWire]
 
 file mkdir $flow/check-routed-bad
 write_db $flow/check-routed-bad/hmt_route.odb

@@ -422,10 +422,10 @@ Stages and make targets
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
    * - ``eco``
-     - ``flow/eco.tcl``
+     - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
      - OpenRCX extraction read back into the timer at both corners, setup
-       repair by threshold-voltage swaps alone (no wire changes), fill,
-       timing
+       repair by threshold-voltage swaps alone, then the swaps applied to the
+       routed database in a second session (no wire changes), timing
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -475,6 +475,19 @@ started before the hold session of global route) is repaired at global route
 with its margin and only reported by the ECO. The repair's later phases
 sized cells and swapped pins even with the swap sequence given, until each
 was skipped by its option.
+
+The swaps are chosen in one session and applied in another. The choosing
+session needs incremental global routing, without which the repair stops in
+the router's callback, and on writing its database that router dropped the
+detailed wires of every net on a swapped cell. Extraction in the same
+session also dropped the router's patches. F5's ECO database therefore had
+858 nets without wires, which sign-off found as 858 opens in both the
+routing and the lvs checks. The second session reads the routed database,
+applies the swap list (``build/flow/eco/swaps.txt``), stops if any net with
+two or more connections has lost its wire, and times the result on the
+extraction of the first. Applied so to F5's route database, the same 295
+swaps kept every wire and read -63.3 ps, as the first session did. The
+floorplan check on a routed database also fails any such net.
 
 
 When make starts, it computes the SHA-256 of every committed input (RTL,

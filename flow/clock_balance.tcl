@@ -3,9 +3,12 @@
 # DELAY CHAIN TRIM
 # The tree builder balances each gated branch against the registers beside it with chains of
 # delay buffers, but it estimates the gates' own delay high, so the registers below a chain
-# arrive about 45 ps after the gated ones (run F3's trial, 140 buffers). Each chain is cut
-# back from its end until the registers below it arrive near the mean of the clock's gated
-# registers. Arrivals are late ones at the slow corner.
+# arrive about 45 ps after the gated ones (run F3's trial, 140 buffers). Chains are cut back
+# from their ends until the latest twentieth of the registers below arrive no later than the
+# mean of the clock's gated registers, and the early leaves that this leaves behind get delay
+# buffers in the next step. Cutting whole chains to their registers' mean left leaf gates of
+# the port registers below branching chains up to 115 ps after the mean (run F6's tree).
+# Arrivals are late ones at the slow corner.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -53,6 +56,15 @@ proc register_pins_below {net} {
     return $pins
 }
 
+proc late_arrival {pins} {
+    set arrivals {}
+    foreach iterm $pins {
+        lappend arrivals [pin_arrival $iterm]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach iterm $pins {
@@ -85,47 +97,49 @@ foreach inst [$block getInsts] {
 set target [mean_arrival $gated]
 puts [format "clock balance: %d gated registers of clk arrive at %.1f ps on average" [llength $gated] $target]
 
-# Chains start at a delay buffer whose input is not another delay buffer's output
-set chains {}
-foreach inst [$block getInsts] {
-    if {![is_delay_buffer $inst]} {
-        continue
-    }
-    set input_driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set input_driver [$iterm getInst]
-        }
-    }
-    if {$input_driver ne "" && [is_delay_buffer $input_driver]} {
-        continue
-    }
-    set chain [list $inst]
-    while 1 {
-        set loads [net_loads [[[lindex $chain end] findITerm Y] getNet]]
-        if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} {
-            break
-        }
-        lappend chain [[lindex $loads 0] getInst]
-    }
-    lappend chains $chain
+# Delay buffers form chains that branch. A buffer with no delay buffer below it is taken out
+# while the registers below it stay at or after the target, and its loads move to its input
+# net. Its parent may then be last in line, so the trim repeats until a pass takes out nothing.
+proc clock_of {pins} {
+    set first [lindex $pins 0]
+    return [get_name [get_property [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]] clocks]]
 }
 
-# Buffers come off the end of a chain while the registers below stay at or above the target
 set removed 0
-foreach chain $chains {
-    set pins [register_pins_below [[[lindex $chain end] findITerm Y] getNet]]
-    if {[llength $pins] == 0} {
-        continue
-    }
-    set excess [expr {[mean_arrival $pins] - $target}]
-    set cut 0
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        set buffer [lindex $chain $index]
-        set delay [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
-        if {$excess - $delay < 0} {
-            break
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set last_buffers {}
+    foreach inst [$block getInsts] {
+        if {![is_delay_buffer $inst]} {
+            continue
         }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set last 1
+        foreach iterm [net_loads $output] {
+            if {[is_delay_buffer [$iterm getInst]]} {
+                set last 0
+            }
+        }
+        if {$last} {
+            lappend last_buffers $inst
+        }
+    }
+
+    set cut {}
+    foreach buffer $last_buffers {
+        set pins [register_pins_below [[$buffer findITerm Y] getNet]]
+        if {[llength $pins] == 0 || [clock_of $pins] ne "clk"} {
+            continue
+        }
+        set excess [expr {[late_arrival $pins] - $target}]
+        set delay [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
+        if {$excess >= $delay} {
+            lappend cut $buffer
+        }
+    }
+    foreach buffer $cut {
         set input [[$buffer findITerm A] getNet]
         set output [[$buffer findITerm Y] getNet]
         foreach iterm [net_loads $output] {
@@ -134,17 +148,15 @@ foreach chain $chains {
         }
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
-        set excess [expr {$excess - $delay}]
-        incr cut
-        incr removed
     }
-    if {$cut > 0} {
-        puts [format "clock balance: %d of %d delay buffers cut from the chain of %d registers, %.1f ps left above the target" \
-            $cut [llength $chain] [llength $pins] $excess]
+    puts "clock balance: trim pass $pass, [llength $cut] of [llength $last_buffers] last delay buffers taken out"
+    incr removed [llength $cut]
+    if {[llength $cut] == 0} {
+        break
     }
+    estimate_parasitics -placement
 }
-puts "clock balance: $removed delay buffers removed from [llength $chains] chains"
-estimate_parasitics -placement
+puts "clock balance: $removed delay buffers removed"
 
 # EARLY LEAVES
 # Leaf nets of the tree whose registers still arrive well before the mean get a delay buffer
@@ -189,6 +201,13 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set pins [register_pins_below $net]
         if {[llength $pins] == 0} {
+            continue
+        }
+
+        # pclk is asynchronous to clk, so its leaves are not held to clk's mean
+        set first [lindex $pins 0]
+        set first_pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
+        if {[get_name [get_property $first_pin clocks]] ne "clk"} {
             continue
         }
         set early [expr {$target - [mean_arrival $pins]}]

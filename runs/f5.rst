@@ -214,3 +214,33 @@ The sign-off clocks group, which had not finished in F4's own sign-off run, took
          fail port_skew/func/FF/clk: 0.062577 ns (at most 0.05555), u_xfer.drain_out_data[46]$_DFF_P_/CLK at 0.2984, mean 0.2359; 20 of 1369 port registers over
 
 Against F1 (93.6 ps at SS, 739 port registers over; 663 pins over 60 ps at TT) the port-register skew is 105.4 ps with 300 over, and clock slew at TT 135.5 ps on 61 pins.
+
+Decks on the final database, and the ECO applied again
+------------------------------------------------------
+
+``signoff run signoff/hmt.toml --only drc,lvs,routing,antenna -j 3`` on F5's final database and GDS found 858 open nets in both the routing and the lvs checks, 11 database shapes missing from the GDS, and markers in six deck rules that stock blocks do not break::
+
+   fail opens: 858 of 90126 nets open: net15843 (_105669_/A1 on M1 at 85.725 72.483 um does not reach _062754_/A) ...
+   fail rule/V1.M2.EN.2: 25448 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   fail rule/M3.S.6: 2434 ...   fail rule/M2.S.6: 438 ...   fail rule/V1.S.3: 17 ...   fail rule/M4.S.2: 4 ...   fail rule/V1.S.2: 1
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The route database had a wire on every net with two or more connections, and the ECO database had none on 858 of them, the nets of the 295 swapped cells. The ECO session ran incremental global routing, which the repair needs, and that router dropped the detailed wires of every net on a changed cell. The same session's extraction dropped the router's patches. The ECO now chooses the swaps in one session and applies them to the route database in a second one (commit 0606a83), which reads no extraction of its own. Applied so to F5's route database, the 295 swaps kept every wire, and the timing on the first session's extraction read -63.3 ps and TNS -3,965 ps, as before. The final stage and GDS were then run again on that database, and the same sign-off groups gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first ECO
+     - swaps applied in their own session
+   * - lvs
+     - 858 open nets, 11 shapes missing from the GDS
+     - pass (7 of 7 items)
+   * - routing
+     - 858 open nets, corner spacing and end-of-line rules on M2 to M7
+     - no open; the 4 M4 spacing markers at the stacked SRAM pairs
+   * - drc (94 of 468 windows)
+     - 28,342 markers in six rules
+     - 1 V1.S.2 marker at (134.89, 166.69) um
+
+The floorplan check on a routed database now also fails a net with two or more connections and no wire: it reports 858 on the first ECO database and passes the reapplied one. The sign-off slack, clocks and electrical groups were not run on the reapplied database; its timing is the ECO session's.

@@ -307,6 +307,46 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F5 eco again
+     - the same 295 swaps applied to the route database in a session of their own (0606a83), final database and GDS
+     - ECO and final database, GDS
+     - -63.3
+     - -3,965
+     - -4.4
+     - 
+     - see f5.rst
+     - 
+     - 
+   * - F6 place
+     - hold buffer free-entry change (7df793f), stacked SRAMs 2.16 um apart
+     - detailed placement
+     - -31.2
+     - -1,017
+     - not judged
+     - 
+     - 
+     - 70,836 synthesized
+     - 22,785 synthesized, 24,812 placed
+   * - F6 cts
+     - early-leaf buffers sized to the mean, tree setup repair aimed at 0 ps; stopped in global route
+     - clock tree with setup and hold repair
+     - -166.7
+     - -59,996
+     - +8.3
+     - 
+     - 
+     - 
+     - 26,961, 62%
+   * - F6 tree trial
+     - delay chains trimmed from their last buffers (ccc9c8b), on F6's placement
+     - clock tree, before repair
+     - -205.6
+     - -106,295
+     - -104.2 (SS)
+     - 
+     - 
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -334,5 +374,6 @@ Records
 - `F3, clock tree trials and the repair's runtime <f3.rst>`__
 - `F4, repaired clock tree, global route and route <f4.rst>`__
 - `F5, every stage at its margin, and the ECO on F4's route <f5.rst>`__
+- `F6, the hold buffer's free-entry change, stopped after the clock tree <f6.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -4,11 +4,11 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt routed and filled: the 20 SRAM macros and the pins (run F4)](runs/f4_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
-| instances | about 50,000 | 70,383 cells after synthesis, 87,654 at global route; 70,153 after synthesis of the current RTL | F5, B5 |
+| instances | about 50,000 | 70,383 cells after synthesis, 87,654 at global route; 70,836 after synthesis of the current RTL | F5, F6 |
 | routing and DRC | clean | 4 router markers (M4 spacing at stacked SRAM pairs) after 64 passes, 7,480 s at 14 threads; no open net in sign-off extraction; DRC not run | F5 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
@@ -32,7 +32,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 105.4 ps at SS, 300 of 1,369 port registers over | F4 |
 | clock slew at register clock pins, TT | at most 60 ps | 135.5 ps worst, 61 pins over (sign-off, routed) | F4 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 532.1 ps at the latest register, 442 ps mean | F4 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 532.1 ps at the latest register, 442 ps mean; 506.2 ps latest and 441.1 ps mean on the tree trial, before repair, with placement parasitics | F4, F6 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 
 ## Using it
@@ -62,11 +62,11 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup at every stage. F5 misses every stage margin (placement -24.3 ps, clock tree -46.5 ps, global route -77.5 ps); the worst endpoints are the hold buffer's free-entry and count registers fed from the lanes and the output-queue counts, about 1,000 ps of logic, whose launching and capturing clocks share only the first 134 ps of the tree, so OCV on the rest costs about 60 ps (runs F4 and F5). Aiming the tree's setup repair at its +40 ps margin took 2,479 s and gained nothing.
-- Clock insertion (532 ps at SS in F4, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repair buys back with about 10,000 buffers. The tree stage's early-leaf delay can overshoot the mean by up to 32 ps. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
+- Setup at every stage. F5 misses every stage margin (placement -24.3 ps, clock tree -46.5 ps, global route -77.5 ps); the worst endpoints are the hold buffer's free-entry and count registers fed from the lanes and the output-queue counts, about 1,000 ps of logic, whose launching and capturing clocks share only the first 134 ps of the tree, so OCV on the rest costs about 60 ps (runs F4 and F5). Aiming the tree's setup repair at its +40 ps margin took 2,479 s and gained nothing. The free-entry change of commit 7df793f removed those paths; on F6 the worst endpoints are the release register, whose load follows the output queues' credits through the egress grant in the same cycle (-31.2 ps after placement, -166.7 ps after F6's tree).
+- Clock insertion (532 ps at SS in F4, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repair buys back with about 10,000 buffers. The tree stage's early-leaf delay now picks the buffer size that lands nearest the mean; F6's tree put the port registers' leaf gates up to 140 ps after the mean, and the trim of commit ccc9c8b, tried on F6's placement, brought the latest register from 598.6 to 506.2 ps. No global route has run with it. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
 - Port-register skew 105.4 ps at SS against 55.6 ps, with 300 of 1,369 port registers over, and clock slew 135.5 ps at TT on 61 pins against 60 ps (F4's route, sign-off clocks group).
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). On F4's route the swaps took setup from -54.6 to -44.4 ps, where a repair free to resize cells reached -1.1 ps. Hold and slew must therefore be met before detailed routing.
-- DRC, LVS and the whole sign-off have not run on a route since F1. Slew misses 320 ps on 411 pins in F4's route, mostly the scan enable's nets; global route now repairs slews to 20% under the limit.
+- DRC and the whole sign-off have not run on a clean route since F1. LVS passes on F5's final database once the ECO's swaps are applied in their own session (the first ECO had lost 858 nets' wires and the router's patches). Slew misses 320 ps on 411 pins in F4's route, mostly the scan enable's nets; global route now repairs slews to 20% under the limit.
 - The `rtl` check failed on every netlist up to F4 because synthesis recoded state machines, removed constant registers and merged equal ones. Synthesis now keeps state encodings and the RTL holds no such registers; on the synthesized netlist of commit 62bce7d the check proves every register and macro input. It has not run on a routed database of that RTL.
 - Clock tree nets still run on M2 and M3 (297 um in F4, 857 um in F1), below the plan's M4 to M7.
 - No single `make signoff` has run end to end.

@@ -95,7 +95,7 @@ Late arrivals at SS over every register of ``clk``, in one session with the slow
      - 506.2
      - 0
 
-The latest leaves of F6 were the leaf gates of the port registers (lane 2 and 3 port gates, output port 2 and 3 header gates) and the sequencer's answer gate, 80 to 140 ps after the mean. They hang below chains of delay buffers that branch. The trim of the clock balance step only took whole chains, from a buffer whose input is not another delay buffer down to the first branch, and judged them by the mean of every register below, so these tails were never reached. The trim now works from the last delay buffer of each branch upward, and takes a buffer out while the latest twentieth of its registers stays at or after the gated mean. On F6's placement, at the same 8 threads, it took out 54 buffers in five passes, and the early-leaf step then added 139. Setup before repair went from -229.1 to -205.6 ps and TNS from -137.5 to -106.3 ns. That is still worse than F5's -156.3 ps, and the release register paths remain.
+The latest leaves of F6 were the leaf gates of the port registers (lane 2 and 3 port gates, output port 2 and 3 header gates) and the sequencer's answer gate, 80 to 140 ps after the mean. They hang below chains of delay buffers that branch. The trim of the clock balance step only took whole chains, from a buffer whose input is not another delay buffer down to the first branch, and judged them by the mean of every register below, so these tails were never reached. The trim now works from the last delay buffer of each branch upward, and takes a buffer out while the latest twentieth of its registers stays at or after the gated mean. On F6's placement, at the same 8 threads, it took out 54 buffers in five passes, and the early-leaf step then added 139. Setup before repair went from -229.1 to -205.6 ps and TNS from -137.5 to -106.3 ns. That is still worse than F5's -156.3 ps, and the release register paths remain. The tree's setup repair on the trial (619 s) ended at -153.6 ps and TNS -64.8 ns, against F6's -172.6 ps and -64.9 ns. The hold repair was not run on the trial.
 
 What was not done
 -----------------

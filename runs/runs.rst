@@ -339,7 +339,7 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 26,961, 62%
    * - F6 tree trial
      - delay chains trimmed from their last buffers (ccc9c8b), on F6's placement
-     - clock tree, before repair
+     - clock tree, before repair (setup repair: -153.6 ps)
      - -205.6
      - -106,295
      - -104.2 (SS)

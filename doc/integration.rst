@@ -388,13 +388,17 @@ The open rows of the block's pending list, each with F1's figure:
        FF, and clock slew 135.5 ps at TT on 61 pins
    * - electrical
      - slew 371 ps against 320 ps on 269 pins at SS
-   * - routing, lvs, parasitics
+   * - routing
      - 228 ``drain_in`` nets open at the east pins, where the final stage cut
        pins of an older floorplan shorter than the router's access point,
-       and 74 rule markers on M3 and M4
+       and 74 rule markers on M3 and M4. F5's final database, with the ECO's
+       swaps applied in their own session, has no open and 4 M4 spacing
+       markers at the stacked SRAM pairs, which the floorplan now spaces
+       apart; lvs passes there
    * - drc
      - 36 M4.W.5 markers at the same east pins (x 258.1), on the 94 of 468
-       windows that the deck sampled
+       windows that the deck sampled. F5's final database, as above: 1 V1
+       corner spacing marker (V1.S.2) on the same windows
    * - rtl
      - 1 output, 6,842 registers and 4 macro inputs reported different from
        the RTL of the landing commit. The causes were state machine
@@ -424,8 +428,10 @@ Other weaknesses known from the scripts and runs:
   should remove F1's opens, but no routed run has used it yet.
 - Every SRAM figure, in timing and in power, rests on typical-only models.
 - The ECO stage can only swap cells to their LVT twins, because a detailed
-  route over the routed block routed every net again (Trumpeter-HMT runs,
-  F5), so hold and slew must be met before detailed routing.
+  route over the routed block routed every net again (run F5), so hold and
+  slew must be met before detailed routing. The swaps are applied to the
+  routed database in a session without the global router, which otherwise
+  drops the wires of their nets.
 - The two-tracker deadlock case and the home-slice rule rest on reasoning
   and the testbench, since the protocol models hold one tracker and one
   page.

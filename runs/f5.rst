@@ -243,4 +243,4 @@ The route database had a wire on every net with two or more connections, and the
      - 28,342 markers in six rules
      - 1 V1.S.2 marker at (134.89, 166.69) um
 
-The floorplan check on a routed database now also fails a net with two or more connections and no wire: it reports 858 on the first ECO database and passes the reapplied one. The sign-off slack, clocks and electrical groups were not run on the reapplied database; its timing is the ECO session's.
+The floorplan check on a routed database now also fails a net with two or more connections and no wire: it reports 858 on the first ECO database and passes the reapplied one. On the final database with the reapplied swaps, ``--only parasitics,slack,electrical -j 8`` (about 8 minutes) gave setup -62.7 ps at SS (207 endpoints, TNS -3.84 ns, still the ``pick_free`` registers), hold -4.2 ps at FF (the same 10 profiler SRAM data inputs) and 44 pins over 320 ps of slew at SS (54 on the route database), with parasitics passing. The clocks group was not run on it.

@@ -12,7 +12,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -64.9 ps, TNS -8,095 ps on the routed block (sign-off extraction, before the ECO); -63.3 ps after the ECO's LVT swaps (stage's own extraction) | F5 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -64.9 ps, TNS -8,095 ps on the routed block before the ECO; -62.7 ps, TNS -3,838 ps on the final database after the ECO's LVT swaps (both in sign-off) | F5 |
 | setup after placement | stage margin 0 ps | WNS -24.3 ps, TNS -40.6 ps | F5 |
 | setup after the clock tree | stage margin +40 ps | WNS -46.5 ps, TNS -4,032 ps after repair (-156.3 ps before) | F5 |
 | setup after global route | stage margin 0 ps | WNS -77.5 ps, TNS -15,094 ps after setup and hold repair, no overflow | F5 |
@@ -22,7 +22,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
 | instances | about 50,000 | 70,383 cells after synthesis, 87,654 at global route; 70,836 after synthesis of the current RTL | F5, F6 |
-| routing and DRC | clean | 4 router markers (M4 spacing at stacked SRAM pairs) after 64 passes, 7,480 s at 14 threads; no open net in sign-off extraction; DRC not run | F5 |
+| routing, DRC and LVS | clean | 4 router markers (M4 spacing at stacked SRAM pairs) after 64 passes, 7,480 s at 14 threads; on the final database after the ECO fix, sign-off routing shows no open and those 4 markers, DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |

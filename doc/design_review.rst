@@ -294,7 +294,10 @@ not run or fails.
        sequencer's command register and the hold buffer's release register
        were F1's worst endpoints.
      - high
-     - Those registers take a register enable (Clock gating).
+     - Those registers take a register enable (Clock gating). The release
+       register was later replaced by two output places that are written
+       only while empty, so their gates are enabled from registers alone
+       (F6's worst path).
      - bench, coverage and mutants again; gated-flop share and idle power
      - Fixed in the RTL. Bench, coverage and mutants pass on it (run F2).
        Gated share and idle power not measured on it yet.
@@ -365,7 +368,9 @@ not run or fails.
      - high
      - None needed. The root gate's enable stays on while any move slot is
        active, and a request in the release register still counts in its
-       slot's list, so its slot cannot end and the gate stays open.
+       slot's list, so its slot cannot end and the gate stays open. The
+       same holds for both output places that replaced the release
+       register.
      - reading of the RTL; ``+test=holdfull``
      - Closed by reading. No bench run targets this case alone.
 

@@ -250,7 +250,12 @@ ports. That gives 4 x ``MOVES`` + 16 entries, 32 at ``MOVES`` = 4. An entry
 holds the header without its 36-bit page number, which its slot already
 keeps, and a 5-bit next pointer: 65 bits, 2,080 flops in all. Each slot
 has its own first-in, first-out list, and the buffer has four write ports and
-one release per cycle.
+one release per cycle. A released request is read out into one of two
+output places ahead of egress. A place is written only while it is empty at
+the start of the cycle, so neither the read nor its 100-bit load (at ``MOVES`` = 4) waits for
+the egress grant, which follows the output queues' credits late in the
+cycle (F6 placed this path worst, at -31.2 ps after placement and -172.6 ps
+after the clock tree's repair).
 
 Because COMMIT waits for an empty list, a steady stream of requests for the
 moving page at the release rate or above would keep the move from finishing.
@@ -453,8 +458,8 @@ clock nets keep off the weakest drives and the gates must stay LVT.
 - Every enable is forced on while its domain is in reset.
 - Registers whose load follows the egress arbiter late in the cycle, and
   which load in most busy cycles anyway, take a register enable instead of a
-  gate: the output-queue head registers, the sequencer's command register and
-  the hold buffer's release register (about 560 flops). In the first full run
+  gate: the output-queue head registers and the sequencer's command register
+  (about 460 flops). In the first full run
   (F1) their gate enables were the worst setup endpoints, up to -353 ps at
   global route, because an enable computed from the arbiter's grant cannot
   reach a gate whose clock arrives ahead of the registers that compute it.

@@ -292,7 +292,6 @@ module hmt_holdbuf
   logic queue_read;
   logic pick_valid;
   logic [MOVES-1:0] pick_owner;
-  logic [MOVES-1:0] rel_owner;
   logic pick_load;
 
   assign pick_valid = queued_valid[queue_read];
@@ -300,7 +299,6 @@ module hmt_holdbuf
   assign pick_select = queued_select[queue_read];
   assign pick_index = queued_index[queue_read];
 
-  assign read_load = pick_valid && (!rel_valid || rel_ready);
   assign pick_load = (|releasable) && !(&queued_valid);
 
   // PICK STAGE
@@ -399,24 +397,56 @@ module hmt_holdbuf
 
   assign release_rewrite = release_redirect && (release_home != hdr_dst(release_header));
 
+  // RELEASE OUTPUT
+  // Read requests wait in two places for egress. A place is written only while it is empty at
+  // the start of the cycle, so the read and its wide load never follow the egress grant.
+  localparam int OUTS = 2;
+
+  logic [OUTS-1:0] out_valid;
+  logic [OUTS-1:0][MOVES-1:0] out_owner;
+  logic [OUTS-1:0][HDR_W-1:0] out_hdr;
+  logic out_write;
+  logic out_read;
+  logic [HDR_W-1:0] read_hdr;
+
+  assign read_load = pick_valid && !out_valid[out_write];
+  assign read_hdr = release_rewrite ? hdr_redirect(release_header, release_home) : release_header;
+
+  assign rel_valid = out_valid[out_read];
+  assign rel_hdr = out_hdr[out_read];
+
+  // a place is written only while empty and taken only while full, so the two never meet
   always_ff @(posedge clk) begin
     if (rst) begin
-      rel_valid <= 1'b0;
+      out_valid <= '0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
     end else begin
       if (read_load) begin
-        rel_valid <= 1'b1;
-      end else if (rel_ready) begin
-        rel_valid <= 1'b0;
+        out_valid[out_write] <= 1'b1;
+        out_write <= !out_write;
+      end
+
+      if (rel_valid && rel_ready) begin
+        out_valid[out_read] <= 1'b0;
+        out_read <= !out_read;
       end
     end
   end
 
-  // The load follows the egress arbiter's ready late in the cycle, so the release register
-  // takes a register enable rather than a clock gate.
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      rel_owner <= pick_owner;
-      rel_hdr <= release_rewrite ? hdr_redirect(release_header, release_home) : release_header;
+  for (genvar p = 0; p < OUTS; p++) begin : g_out
+    logic out_clk;
+
+    hmt_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(read_load && (out_write == 1'(p))),
+      .scan_en(scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_owner[p] <= pick_owner;
+      out_hdr[p] <= read_hdr;
     end
   end
 
@@ -432,7 +462,12 @@ module hmt_holdbuf
 
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
-      hb_nonempty[s] = (list_count[s] != '0) || queued_slots[s] || (rel_valid && rel_owner[s]);
+      hb_nonempty[s] = (list_count[s] != '0) || queued_slots[s];
+      for (int p = 0; p < OUTS; p++) begin
+        if (out_valid[p] && out_owner[p][s]) begin
+          hb_nonempty[s] = 1'b1;
+        end
+      end
       for (int n = 0; n < LANES; n++) begin
         if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
           hb_nonempty[s] = 1'b1;

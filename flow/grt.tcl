@@ -33,7 +33,22 @@ proc timed {label args} {
 global_route -start_incremental
 timed repair_design repair_design -slew_margin 20
 timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 10
+
+# F5's repair read -55.9 ps when it ended and the stage -79.7 ps after legalization and rerouting,
+# so the worst paths are reported at each step to find where slack is lost.
+set report $flow/grt/timing_steps.rpt
+set channel [open $report w]
+puts $channel "repaired, not legalized"
+close $channel
+report_wns >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -fields {slew cap} -digits 1 >> $report
 detailed_placement
+set channel [open $report a]
+puts $channel "legalized, before incremental routing"
+close $channel
+report_wns >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose
 global_connect

@@ -187,6 +187,16 @@ proc model_table {cell pin clock type table} {
     return [list $index $values]
 }
 
+# The capacitance attribute of a pin. The model puts an output's wire inside the block there, and a
+# timer adds it to the load that the output's tables are read at.
+proc model_pin_cap {cell pin} {
+    set start [string first "pin(\"$pin\")" $cell]
+    if {$start < 0} { error "no pin $pin in the model" }
+    set body [group_body $cell $start]
+    if {![regexp {^[^\{]*?\mcapacitance\s*:\s*([-0-9.eE+]+)\s*;} $body -> cap]} { error "$pin has no capacitance in the model" }
+    return $cap
+}
+
 # Linear between the two nearest indices, as a timer reads the table
 proc table_at {table load} {
     lassign $table index values
@@ -372,7 +382,10 @@ proc check_model {} {
         set before $::failures
         set load 0.0
         if {$direction eq "output"} {
-            set load [expr {1e15 * ([sta::port_ext_pin_cap [get_ports $port] max] + [sta::port_ext_wire_cap [get_ports $port] max])}]
+            set external [expr {1e15 * ([sta::port_ext_pin_cap [get_ports $port] max] + [sta::port_ext_wire_cap [get_ports $port] max])}]
+            set load [expr {$external + [model_pin_cap $cell $port]}]
+            puts [format "FIGURE %s %s load %.3f fF, %.3f fF of it the model's pin capacitance" $corner $port $load \
+                [expr {$load - $external}]]
         }
         dict for {type transitions} [dict get $plain $port] {
             dict for {transition block} $transitions {

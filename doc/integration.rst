@@ -363,8 +363,19 @@ Hand-off views
 abstract LEF, the SDC of each mode, the netlist, the SPEF and the GDS. The
 Liberty models are timed without the assumed drivers, so that the top's own
 drivers are counted once. The SRAMs have no layout in the kit, so the GDS
-holds them as empty cells and the top must supply their layout. F1's views
-were written from F1's final database, which is not signed off.
+holds them as empty cells and the top must supply their layout.
+
+The model gives each output pin the capacitance of its wire inside the
+block, and the top's timer adds it to the load of the net outside, as
+OpenSTA does. The largest is 29.3 fF at SS. Each output's tables must
+therefore be read with that pin capacitance counted, never with the outside
+load alone.
+
+The latest views were written from F5's final database, which is not signed
+off and whose RTL is older than the committed one. On them the view check
+passes at SS and FF: every signal pin of the LEF on its edge and layer, the
+supply shapes on M9, and one input and one output arc of each interface
+within 1.5 ps of the block's own timing at that corner.
 
 Open items
 ==========

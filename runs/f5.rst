@@ -244,3 +244,17 @@ The route database had a wire on every net with two or more connections, and the
      - 1 V1.S.2 marker at (134.89, 166.69) um
 
 The floorplan check on a routed database now also fails a net with two or more connections and no wire: it reports 858 on the first ECO database and passes the reapplied one. On the final database with the reapplied swaps, ``--only parasitics,slack,electrical -j 8`` (about 8 minutes) gave setup -62.7 ps at SS (207 endpoints, TNS -3.84 ns, still the ``pick_free`` registers), hold -4.2 ps at FF (the same 10 profiler SRAM data inputs) and 44 pins over 320 ps of slew at SS (54 on the route database), with parasitics passing. The clocks group was not run on it.
+
+Hand-off views
+--------------
+
+``make views`` was first run on F5's final database with the reapplied swaps (flow/views.tcl, one session a corner, 2 threads: 314 s at SS, 293 s at FF), followed by the view check at each corner and its self-test. The first check failed the output arc of ``mesh_out2_hdr[60]`` by 19.0 ps at SS and 8.5 ps at FF. The model gives each output the capacitance of its wire inside the block (5.43 fF on that pin, 0.13 fF on ``drain_out_data[200]``), and the check had read the output tables at the load outside the block alone. A timer adds the pin's capacitance to that load: ``report_dcalc`` on a small top that holds the model with 3 fF on the pin reads the table at 8.43 fF and gives 531.8 ps, against 532.9 ps in the block. The check now reads the tables at that load, and then gives (ps, model against block, no derates)::
+
+   slow mesh_out2_hdr[60] load 8.434 fF, 5.434 fF of it the model's pin capacitance
+   slow mesh_out2_hdr[60] rising_edge rise model 531.83 block 532.85 difference -1.02
+   slow drain_out_data[200] rising_edge rise model 512.17 block 512.60 difference -0.43
+   slow mesh_in1_hdr[17] setup_rising rise model -201.79 block -201.79 difference -0.00
+   fast mesh_out2_hdr[60] rising_edge rise model 314.24 block 315.18 difference -0.94
+   fast drain_in_data[100] hold_rising rise model 142.65 block 142.65 difference -0.00
+
+Both corners pass: the LEF macro matches the die, all 1,458 signal pins are on their edge and layer, VDD and VSS have their 24 M9 shapes, and every arc of the six interface pins is within 1.5 ps of the block. The self-test fails all three damaged inputs (a LEF pin moved east onto M4, a setup arc 50 ps late, a missing view). These views are F5's, whose RTL is older than the committed one and which is not signed off.

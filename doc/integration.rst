@@ -367,7 +367,9 @@ holds them as empty cells and the top must supply their layout.
 
 The model gives each output pin the capacitance of its wire inside the
 block, and the top's timer adds it to the load of the net outside, as
-OpenSTA does. The largest is 29.3 fF at SS. Each output's tables must
+OpenSTA does. The largest is 29.3 fF at SS (``mesh_out2_hdr[95]``), and
+28 header pins of output port 2 have more than 10 fF, since their registers
+sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 

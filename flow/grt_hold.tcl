@@ -18,7 +18,15 @@ global_route -congestion_report_file $flow/grt/congestion_hold.rpt -congestion_i
 estimate_parasitics -global_routing
 
 # HOLD REPAIR
-# Hold at SS and FF with both corners loaded
+# Hold at SS and FF with both corners loaded. F5's route missed hold at FF by up to 4.2 ps on ten
+# profiler SRAM data inputs that had met the 10 ps margin here, and their short paths are RVT
+# cells already, so no threshold swap can mend them after routing. The SRAMs' clock pins carry
+# 20 ps more hold uncertainty than the constraints for this repair alone.
+set sram_clocks [get_pins *u_macro/clk]
+if {[llength $sram_clocks] != 20} {
+    error "[llength $sram_clocks] SRAM clock pins found, not 20"
+}
+set_clock_uncertainty -hold 28 $sram_clocks
 global_route -start_incremental
 set start [clock seconds]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10

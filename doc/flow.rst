@@ -340,7 +340,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 18 18 18 8
+   :widths: 9 12 12 15 15 15 15 7
 
    * - Stage
      - Setup margin at SS
@@ -348,6 +348,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F2, after the stage's repair
      - F4, after the stage's repair
      - F5, repair aimed at the margin
+     - F7, after the stage's repair
      - Met
    * - place
      - 0 ps
@@ -355,6 +356,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -5.68 ps
      - -6.53 ps
      - -24.30 ps
+     - -5.74 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -362,6 +364,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - not reached (setup repair stopped; -233.53 ps before it)
      - -43.81 ps (hold +6.57 ps)
      - -46.48 ps (hold +6.17 ps)
+     - -44.60 ps (hold +9.98 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -369,6 +372,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - not reached
      - -54.90 ps (setup session only, hold not repaired)
      - -77.54 ps (hold +10.01 ps)
+     - -78.79 ps (setup session)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -416,8 +420,10 @@ Stages and make targets
    * - ``grt``
      - ``flow/grt.tcl``, ``flow/grt_hold.tcl``
      - global route and setup repair at SS with incremental routing, the slow
-       corner alone (``hmt_grt_setup.odb``); global route again and hold
-       repair at SS and FF
+       corner alone (``hmt_grt_setup.odb``), with the worst paths reported
+       after the repair and after legalization (``timing_steps.rpt``);
+       global route again and hold repair at SS and FF, with 20 ps more hold
+       uncertainty at the SRAM clock pins
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -28,6 +28,14 @@ if {[llength $sram_clocks] != 20} {
 }
 set_clock_uncertainty -hold 28 $sram_clocks
 global_route -start_incremental
+
+# In F7 the setup session's incremental routing after its repairs left slews up to 442 ps
+# against 320 ps, and this session's new global route up to 498 ps on lane 3's pass-buffer
+# headers, with nothing after it to repair them. Slews are repaired again on this route before
+# the hold buffers go in.
+set start [clock seconds]
+repair_design -slew_margin 20
+puts "runtime: repair_design [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"

@@ -347,6 +347,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F7 place
+     - hold buffer release places (f316619); sources of cb93c02
+     - detailed placement
+     - -5.7
+     - -47
+     - not judged
+     - 
+     - 
+     - 70,047 synthesized
+     - 22,746 synthesized, 24,763 placed
+   * - F7 cts
+     - chain trim of ccc9c8b on a full run
+     - clock tree with setup and hold repair
+     - -44.6
+     - -781
+     - +10.0
+     - 
+     - 
+     - 
+     - 26,643, 61%
+   * - F7 grt
+     - SRAM clock pins with 20 ps more hold uncertainty in the hold repair
+     - global route with setup and hold repair
+     - -73.4
+     - -3,143
+     - +7.6
+     - 0 (27 extra passes)
+     - 
+     - 88,863 placed
+     - 26,883, 62%
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -375,5 +405,6 @@ Records
 - `F4, repaired clock tree, global route and route <f4.rst>`__
 - `F5, every stage at its margin, and the ECO on F4's route <f5.rst>`__
 - `F6, the hold buffer's free-entry change, stopped after the clock tree <f6.rst>`__
+- `F7, the hold buffer's release places, routed <f7.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -91,3 +91,8 @@ Setup fell from -44.6 ps after the tree to -167.0 ps on global routes. The setup
    slack (VIOLATED)                                                             -78.8
 
 The hold session routes the block again from the start, and on that route found 1,069 hold endpoints (the SRAM inputs with their extra 20 ps among them), inserted 782 buffers in 1,400 s and ended at -73.4 ps and hold +7.6 ps. It left 52 pins over the 320 ps slew limit, up to 498 ps on lane 3's pass-buffer headers, because it repairs no slew. The hold session now repairs slews on its own route before the hold buffers (commit 9ec80da, after this run).
+
+Own checks on the global route database
+---------------------------------------
+
+On ``hmt_grt.odb``: SLVT 0% of 88,863 cells (LVT 27.4%, RVT 72.6%), 97.61% of flops behind a clock gate (14,679 of 15,038), utilization 61.55% (8.55 points over the start). The insertion check first read 358.6 ps at the latest register and a mean of 293.5 ps, while the stage's own timing put ``u_egress.queue_count[8]`` at 436.2 ps. In a session of the same database, the check's way of reading the constraints gave that pin 284.2 ps, with 3.9 ps at the clock port, and setting the built-tree flag first (``::clock_tree_built``, as every stage after the tree does) gave 439.3 ps, with 32.2 ps at the port. Without the flag the constraints do not time the clock ports as on a built tree. This is why the check read lower than one-corner sessions since F2. The check now sets the flag and reads 348.2 ps earliest, 441.7 ps mean and 499.8 ps latest at SS on placement parasitics, against the plan's 300 ps. Its self-test still fails every bad input.

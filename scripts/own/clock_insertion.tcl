@@ -7,6 +7,10 @@ if {![file exists $database]} {
     puts "FAIL no database at $database"
     exit 1
 }
+# The constraints time the clock ports as on a built tree only with this flag, as every flow
+# stage after the tree sets it. Without it F7's global-route database read 358.6 ps at the latest
+# register, where the stage's own timing put one register at 436 ps.
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] ../../flow/session.tcl]
 if {$sdc eq ""} {
     set sdc $project/constraints/func.sdc

@@ -381,7 +381,7 @@ setup at the tree to +40 ps and at global route to +5 ps, and still missed
 each margin by about as much as F4, because the worst paths are a few
 structural ones through the hold buffer's free-entry logic that sizing
 cannot bring in (Trumpeter-HMT runs, F5). F7 removed the hold buffer's
-structural paths and met placement within 6 ps, yet still missed the tree's
+structural paths and came within 6 ps of the placement margin, yet missed the tree's
 margin by 85 ps and global route's by 79 ps. In F7 the global route's setup
 repair reached -62.8 ps and the incremental routing of the changed nets then
 cost 16 ps, through a few nets that it made long and slow. The margins of a

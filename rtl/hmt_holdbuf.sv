@@ -460,14 +460,18 @@ module hmt_holdbuf
     end
   end
 
+  logic [MOVES-1:0] out_slots;
+
+  always_comb begin
+    out_slots = '0;
+    for (int p = 0; p < OUTS; p++) begin
+      out_slots = out_slots | ({MOVES{out_valid[p]}} & out_owner[p]);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < MOVES; s++) begin
-      hb_nonempty[s] = (list_count[s] != '0) || queued_slots[s];
-      for (int p = 0; p < OUTS; p++) begin
-        if (out_valid[p] && out_owner[p][s]) begin
-          hb_nonempty[s] = 1'b1;
-        end
-      end
+      hb_nonempty[s] = (list_count[s] != '0) || queued_slots[s] || out_slots[s];
       for (int n = 0; n < LANES; n++) begin
         if (hold[n] && (hold_slot[n] == SLOT_W'(s))) begin
           hb_nonempty[s] = 1'b1;

@@ -132,7 +132,11 @@ at the same 539.1 ps.
      - 130.1 ps
 
 The top must budget F1's 539.1 ps of ``clk`` insertion at SS until a routed
-figure of the new tree exists. The plan's target is about 300 ps. The clock
+figure of the new tree exists. F1's figures were read by the own insertion
+check before it set the built-tree flag, which made it read lower than the
+stages' own timing. On F7's final database the fixed check reads 348.2 ps
+earliest, 441.7 ps mean and 499.8 ps latest at SS, on placement
+parasitics. The plan's target is about 300 ps. The clock
 tree stage has been rebuilt since F1, with leaf clock gates split by
 placement cluster and root gates beside the ``clk`` pin. On run F2's tree,
 with estimated parasitics, the latest ``clk`` sink was at 543.5 ps at SS
@@ -382,7 +386,13 @@ within 1.5 ps of the block's own timing at that corner.
 Open items
 ==========
 
-The open rows of the block's pending list, each with F1's figure:
+The open rows of the block's pending list, each with F1's figure. The
+latest routed run, F7, reads in sign-off on its final database: setup
+-47.9 ps at SS (45 endpoints), hold -10.9 ps at SS and -12.5 ps at FF (12
+endpoints), 71 pins over the slew limit at SS, and the rtl check proves
+every register and output, so that row is closed. Its router left no
+marker, and the floorplan check passes every item but the clock layers.
+Its clocks, lvs and drc groups have not run.
 
 .. list-table::
    :header-rows: 1
@@ -412,24 +422,16 @@ The open rows of the block's pending list, each with F1's figure:
      - 36 M4.W.5 markers at the same east pins (x 258.1), on the 94 of 468
        windows that the deck sampled. F5's final database, as above: 1 V1
        corner spacing marker (V1.S.2) on the same windows
-   * - rtl
-     - 1 output, 6,842 registers and 4 macro inputs reported different from
-       the RTL of the landing commit. The causes were state machine
-       recoding, which the flow now turns off, and registers that only ever
-       held a constant or equalled another, which the RTL no longer has. On
-       the synthesized netlist of the current RTL the check proves every
-       register; no routed run of that RTL exists yet
    * - insertion_clk
-     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F4's
-       tree, not routed: 532.1 ps)
+     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F7's
+       final database: 499.8 ps latest, 441.7 ps mean at SS, read by the
+       own check with the built-tree flag that F1's reading lacked)
    * - clock_layers_routed
      - clock tree nets on M2 and M3 for 857 um in all, against the plan's M4
        to M7
-   * - floorplan_keepout, stage_margins
-     - from F2 and F4, not F1: copies of split gates inside SRAM halos on
-       F2's tree (F4's tree passes), and F4 and F5 missing every stage
-       margin (F5: placement -24.3, clock tree -46.5, global route
-       -77.5 ps)
+   * - stage_margins
+     - from F4 on, not F1: every run misses every stage margin (F7:
+       placement -5.7, clock tree -44.6, global route -73.4 ps)
 
 Other weaknesses known from the scripts and runs:
 

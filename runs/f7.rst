@@ -64,6 +64,18 @@ Stages
      - -3,143
      - +7.6
      - 26,883, 62%
+   * - detailed route and fill, 14 threads
+     - 6,846 s, peak 38.6 GB
+     - -78.1 (OpenRCX extraction)
+     - -2,275
+     - -12.7
+     -
+   * - ECO, 151 LVT swaps
+     - 428 s for the choice, then the swaps applied in a session of their own
+     - -48.7 (same extraction)
+     - -720
+     - -12.7
+     -
 
 Placement and the tree
 ----------------------
@@ -96,3 +108,58 @@ Own checks on the global route database
 ---------------------------------------
 
 On ``hmt_grt.odb``: SLVT 0% of 88,863 cells (LVT 27.4%, RVT 72.6%), 97.61% of flops behind a clock gate (14,679 of 15,038), utilization 61.55% (8.55 points over the start). The insertion check first read 358.6 ps at the latest register and a mean of 293.5 ps, while the stage's own timing put ``u_egress.queue_count[8]`` at 436.2 ps. In a session of the same database, the check's way of reading the constraints gave that pin 284.2 ps, with 3.9 ps at the clock port, and setting the built-tree flag first (``::clock_tree_built``, as every stage after the tree does) gave 439.3 ps, with 32.2 ps at the port. Without the flag the constraints do not time the clock ports as on a built tree. This is why the check read lower than one-corner sessions since F2. The check now sets the flag and reads 348.2 ps earliest, 441.7 ps mean and 499.8 ps latest at SS on placement parasitics, against the plan's 300 ps. Its self-test still fails every bad input.
+
+Detailed route and ECO
+----------------------
+
+The router ended with no marker after six passes (36,282, 7,934, 6,856, 365, 19, 0), in 6,846 s at a peak of 38.6 GB, with no antenna violation and 109,394 fillers. The four M4 spacing markers that F5 kept through 64 passes at the stacked SRAM pairs did not appear, so the 2.16 um gap between the stacked SRAMs removed them. Wire length 973 mm (M2 129, M3 257, M4 236, M5 158, M6 149, M7 45 mm), 1,121,138 vias.
+
+On OpenRCX extraction of the route the ECO read -78.1 ps and TNS -2,275 ps, hold -12.7 ps. Its 151 swaps to LVT twins (choice 135 s) took setup to -48.7 ps and TNS to -720 ps on the same extraction, where F5's 295 swaps gained 2 ps. After global route 72.6% of F7's cells are RVT. The worst paths of the route still carried RVT cells that the setup repairs at the tree and at global route had left, and why those repairs did not swap them is not yet found. The worst endpoints after the ECO are the lanes' output queue counters (``queue_read``, ``queue_count``, ``queue_write``), launched from another lane's ``l2_valid``, whose issue and evening-out logic spans the four lanes. Hold in the ECO's own session, in ``func`` with the scan enable free, missed by up to 12.7 ps on a transfer-path scan input and on the event counters of ``u_regs``; no SRAM input is among the misses.
+
+Final database and sign-off
+---------------------------
+
+The final stage took 629 s, and ``make final`` with the ECO's two sessions and the GDS 1,796 s. Sign-off on the final database (``signoff run signoff/hmt.toml --only parasitics,slack,electrical -j 8``, 667 s, and ``--only rtl -j 4``, 160 s, from a checkout of cb93c02)::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.047877 ns, u_ingress.g_lane[3].u_lane.ans_hdr[49]$_DFF_P_/QN to
+              u_ingress.g_lane[3].u_lane.queue_read[0]$_SDFFE_PP0P_/D; 45 of 33747 endpoints miss, by 0.6854 ns in all
+         fail hold/func/FF: -0.012497 ns, u_xfer.drain_in_credit$_SDFF_PP0_/QN to u_xfer.write_data[233]$_DFF_P_/SI;
+              12 of 33720 endpoints miss, by 0.04507 ns in all
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 71 pins over; worst u_ingress.g_lane[3].u_lane.g_pass[1].g_entry[1].entry_hdr[18]$_DFF_P_/D 0.4741 ns
+         fail capacitance/func/SS: 1 pins over; worst _081908_/Y 24.08 fF (at most 23.04)
+   FAIL  rtl          6 of 7 items passed
+         fail pending/*: nothing fails under the pending row hmt:rtl:*: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - F5 final
+     - F7 final
+   * - setup at SS
+     - -62.7 ps, 207 endpoints, TNS -3.84 ns
+     - -47.9 ps, 45 endpoints, TNS -0.69 ns
+   * - hold at SS / TT / FF
+     - met / met / -4.2 ps (10 endpoints)
+     - -10.9 / -9.8 / -12.5 ps (12 endpoints at FF)
+   * - slew over 320 ps at SS
+     - 44 pins
+     - 71 pins (worst 474 ps)
+   * - rtl
+     - not run
+     - every register, macro input and output proven; only the pending row fails
+
+The rtl check passes on a routed database for the first time, so the pending row ``hmt:rtl:*`` is removed. No SRAM input misses hold any more: the extra 20 ps at the SRAM clock pins in the hold repair worked. The hold misses moved to paths that met hold at global route by less than the difference between global-route estimates and extraction, a scan input of the transfer path (``drain_in_credit`` to ``write_data[233]``) and the event counters of the register block. The slews are those that the hold session's own global route left (see above). The clocks, lvs, drc and routing groups and the views were not run on F7.
+
+The floorplan check on the final database passes every item except the clock layers: 386 clock wires on M2 (67.3 um) and 1,411 on M3 (180.8 um), with 1,009 and 174 patches, all short pieces at leaf pins. The SRAM keep-outs pass (no cell within 2 um of a macro), so the pending row ``floorplan_keepout`` is removed. The own insertion check on the final database reads the same 499.8 ps latest and 441.7 ps mean at SS on placement parasitics.
+
+Next
+----
+
+- The lanes' output queue counters: the issue and evening-out logic spans the four lanes in one cycle (from one lane's pipeline valid to another lane's queue read). Compute the cross-lane comparison from registered counts a cycle ahead, with F7's report as the reason.
+- Find why the setup repairs leave RVT cells on the worst paths that the ECO's swaps then gain 30 ps on, and swap them at global route.
+- Repair slews on the hold session's own global route (commit 9ec80da) and look at the directory data wires through the drain block's channel, which cost global routing 27 extra passes.
+- Hold at FF on the transfer path's scan inputs and the event counters, 12.5 ps short after extraction.

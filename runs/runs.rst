@@ -377,6 +377,26 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 88,863 placed
      - 26,883, 62%
+   * - F7 route
+     - detailed route at 14 threads without a pass cap
+     - route and fill
+     - -78.1 (flow's extraction)
+     - -2,275
+     - -12.7
+     - 
+     - 0 router markers after 6 passes
+     - 
+     - 
+   * - F7 final
+     - ECO, 151 LVT swaps; sign-off on the final database
+     - final database and GDS
+     - -47.9
+     - -685
+     - -10.9 (SS), -12.5 (FF)
+     - 
+     - not run
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants

@@ -2,37 +2,40 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt routed and filled: the 20 SRAM macros and the pins (run F4)](runs/f4_route.png)
+![hmt routed and filled: the 20 SRAM macros and the pins (run F7)](runs/f7_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -64.9 ps, TNS -8,095 ps on the routed block before the ECO; -62.7 ps, TNS -3,838 ps on the final database after the ECO's LVT swaps (both in sign-off) | F5 |
-| setup after placement | stage margin 0 ps | WNS -24.3 ps, TNS -40.6 ps | F5 |
-| setup after the clock tree | stage margin +40 ps | WNS -46.5 ps, TNS -4,032 ps after repair (-156.3 ps before) | F5 |
-| setup after global route | stage margin 0 ps | WNS -77.5 ps, TNS -15,094 ps after setup and hold repair, no overflow | F5 |
-| hold at SS and FF | no negative slack | met at SS, -4.2 ps at FF (10 endpoints, profiler SRAM data inputs) on the routed block | F5 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -47.9 ps, TNS -685 ps (45 endpoints) on the final database after the ECO's 151 LVT swaps (sign-off) | F7 |
+| setup after placement | stage margin 0 ps | WNS -5.7 ps, TNS -47 ps | F7 |
+| setup after the clock tree | stage margin +40 ps | WNS -44.6 ps, TNS -781 ps after repair (-253.4 ps before) | F7 |
+| setup after global route | stage margin 0 ps | WNS -73.4 ps, TNS -3,143 ps after setup and hold repair, no overflow | F7 |
+| hold at SS and FF | no negative slack | -10.9 ps at SS, -12.5 ps at FF (12 endpoints: a transfer-path scan input, event counters), final database (sign-off) | F7 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
-| instances | about 50,000 | 70,383 cells after synthesis, 87,654 at global route; 70,836 after synthesis of the current RTL | F5, F6 |
-| routing, DRC and LVS | clean | 4 router markers (M4 spacing at stacked SRAM pairs) after 64 passes, 7,480 s at 14 threads; on the final database after the ECO fix, sign-off routing shows no open and those 4 markers, DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
+| instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
+| routing, DRC and LVS | clean | no router marker after 6 passes, 6,846 s at 14 threads; sign-off routing, DRC and LVS not run on it | F7 |
+| routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
+| RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
+| slew at SS | at most 320 ps | 71 pins over, worst 474 ps (sign-off) | F7 |
 | standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
-| SLVT share | at most 28% | 0% (SLVT barred by the cell lists) | F4 |
-| flops behind a clock gate | at least 90% | 97.59% | F4 |
+| SLVT share | at most 28% | 0% (SLVT barred by the cell lists), global route database | F7 |
+| flops behind a clock gate | at least 90% | 97.61%, global route database | F7 |
 | idle power against full load | at most 15% | 8.52% at TT, final database; not measured on the changed RTL | F1 |
 | static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 105.4 ps at SS, 300 of 1,369 port registers over | F4 |
 | clock slew at register clock pins, TT | at most 60 ps | 135.5 ps worst, 61 pins over (sign-off, routed) | F4 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 532.1 ps at the latest register, 442 ps mean; 506.2 ps latest and 441.1 ps mean on the tree trial, before repair, with placement parasitics | F4, F6 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 499.8 ps at the latest register, 441.7 ps mean (own insertion check on the global route database, placement parasitics) | F7 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 
 ## Using it
@@ -56,19 +59,19 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells). A mutant of the profiler's bypass bank select survived that change, and the profiler test now counts a row beside a same-row twin in the bank that differs in bit 1 (all mutants 30 of 30, control 19 of 20 with 93 the only survivor). A fifth change has F5's global-route timing report as its reason: the hold buffer's worst paths ran from the lanes' decisions and the output queues' counts through the free-entry ring into its pick registers. A released entry now returns to the ring and to the free count a cycle after its request is read out, the next picks are chosen from eight registered ring places by the cycle's writer count, and releases wait in a two-place queue (commit 7df793f; its landing check passes bench 16 of 16, coverage and mutants with 93 the only survivor, and the rtl check proves its synthesized netlist; 70,836 cells in run F6's synthesis). The issue rule and STATUS count a released entry one cycle longer than before. A sixth change has F6's placement and tree reports as its reason: the release register loaded on the egress grant, which follows the output queues' credits late in the cycle. Read requests now go into one of two release places that is empty at the start of the cycle, so neither the read nor its load waits for the grant (commit f316619; bench 16 of 16, coverage and mutants pass with 93 the only survivor; 70,047 cells in run F7's synthesis). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e, F5's of the RTL before the fourth change, F6's of 7df793f, F7's of f316619.
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells). A mutant of the profiler's bypass bank select survived that change, and the profiler test now counts a row beside a same-row twin in the bank that differs in bit 1 (all mutants 30 of 30, control 19 of 20 with 93 the only survivor). A fifth change has F5's global-route timing report as its reason: the hold buffer's worst paths ran from the lanes' decisions and the output queues' counts through the free-entry ring into its pick registers. A released entry now returns to the ring and to the free count a cycle after its request is read out, the next picks are chosen from eight registered ring places by the cycle's writer count, and releases wait in a two-place queue (commit 7df793f; its landing check passes bench 16 of 16, coverage and mutants with 93 the only survivor, and the rtl check proves its synthesized netlist; 70,836 cells in run F6's synthesis). The issue rule and STATUS count a released entry one cycle longer than before. A sixth change has F6's placement and tree reports as its reason: the release register loaded on the egress grant, which follows the output queues' credits late in the cycle. Read requests now go into one of two release places that is empty at the start of the cycle, so neither the read nor its load waits for the grant (commit f316619; bench 16 of 16, coverage and mutants pass with 93 the only survivor; 70,047 cells in run F7's synthesis). Its slot mask was then rewritten with the same function so that Icarus elaborates it for the four-state check (commit 566c2ed; function run again: bench 16 of 16, coverage and mutants pass, 93 the only survivor). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e, F5's of the RTL before the fourth change, F6's of 7df793f, F7's of f316619.
 
 ## What is open
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup at every stage. F5 misses every stage margin (placement -24.3 ps, clock tree -46.5 ps, global route -77.5 ps); the worst endpoints are the hold buffer's free-entry and count registers fed from the lanes and the output-queue counts, about 1,000 ps of logic, whose launching and capturing clocks share only the first 134 ps of the tree, so OCV on the rest costs about 60 ps (runs F4 and F5). Aiming the tree's setup repair at its +40 ps margin took 2,479 s and gained nothing. The free-entry change of commit 7df793f removed those paths; on F6 the worst endpoints are the release register, whose load follows the output queues' credits through the egress grant in the same cycle (-31.2 ps after placement, -166.7 ps after F6's tree).
-- Clock insertion (532 ps at SS in F4, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repair buys back with about 10,000 buffers. The tree stage's early-leaf delay now picks the buffer size that lands nearest the mean; F6's tree put the port registers' leaf gates up to 140 ps after the mean, and the trim of commit ccc9c8b, tried on F6's placement, brought the latest register from 598.6 to 506.2 ps. No global route has run with it. The own insertion check read 389.2 ps on F2's tree where one-corner sessions read 543.5 ps, which is not explained.
+- Setup at every stage. F7 misses every stage margin (placement -5.7 ps, clock tree -44.6 ps, global route -73.4 ps). With the hold buffer's free-entry and release paths gone, its worst endpoints are the lanes' output queue counters, launched from another lane's pipeline valid through the issue and evening-out logic that spans the four lanes. Global route's setup repair reached -62.8 ps, and incremental routing of the changed nets then cost 16 ps. On the routed block the ECO's 151 LVT swaps took setup from -78.1 to -48.7 ps on the flow's extraction, which shows that the earlier repairs left RVT cells on the worst paths.
+- Clock insertion (499.8 ps at the latest register and 441.7 ps mean at SS on F7's global route, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repairs buy back with about 5,700 buffers. The own insertion check used to read lower than timing sessions because it read the constraints without the built-tree flag; it now sets it (commit 38e4d64).
+- Global routing of F7 needed 27 extra passes against overflow (F5: 9), around the directory buffer's data in the drain block's channel, where the stacked SRAMs' gap moved the directory pairs. Its global route sessions took 2,436 and 2,642 s.
 - Port-register skew 105.4 ps at SS against 55.6 ps, with 300 of 1,369 port registers over, and clock slew 135.5 ps at TT on 61 pins against 60 ps (F4's route, sign-off clocks group).
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). On F4's route the swaps took setup from -54.6 to -44.4 ps, where a repair free to resize cells reached -1.1 ps. Hold and slew must therefore be met before detailed routing.
-- DRC and the whole sign-off have not run on a clean route since F1. LVS passes on F5's final database once the ECO's swaps are applied in their own session (the first ECO had lost 858 nets' wires and the router's patches). Slew misses 320 ps on 411 pins in F4's route, mostly the scan enable's nets; global route now repairs slews to 20% under the limit.
-- The `rtl` check failed on every netlist up to F4 because synthesis recoded state machines, removed constant registers and merged equal ones. Synthesis now keeps state encodings and the RTL holds no such registers; on the synthesized netlist of commit 62bce7d the check proves every register and macro input. It has not run on a routed database of that RTL.
-- Clock tree nets still run on M2 and M3 (297 um in F4, 857 um in F1), below the plan's M4 to M7.
+- Slew misses 320 ps on 71 pins at SS in F7, left by the hold session's new global route, which now repairs slews (commit 9ec80da). Hold misses by up to 12.5 ps at FF on F7's final database. DRC, LVS and the sign-off clocks group have not run on F7; LVS passed on F5's final database.
+- Clock tree nets still run on M2 and M3 at the leaf pins (248 um in F7's final database), below the plan's M4 to M7.
 - No single `make signoff` has run end to end.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.

@@ -499,6 +499,14 @@ extraction of the first. Applied so to F5's route database, the same 295
 swaps kept every wire and read -63.3 ps, as the first session did. The
 floorplan check on a routed database also fails any such net.
 
+On F7's routed database the ECO chose 151 swaps in 135 s and took setup
+from -78.1 to -48.7 ps (TNS from -2,275 to -720 ps); sign-off then read
+-47.9 ps on the final database. The gain is large because the routed
+block's worst paths still held RVT cells after every earlier repair, which
+points at those repairs rather than at the ECO. Hold cannot be repaired
+here by swaps: the paths that missed at FF in F5 and F7 hold RVT cells
+already, and no slower threshold is allowed.
+
 
 When make starts, it computes the SHA-256 of every committed input (RTL,
 ``design.json``, ``flow/config.mk``, ``flow/*.tcl`` and

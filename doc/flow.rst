@@ -504,8 +504,9 @@ from -78.1 to -48.7 ps (TNS from -2,275 to -720 ps); sign-off then read
 -47.9 ps on the final database. The gain is large because the routed
 block's worst paths still held RVT cells after every earlier repair, which
 points at those repairs rather than at the ECO. Hold cannot be repaired
-here by swaps: the paths that missed at FF in F5 and F7 hold RVT cells
-already, and no slower threshold is allowed.
+here by swaps: the SRAM input paths that missed at FF in F5 were RVT
+cells already, and no slower threshold is allowed. F7's hold misses were
+not read for this.
 
 
 When make starts, it computes the SHA-256 of every committed input (RTL,

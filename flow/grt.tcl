@@ -34,6 +34,13 @@ global_route -start_incremental
 timed repair_design repair_design -slew_margin 20
 timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 10
 
+# F7's repair left RVT cells on its worst paths, and the ECO's swaps of those cells to their LVT
+# twins gained 30 ps on the routed block. The same swaps are made here on every endpoint within
+# 10 ps of failing, where their pin capacitance can still be routed for.
+timed repair_timing_vt_swap repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp
+
 # F5's repair read -55.9 ps when it ended and the stage -79.7 ps after legalization and rerouting,
 # so the worst paths are reported at each step to find where slack is lost.
 set report $flow/grt/timing_steps.rpt

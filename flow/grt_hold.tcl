@@ -22,6 +22,8 @@ estimate_parasitics -global_routing
 # profiler SRAM data inputs that had met the 10 ps margin here, and their short paths are RVT
 # cells already, so no threshold swap can mend them after routing. The SRAMs' clock pins carry
 # 20 ps more hold uncertainty than the constraints for this repair alone.
+# F7's extraction took up to 23 ps off hold paths that met a 10 ps margin here (a transfer-path
+# scan input and the event counters), so the margin is 20 ps.
 set sram_clocks [get_pins *u_macro/clk]
 if {[llength $sram_clocks] != 20} {
     error "[llength $sram_clocks] SRAM clock pins found, not 20"
@@ -37,7 +39,7 @@ set start [clock seconds]
 repair_design -slew_margin 20
 puts "runtime: repair_design [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
 puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt

@@ -8,6 +8,9 @@
 # mean of the clock's gated registers, and the early leaves that this leaves behind get delay
 # buffers in the next step. Cutting whole chains to their registers' mean left leaf gates of
 # the port registers below branching chains up to 115 ps after the mean (run F6's tree).
+# A buffer is cut once the excess is half its delay, so that the registers land nearest the
+# mean: cutting only at the full delay left F7's mesh port registers below a 44 ps buffer at
+# 497 ps, 60 ps after the lane registers that they feed, and their paths were the worst ones.
 # Arrivals are late ones at the slow corner.
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -135,7 +138,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         }
         set excess [expr {[late_arrival $pins] - $target}]
         set delay [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
-        if {$excess >= $delay} {
+        if {$excess >= 0.5 * $delay} {
             lappend cut $buffer
         }
     }

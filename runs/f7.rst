@@ -152,14 +152,41 @@ The final stage took 629 s, and ``make final`` with the ECO's two sessions and t
      - not run
      - every register, macro input and output proven; only the pending row fails
 
-The rtl check passes on a routed database for the first time, so the pending row ``hmt:rtl:*`` is removed. No SRAM input misses hold any more: the extra 20 ps at the SRAM clock pins in the hold repair worked. The hold misses moved to paths that met hold at global route by less than the difference between global-route estimates and extraction, a scan input of the transfer path (``drain_in_credit`` to ``write_data[233]``) and the event counters of the register block. The slews are those that the hold session's own global route left (see above). The clocks, lvs, drc and routing groups and the views were not run on F7.
+The rtl check passes on a routed database for the first time, so the pending row ``hmt:rtl:*`` is removed. No SRAM input misses hold any more: the extra 20 ps at the SRAM clock pins in the hold repair worked. The hold misses moved to paths that met hold at global route by less than the difference between global-route estimates and extraction, a scan input of the transfer path (``drain_in_credit`` to ``write_data[233]``) and the event counters of the register block. The slews are those that the hold session's own global route left (see above). The clocks, lvs, drc and routing groups and the views were run later (below).
 
 The floorplan check on the final database passes every item except the clock layers: 386 clock wires on M2 (67.3 um) and 1,411 on M3 (180.8 um), with 1,009 and 174 patches, all short pieces at leaf pins. The SRAM keep-outs pass (no cell within 2 um of a macro), so the pending row ``floorplan_keepout`` is removed. The own insertion check on the final database reads the same 499.8 ps latest and 441.7 ps mean at SS on placement parasitics.
+
+Whole sign-off run on the final database
+----------------------------------------
+
+A whole run (``signoff run signoff/hmt.toml -j 6``, from the checkout of cb93c02, 4,062 s) then covered the groups that had not run::
+
+   PASS  lvs          7 of 7 items passed, 688 s
+   FAIL  routing      6 of 7 items passed, 2708 s
+         fail pending/*: nothing fails under the pending row hmt:routing:*: remove the row
+   FAIL  drc          3 of 4 items passed, 3862 s
+         fail pending/*: nothing fails under the pending row hmt:drc:*: remove the row
+         note: the deck ran on 94 of the die's 468 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4039 s
+   OPEN  clocks       11 of 16 items passed, 4059 s
+         fail port_skew/func/SS/clk: 0.091515 ns (at most 0.05555), u_xfer.drain_out_data[69]$_DFF_P_/CLK at 0.4728, mean 0.3813; 260 of 1370 port registers over
+         fail slew/func/TT: 169.02 ps (at most 60), u_xfer.drain_enable[0]$_SDFF_PP0_/CLK; 86 of 15038 pins over
+   FAIL  record       18 of 25 items passed, 0 s
+   SIGNOFF FAIL hmt (not signed off): 22 passed; failed: rtl, routing, drc, record; open: slack, clocks, electrical
+
+Routing and DRC pass on F7's final database: no open, no short, and no marker of a judged rule on the 94 windows that the deck ran on. The pending rows ``hmt:routing:*`` and ``hmt:drc:*`` are removed. Port-register skew is 91.5 ps at SS, 80.1 ps at TT and 72.5 ps at FF against 55.6 ps (F4: 105.4, 74.5 and 62.6 ps), and clock slew 169.0 ps at TT on 86 pins against 60 ps (F4: 135.5 ps on 61). The record check compared the run with ``runs/signoff.csv``, which still held F1's figures, and that file now holds F7's. Bench 16 of 16, coverage, mutants (93 the only survivor), gatesim 24 of 24, equiv, structure, crossings, power (109.4 mW), IR drop, grid, macros and placement pass.
+
+Own checks on the final database: the scan shift simulation passes on all 16 chains (15,038 flops, ``make scan-sim``), and the hand-off views built from it (``make views``) pass their own check at both corners (every port on its edge and layer, the six interface arcs within 5 ps of the block). Idle power: see below.
+
+Clock skew on the worst paths
+-----------------------------
+
+Every one of F7's 46 failing setup endpoints after the ECO captures on a register that the tree reaches early (334 to 363 ps at SS, early arrival) and launches from one reached at or after the mean (407 to 497 ps). The worst path launches from lane 3's mesh port register at 496.7 ps, below nine delay buffers that the chain trim had left: the last of them delayed 42.5 ps while its registers stood 41 ps past the target, and the trim cut a buffer only when the excess reached its whole delay. It captures on lane 3's ``queue_read[0]`` at 348.6 ps, where placement estimates had put it at 374 ps. The trim now cuts a buffer once the excess reaches half its delay (commit 3e73f32). The RC table was fitted again to F7's extraction (``RC and correlation`` record).
 
 Next
 ----
 
-- The lanes' output queue counters: the issue and evening-out logic spans the four lanes in one cycle (from one lane's pipeline valid to another lane's queue read). Compute the cross-lane comparison from registered counts a cycle ahead, with F7's report as the reason.
-- Find why the setup repairs leave RVT cells on the worst paths that the ECO's swaps then gain 30 ps on, and swap them at global route.
+- The lanes' output queue counters: the issue and evening-out logic spans the four lanes in one cycle (from one lane's pipeline valid to another lane's queue read). The skew above is the larger part of these paths' miss, so the clock is mended first.
+- The setup repair at global route works on the worst fifth of its failing endpoints and left RVT cells on paths that failed only after extraction. Global route now swaps cells to their LVT twins on every endpoint within 10 ps of failing (commit 8b79d99).
 - Repair slews on the hold session's own global route (commit 9ec80da) and look at the directory data wires through the drain block's channel, which cost global routing 27 extra passes.
-- Hold at FF on the transfer path's scan inputs and the event counters, 12.5 ps short after extraction.
+- Hold at FF on the transfer path's scan inputs and the event counters, 12.5 ps short after extraction: the hold repair at global route now keeps a 20 ps margin (commit 8b79d99).

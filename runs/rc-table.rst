@@ -8,3 +8,10 @@ RC table and correlation
   fitted table  paths 2000, mean absolute error 1.60% (bias +1.03%), within 10%: 100.0% of paths, worst 8.8%
 
 Both meet the specification's bounds (5% mean, 10% on 95% of paths). The fitted table was fitted and judged on the same run, so the next run is the first on which it is judged on data it was not fitted to. The check fails on estimates raised by 10% (``make rc-selftest``). The technology set-up now adds the fitted table to the platform's estimates.
+
+Refit on F7
+-----------
+
+``make rc-fit RC_RUN=F7`` fitted the table again to F7's final extraction, over 18,702 nets of 10 um or more: mean and 95th-percentile error 10.8% and 32.5% in C, 0.1% and 0.2% in R. The per-layer figures moved by at most 9% (M2 C 0.185 to 0.171 fF/um, M5 C 0.169 to 0.184 fF/um), and the signal average R fell from 21.9 to 20.7 ohm/um. The clock average stays at 23.5 ohm/um, because the leaf gates' own output nets run on M2 and M3 (9.0 mm and 21.7 mm of F7's 67.8 mm of clock wire) while the tree above them runs on M4 to M7. F8 is the first run that uses this table, so its correlation is judged on data that the table was not fitted to.
+
+On F7 the placement estimate put lane 3's ``queue_read[0]`` clock pin at 374 ps (early arrival at SS), and extraction at 348 ps. The mesh port register that launches into it read 497 ps in both. The 26 ps on the lane's root-gated branch is the largest difference between estimate and extraction that F7's worst paths show on the clock.

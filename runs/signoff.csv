@@ -1,24 +1,24 @@
 name,figure,value
-hmt,bench_commit_wait_cycles,96
-hmt,bench_cycles,4286
+hmt,bench_commit_wait_cycles,74
+hmt,bench_cycles,4241
 hmt,bench_decision_latency_cycles,5
 hmt,bench_drain_cycles_per_page,128
-hmt,bench_idle_end_ns,4356
-hmt,bench_idle_start_ns,3912
+hmt,bench_idle_end_ns,4306
+hmt,bench_idle_start_ns,3862
 hmt,bench_lookups_per_kcycle,4000
-hmt,bench_sample_drop_permille,18
+hmt,bench_sample_drop_permille,20
 hmt,bench_steady_end_ns,3059
 hmt,bench_steady_start_ns,837
-hmt,cell_area_um2,12187.5
+hmt,cell_area_um2,13345
 hmt,core_area_um2,43677
-hmt,die_area_um2,44603.1
+hmt,die_area_um2,44603
 hmt,excepted_endpoints,664
 hmt,exceptions,14
-hmt,hold_slack_ns,-0.169583
+hmt,hold_slack_ns,-0.012497
 hmt,max_delays_ns,2.111
 hmt,period_ns,1.111
-hmt,power_mw,104.598
-hmt,setup_slack_ns,-0.332286
-hmt,synth_cells,71445
-hmt,timed_endpoints,64842
-hmt,wire_length_um,980768
+hmt,power_mw,109.36
+hmt,setup_slack_ns,-0.047877
+hmt,synth_cells,70027
+hmt,timed_endpoints,68916
+hmt,wire_length_um,9.7347e+05

@@ -175,9 +175,10 @@ puts "clock balance: $removed delay buffers removed"
 # between their driver and their loads, one round at a time. A leaf net here drives only
 # register and clock gate clock pins, so a delay ahead of a leaf gate also moves its enable's
 # required time later. Leaf gates' own nets are left as they are.
-# The tree builder hangs dummy loads (inverters with no output net) on some leaf nets. Such a
-# net still counts as a leaf: in F8's tree the mesh output header gates sat on one and reached
-# their registers at 280 ps against a mean of 428 ps.
+# The tree builder hangs dummy loads (inverters with no output net) on some leaf nets, and the
+# SRAM clock pins are joined to the nearest leaf net. Such a net still counts as a leaf: in F8's
+# trees the mesh output header gates sat on one and reached their registers at 280 to 309 ps
+# against a mean of 428 ps.
 # A BUFx4 on a leaf load adds about 50 ps at SS, so a leaf 20 ps early ended 30 ps late (run
 # F5's worst path). Each new buffer is therefore tried in three sizes and keeps the one that
 # lands nearest the mean, and it is taken out again where none beats the leaf's own arrival.
@@ -208,7 +209,7 @@ for {set round 1} {$round <= 5} {incr round} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             } elseif {![string match SDFH* $master] && ![string match ICG* $master] \
-                && ![is_dummy_load [$iterm getInst]]} {
+                && ![string match fakeram* $master] && ![is_dummy_load [$iterm getInst]]} {
                 set leaf 0
             }
         }

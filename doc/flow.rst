@@ -291,6 +291,12 @@ capacitance error is 10.6% per net on average and 32.2% at the 95th
 percentile, because coupling varies from net to net and a per-layer figure
 cannot follow it.
 
+The committed table is fitted to F7 (``make rc-fit RC_RUN=F7``), over 18,702
+nets with 10.8% and 32.5% capacitance error. It moved no layer's resistance
+by 1% and the capacitances by up to 9%. The clock average stays at
+23.5 ohm/um, because the leaf gates' output nets run on M2 and M3 (30.8 mm
+of F7's 67.8 mm of clock wire), while the tree above them runs on M4 to M7.
+
 Correlation
 -----------
 
@@ -323,9 +329,9 @@ raised by 10%.
      - 100.0%
      - 8.8%
 
-Both meet the bounds. The fitted table was fitted and judged on the same run,
-so its figures on a run that it was not fitted to are not measured yet. No
-closing run has been made, and the correlation on it is not measured yet.
+Both meet the bounds. The table fitted to F1 was judged on the same run.
+The table fitted to F7 is first judged on F8, which has not been routed, so
+its figures on a run that it was not fitted to are not measured yet.
 
 Stage margins
 =============
@@ -417,17 +423,18 @@ Stages and make targets
      - ``flow/cts.tcl``, ``flow/clock_gates.tcl``,
        ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
-     - clock gates split and placed, tree, delay chains trimmed and early
-       leaves delayed, SRAM clock pins, chains by clock leaf
+     - clock gates split and placed, tree, SRAM clock pins joined, delay
+       chains trimmed and early leaves delayed, chains by clock leaf
        (``hmt_cts_tree.odb``); setup repair at SS in a session with the slow
        corner alone (``hmt_cts_setup.odb``); hold repair at SS and FF
    * - ``grt``
      - ``flow/grt.tcl``, ``flow/grt_hold.tcl``
      - global route and setup repair at SS with incremental routing, the slow
-       corner alone (``hmt_grt_setup.odb``), with the worst paths reported
+       corner alone, then LVT swaps on every endpoint within 10 ps of
+       failing (``hmt_grt_setup.odb``), with the worst paths reported
        after the repair and after legalization (``timing_steps.rpt``);
-       global route again and hold repair at SS and FF, with 20 ps more hold
-       uncertainty at the SRAM clock pins
+       global route again, slew repair, and hold repair at SS and FF to a
+       20 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -147,11 +147,12 @@ delay chains trimmed, the latest register was at 532.1 ps and the mean at
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
 names. The neighbours' registers must be clocked at that arrival, or the
-difference comes out of the external delay. The sign-off bar holds the port
-registers of one interface within 55.6 ps of their mean, and the plan aims
-at 30 ps. F1 reached 93.6 ps at SS,
-with 739 of 1,356 port registers outside it, so the top must allow for that
-spread until the port registers are balanced.
+difference comes out of the external delay. The sign-off bar holds every port
+register of ``clk`` within 55.6 ps of their common mean, and the plan aims
+at 30 ps. F7's final database reached 91.5 ps at SS around a mean of
+381.3 ps (extracted), with 260 of 1,370 port registers outside it, the
+latest being the transfer path's ``drain_out_data`` registers, so the top
+must allow for that spread until the port registers are balanced.
 
 Ports
 =====
@@ -377,11 +378,11 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written from F5's final database, which is not signed
-off and whose RTL is older than the committed one. On them the view check
-passes at SS and FF: every signal pin of the LEF on its edge and layer, the
-supply shapes on M9, and one input and one output arc of each interface
-within 1.5 ps of the block's own timing at that corner.
+The latest views were written from F7's final database, which is not signed
+off. On them the view check passes at SS and FF: every signal pin of the
+LEF on its edge and layer, the supply shapes on M9, and one input and one
+output arc of each interface within 0.5 ps of the block's own timing at
+that corner (F5's views: within 1.5 ps).
 
 Open items
 ==========
@@ -392,7 +393,9 @@ latest routed run, F7, reads in sign-off on its final database: setup
 endpoints), 71 pins over the slew limit at SS, and the rtl check proves
 every register and output, so that row is closed. Its router left no
 marker, and the floorplan check passes every item but the clock layers.
-Its clocks, lvs and drc groups have not run.
+A whole sign-off run on it passes routing, DRC (on the deck's 94 windows)
+and LVS, so those rows are closed too, and reads port-register skew
+91.5 ps at SS and clock slew 169.0 ps at TT on 86 pins.
 
 .. list-table::
    :header-rows: 1
@@ -408,20 +411,11 @@ Its clocks, lvs and drc groups have not run.
      - port-register spread 93.6 ps at SS against 55.6 ps, clock slew
        154.6 ps at TT against 60 ps on 663 pins. On F4's route: 105.4 ps at
        SS with 300 of 1,369 port registers over, 74.5 ps at TT, 62.6 ps at
-       FF, and clock slew 135.5 ps at TT on 61 pins
+       FF, and clock slew 135.5 ps at TT on 61 pins. On F7's final database:
+       91.5 ps at SS with 260 of 1,370 over, 80.1 ps at TT, 72.5 ps at FF,
+       clock slew 169.0 ps at TT on 86 pins
    * - electrical
      - slew 371 ps against 320 ps on 269 pins at SS
-   * - routing
-     - 228 ``drain_in`` nets open at the east pins, where the final stage cut
-       pins of an older floorplan shorter than the router's access point,
-       and 74 rule markers on M3 and M4. F5's final database, with the ECO's
-       swaps applied in their own session, has no open and 4 M4 spacing
-       markers at the stacked SRAM pairs, which the floorplan now spaces
-       apart; lvs passes there
-   * - drc
-     - 36 M4.W.5 markers at the same east pins (x 258.1), on the 94 of 468
-       windows that the deck sampled. F5's final database, as above: 1 V1
-       corner spacing marker (V1.S.2) on the same windows
    * - insertion_clk
      - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F7's
        final database: 499.8 ps latest, 441.7 ps mean at SS, read by the

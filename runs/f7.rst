@@ -176,7 +176,7 @@ A whole run (``signoff run signoff/hmt.toml -j 6``, from the checkout of cb93c02
 
 Routing and DRC pass on F7's final database: no open, no short, and no marker of a judged rule on the 94 windows that the deck ran on. The pending rows ``hmt:routing:*`` and ``hmt:drc:*`` are removed. Port-register skew is 91.5 ps at SS, 80.1 ps at TT and 72.5 ps at FF against 55.6 ps (F4: 105.4, 74.5 and 62.6 ps), and clock slew 169.0 ps at TT on 86 pins against 60 ps (F4: 135.5 ps on 61). The record check compared the run with ``runs/signoff.csv``, which still held F1's figures, and that file now holds F7's. Bench 16 of 16, coverage, mutants (93 the only survivor), gatesim 24 of 24, equiv, structure, crossings, power (109.4 mW), IR drop, grid, macros and placement pass.
 
-Own checks on the final database: the scan shift simulation passes on all 16 chains (15,038 flops, ``make scan-sim``), and the hand-off views built from it (``make views``) pass their own check at both corners (every port on its edge and layer, the six interface arcs within 5 ps of the block). Idle power: see below.
+Own checks on the final database: the scan shift simulation passes on all 16 chains (15,038 flops, ``make scan-sim``), and the hand-off views built from it (``make views``) pass their own check at both corners (every port on its edge and layer, the six interface arcs within 5 ps of the block). The idle power check on the final netlist (``make own-power``, gate-level activity of the bench's idle window and of its steady workload) reads 2.374 mW idle against 31.816 mW at full load for the standard cells at TT, 7.46% against the specification's 15%.
 
 Clock skew on the worst paths
 -----------------------------

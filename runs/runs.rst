@@ -394,7 +394,7 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - -685
      - -10.9 (SS), -12.5 (FF)
      - 
-     - not run
+     - 0 judged markers on 94 of 468 windows (whole sign-off run)
      - 
      - 
    * - B5

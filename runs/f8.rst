@@ -1,0 +1,61 @@
+=====================================================
+F8, the clock balance and the RC table from F7's data
+=====================================================
+
+F8 is a clean clone of commit 8b79d99 through placement, and of cdcea85 from the clock tree on, built stage by stage with ``make`` at 8 threads. The RTL is F7's. What changed against F7, each with F7's report as its reason (F7 record, Clock skew on the worst paths):
+
+- The RC table is fitted to F7's extraction (RC and correlation record), so F8 is the first run whose correlation is judged on data that the table was not fitted to.
+- The clock balance step cuts a delay buffer once its registers' excess over the target reaches half the buffer's delay, not the whole of it. F7's mesh port registers sat 60 ps after the lane registers that they feed, below a buffer that the old rule kept.
+- Leaf nets that carry one of the tree builder's dummy loads or an SRAM clock pin count as leaves, so early registers below them get delay buffers; the early-leaf step runs five rounds instead of three.
+- Global route swaps cells to their LVT twins on every endpoint within 10 ps of failing, after its setup repair, and its hold repair keeps 20 ps of margin instead of 10 ps. The hold session also repairs slews on its own route first (commit 9ec80da, after F7).
+
+Placement
+---------
+
+Placement took 751 s and ended at -21.9 ps, TNS -131 ps (F7: -5.7 ps, -47 ps), with the profiler's bypass fields and the mesh output headers worst. The new table changes each layer's resistance by less than 1% and its capacitance by up to 9% (M2 8% lower, M5 9% higher). It feeds the timing-driven placement, so the placement differs from F7's; which part of the 16 ps comes from the table's figures and which from the different placement was not separated.
+
+Clock tree: three trees on one placement
+----------------------------------------
+
+The first tree (commit 3e73f32, the trim rule alone) read -283.1 ps before repair, TNS -123.5 ns, and its setup repair took 1,524 s to reach -111.1 ps (F7: 598 s to -47.2 ps). Of the 300 worst endpoints before repair, 191 were mesh output header registers (``u_egress.g_port[*].hdr_register``) launched by the hold buffer's ``out_read``. Their clock took 280 ps against a mean of 428 ps::
+
+   clkbuf_leaf_10_clk/Y (BUFx8_ASAP7_75t_L)                    123.6   1357.0
+   u_egress.g_port[0].u_hdr_gate.u_cell_1/GCLK (ICGx8DC_ASAP7_75t_L)   32.1   1389.1
+   u_egress.g_port[0].hdr_register[22]$_DFF_P_/CLK                       1.7   1390.8
+
+The leaf net ``clknet_leaf_10_clk`` carried the header gates and one of the tree builder's dummy loads (``clkload13``, a ``CKINVDCx5p33`` with no output net), and the early-leaf step took only nets whose loads are all registers and clock gates, so it never put a delay ahead of them. That tree was stopped, and dummy loads now count as leaf loads. A trial of that rule on the same placement (4 threads, not kept) still left port 3's header gates at 309 ps, on the leaf net ``clknet_leaf_21_clk`` that a forwarding-table SRAM's clock pin had joined. SRAM clock pins now count as leaf loads too. The third tree, which the run kept, put 380 delay buffers on early leaves in five rounds (F7: 126 in three).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree, SS, placement parasitics
+     - F7
+     - F8 first tree
+     - F8 kept tree
+   * - delay buffers trimmed / put on early leaves
+     - 41 / 126
+     - 86 / 150
+     - 86 / 380
+   * - WNS before repair
+     - -253.4 ps
+     - -283.1 ps
+     - -277.6 ps
+   * - TNS before repair
+     - 
+     - -123.5 ns
+     - -90.1 ns
+   * - hold WNS before repair
+     - 
+     - -155.0 ps
+     - -80.6 ps
+   * - setup repair
+     - 598 s, to -47.2 ps
+     - 1,524 s, to -111.1 ps
+     - 734 s, to -10.6 ps
+   * - WNS, TNS after setup repair and legalization
+     - -47.8 ps
+     - -111.1 ps, -31.4 ns
+     - -20.8 ps, -79 ps
+
+The worst endpoints before repair are still clock gate enables (the profiler's write-back queue gates and the hold buffer's entry gates), whose clocks arrive about 100 ps before their registers' by design. After the repair the worst endpoint is again lane 3's ``queue_read[1]``, the lanes' output queue logic that spans the four lanes.
+

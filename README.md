@@ -4,11 +4,11 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt routed and filled: the 20 SRAM macros and the pins (run F7)](runs/f7_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and run F8 carries the clock balance fixes that follow from that to global route. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -22,19 +22,21 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
 | instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
-| routing, DRC and LVS | clean | no router marker after 6 passes, 6,846 s at 14 threads; sign-off routing, DRC and LVS not run on it | F7 |
+| routing, DRC and LVS | clean | no router marker after 6 passes (6,846 s at 14 threads); sign-off routing no open, short or rule violation, DRC no judged marker on the 94 of 468 windows that the deck ran on, LVS passes, final database | F7 |
 | routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
+| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F7 |
+| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, views of the final database | F7 |
 | slew at SS | at most 320 ps | 71 pins over, worst 474 ps (sign-off) | F7 |
-| standard-cell and macro power, workload at TT | | 104.6 mW | F1 |
+| standard-cell and macro power, workload at TT | | 109.4 mW, 84.2 mW of it in the SRAMs (Liberty figures, an estimate) | F7 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
 | SLVT share | at most 28% | 0% (SLVT barred by the cell lists), global route database | F7 |
 | flops behind a clock gate | at least 90% | 97.61%, global route database | F7 |
-| idle power against full load | at most 15% | 8.52% at TT, final database; not measured on the changed RTL | F1 |
-| static IR drop per rail | 2% | 0.93% on VDD, 0.79% on VSS (ideal sources on the M9 pins) | F1 |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 105.4 ps at SS, 300 of 1,369 port registers over | F4 |
-| clock slew at register clock pins, TT | at most 60 ps | 135.5 ps worst, 61 pins over (sign-off, routed) | F4 |
+| idle power against full load | at most 15% | 7.46% at TT (2.374 mW idle, 31.816 mW full load, standard cells), final netlist | F7 |
+| static IR drop per rail | 2% | 0.81% on VDD, 0.78% on VSS (ideal sources on the M9 pins) | F7 |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 91.5 ps at SS, 260 of 1,370 port registers over; 80.1 ps at TT, 72.5 ps at FF | F7 |
+| clock slew at register clock pins, TT | at most 60 ps | 169.0 ps worst, 86 pins over (sign-off, final database) | F7 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 499.8 ps at the latest register, 441.7 ps mean (own insertion check on the global route database, placement parasitics) | F7 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 

@@ -397,6 +397,26 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 judged markers on 94 of 468 windows (whole sign-off run)
      - 
      - 
+   * - F8 place
+     - RC table fitted to F7 (8b79d99); RTL of F7
+     - detailed placement
+     - -21.9
+     - -131
+     - not judged
+     - 
+     - 
+     - 
+     - 
+   * - F8 cts
+     - chain trim at half a buffer's delay, leaf nets with dummy loads and SRAM clock pins delayed (cdcea85)
+     - clock tree with setup and hold repair
+     - -20.8 (after setup repair)
+     - -79
+     - 
+     - 
+     - 
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -426,5 +446,6 @@ Records
 - `F5, every stage at its margin, and the ECO on F4's route <f5.rst>`__
 - `F6, the hold buffer's free-entry change, stopped after the clock tree <f6.rst>`__
 - `F7, the hold buffer's release places, routed <f7.rst>`__
+- `F8, the clock balance and the RC table from F7's data <f8.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -68,6 +68,21 @@ proc is_dummy_load {inst} {
     return 1
 }
 
+# Worst slew at the input pins on a net, late at the slow corner
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 proc late_arrival {pins} {
     set arrivals {}
     foreach iterm $pins {
@@ -170,6 +185,40 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "clock balance: $removed delay buffers removed"
 
+# LEAF SLEW
+# The clock slew bar is 60 ps at TT, about 75 ps at SS on these estimates. The tree builder left
+# leaf buffers driving up to 23 registers at 138 ps (F8), so each tree buffer whose loads see more
+# than the limit is upsized until they do, or to the root buffer's size. Its loads then arrive
+# earlier, which the next step evens out.
+set slew_limit 75.0
+set upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set size [lsearch -exact $upsizes [[$driver getMaster] getName]]
+    if {$size < 0} {
+        continue
+    }
+    while {$size < [llength $upsizes] - 1 && [load_slew $net] > $slew_limit} {
+        incr size
+        $driver swapMaster [[ord::get_db] findMaster [lindex $upsizes $size]]
+        incr upsized
+    }
+}
+puts "clock balance: $upsized upsizing steps on tree buffers for slew"
+estimate_parasitics -placement
+
 # EARLY LEAVES
 # Leaf nets of the tree whose registers still arrive well before the mean get a delay buffer
 # between their driver and their loads, one round at a time. A leaf net here drives only
@@ -194,6 +243,7 @@ foreach inst [$block getInsts] {
     }
 }
 set delays_added 0
+set over_limit 0
 set refused {}
 for {set round 1} {$round <= 5} {incr round} {
     set target [mean_arrival $all_registers]
@@ -256,15 +306,33 @@ for {set round 1} {$round <= 5} {incr round} {
     set kept 0
     foreach entry $added {
         lassign $entry buffer net pins early
+        # A weak buffer delays most, but on a leaf with SRAM clock pins or several gates F8's
+        # BUFx4 choices gave up to 249 ps of slew. Sizes over the slew limit are passed over,
+        # and where every size is over it the one with the least slew is kept if it helps.
         set best_master ""
         set best_error $early
+        set fallback_master ""
+        set fallback_slew 0.0
+        set output [[$buffer findITerm Y] getNet]
         foreach master_name $delay_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master_name]
             set deviation [expr {abs([mean_arrival $pins] - $target)}]
+            set slew [load_slew $output]
+            if {$slew > $slew_limit} {
+                if {$deviation < $early && ($fallback_master eq "" || $slew < $fallback_slew)} {
+                    set fallback_master $master_name
+                    set fallback_slew $slew
+                }
+                continue
+            }
             if {$deviation < $best_error} {
                 set best_master $master_name
                 set best_error $deviation
             }
+        }
+        if {$best_master eq "" && $fallback_master ne ""} {
+            set best_master $fallback_master
+            incr over_limit
         }
         if {$best_master eq ""} {
             set output [[$buffer findITerm Y] getNet]
@@ -285,6 +353,6 @@ for {set round 1} {$round <= 5} {incr round} {
     incr delays_added $kept
     estimate_parasitics -placement
 }
-puts "clock balance: $delays_added delay buffers on early leaves, [llength $refused] leaves left as they were"
+puts "clock balance: $delays_added delay buffers on early leaves, $over_limit of them over the slew limit, [llength $refused] leaves left as they were"
 detailed_placement
 estimate_parasitics -placement

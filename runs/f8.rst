@@ -59,3 +59,5 @@ The leaf net ``clknet_leaf_10_clk`` carried the header gates and one of the tree
 
 The worst endpoints before repair are still clock gate enables (the profiler's write-back queue gates and the hold buffer's entry gates), whose clocks arrive about 100 ps before their registers' by design. After the repair the worst endpoint is again lane 3's ``queue_read[1]``, the lanes' output queue logic that spans the four lanes.
 
+The hold repair at the tree then inserted 11,023 buffers in 764 s (F7: 4,893 in 890 s) and ended at hold +5.9 ps against its 15 ps aim; setup stood at -17.7 ps, TNS -53 ps (F7: -44.6 ps, -781 ps). The stage took 3,548 s in its three sessions (tree 1,385 s, setup 1,024 s, hold 1,140 s). The likely cause of twice F7's hold buffers is the delays on early leaves, which move some capture clocks later than their launching registers'; the hold paths before repair were not read.
+

@@ -390,8 +390,10 @@ cannot bring in (Trumpeter-HMT runs, F5). F7 removed the hold buffer's
 structural paths and came within 6 ps of the placement margin, yet missed the tree's
 margin by 85 ps and global route's by 79 ps. In F7 the global route's setup
 repair reached -62.8 ps and the incremental routing of the changed nets then
-cost 16 ps, through a few nets that it made long and slow. The margins of a
-run that closes the block are not measured yet.
+cost 16 ps, through a few nets that it made long and slow. F8 and F9, with
+the clock balance fixes that followed from F7's worst paths, came to -17.7
+and -23.8 ps after the tree's repairs (Trumpeter-HMT runs, F8 and F9). The
+margins of a run that closes the block are not measured yet.
 
 Stages and make targets
 =======================

@@ -61,3 +61,27 @@ The worst endpoints before repair are still clock gate enables (the profiler's w
 
 The hold repair at the tree then inserted 11,023 buffers in 764 s (F7: 4,893 in 890 s) and ended at hold +5.9 ps against its 15 ps aim; setup stood at -17.7 ps, TNS -53 ps (F7: -44.6 ps, -781 ps). The stage took 3,548 s in its three sessions (tree 1,385 s, setup 1,024 s, hold 1,140 s). The likely cause of twice F7's hold buffers is the delays on early leaves, which move some capture clocks later than their launching registers'; the hold paths before repair were not read.
 
+Clock slew on the kept tree
+---------------------------
+
+A read of the kept tree's clock pins at SS on placement parasitics (``hmt_cts.odb``, every register, clock gate and SRAM clock pin) found 459 of 16,748 pins over 60 ps and 211 over 80 ps::
+
+   249.4 u_egress.g_port[3].u_hdr_gate.u_cell_5 ICGx5 <- clock_delay_1_12 BUFx4 (8 pins)
+   187.3 u_ftable.g_bank[1].g_way[0].u_sram.u_macro fakeram7_128x64 <- clock_delay_1_12 BUFx4 (8 pins)
+   238.0 u_xfer.drain_in_credit SDFHx1 <- clkbuf_1_1_0_clk_regs BUFx12f (13 pins)
+   138.2 u_ingress.g_lane[1].u_lane.mesh_in_credit[0] SDFHx1 <- clkbuf_leaf_9_clk_regs BUFx8 (23 pins)
+   133.3 u_profiler.update_from_bank[0] SDFHx1 <- clock_delay_1_67 BUFx4 (22 pins)
+
+The early-leaf step chose each delay buffer's size by arrival alone, and a BUFx4 delays most, so it took BUFx4 on leaves with two SRAM clock pins and four gates. The tree builder's own leaf buffers also drive up to 23 registers at 138 ps, and a few registers hang on trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, whose net is about 400 um long). The sign-off bar is 60 ps at TT, and F7's final database had 86 pins over it. The clock balance step now upsizes every tree buffer whose loads see more than 75 ps at SS, up to BUFx16f, and passes over delay buffer sizes that exceed 75 ps, keeping the least slew where every size does (commit 166e456). Registers on the long trunk nets are not mended by this. F8 was left to run on to global route for its figures, and the new tree is run F9 on F8's placement.
+
+Global route on the kept tree
+-----------------------------
+
+F8 ran on to global route on the kept tree, beside F9, for the figures of the global-route changes. Global routing needed 16 extra passes (F7: 27), 11 min 35 s, and ended with no overflow at 34.10%. Setup read -213.5 ps before repair, the electrical repair took 336 s and the setup repair 1,291 s to -89.4 ps, where the new LVT swap pass (63 s) gained nothing, because the worst endpoints were the mesh output headers below the BUFx4 delay buffers with up to 249 ps of clock slew. Legalization kept -89.4 ps, and then the incremental routing of the changed nets took the stage to -190.7 ps, TNS -28.1 ns (F7 lost 16 ps there). The worst path shows why::
+
+   _083593_/Y (OR3x4_ASAP7_75t_L)      1   81.8 fF  215.9   89.9   1411.6
+   u_egress.g_port[3].hdr_register[51]$_DFF_P_/D     572.4  187.5   1599.0
+   slack (VIOLATED)                                                -190.7
+
+A net with one load came back from incremental routing with 82 fF and 572 ps of slew, a detour of some hundred microns. The hold session routes the placement again and repairs slews first; on its route 10,964 endpoints missed the hold repair's 20 ps margin, worst -61.2 ps, and its repair had not ended after 81 minutes when F8 was stopped for landing. F8 has no global route database.
+

@@ -417,6 +417,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F8 grt
+     - LVT swaps within 10 ps, hold margin 20 ps, slew repair in the hold session
+     - global route setup session; hold session stopped
+     - -190.7 (-89.4 before incremental routing)
+     - -28,051
+     - -61.2 before hold repair
+     - 0 (16 extra passes)
+     - 
+     - 
+     - 
+   * - F9 cts
+     - clock balance within 75 ps of clock slew (166e456), F8's placement
+     - clock tree with setup and hold repair
+     - -23.8
+     - -105
+     - +10.5
+     - 
+     - 
+     - 
+     - 
+   * - F9 grt
+     - as F8
+     - global route setup session
+     - -277.4 (-17.7 before incremental routing)
+     - -38,259
+     - 
+     - 0 (14 extra passes)
+     - 
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -447,5 +477,6 @@ Records
 - `F6, the hold buffer's free-entry change, stopped after the clock tree <f6.rst>`__
 - `F7, the hold buffer's release places, routed <f7.rst>`__
 - `F8, the clock balance and the RC table from F7's data <f8.rst>`__
+- `F9, the clock tree within slew <f9.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -1,0 +1,75 @@
+===============================
+F9, the clock tree within slew
+===============================
+
+F9 is commit 166e456 on F8's placement (same commit for every input of placement), built from the clock tree on with ``make grt`` at 8 threads beside F8's global route. Its clock balance step upsizes tree buffers whose loads see more than 75 ps of slew at SS and sizes each early-leaf delay buffer within that limit (F8 record, Clock slew on the kept tree).
+
+Clock tree
+----------
+
+The balance step made 29 upsizing steps on tree buffers and put 401 delay buffers on early leaves in five rounds, 20 of them over the slew limit at the least slew that any size gave. The same read of every register, clock gate and SRAM clock pin at SS on placement parasitics as in F8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins over the slew, SS, placement parasitics
+     - F8 kept tree
+     - F9 tree
+   * - over 60 ps
+     - 459 of 16,748
+     - 312 of 16,748
+   * - over 80 ps
+     - 211
+     - 48
+   * - worst
+     - 249.4 ps (a BUFx4 delay buffer on two SRAMs and four gates)
+     - 242.3 ps (``u_xfer.drain_in_credit`` on the trunk net of a root-gated tree)
+
+The remaining worst pins hang on the long trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, which the upsizing left at BUFx12f for a reason not yet found) or below delay buffers that no size brings within the limit (``clock_delay_1_28``, BUFx12f, 23 registers at 97 ps). Before repair the tree read -280.1 ps, TNS -91.0 ns, hold -80.4 ps (F8's kept tree: -277.6 ps, -90.1 ns, -80.6 ps).
+
+The setup repair (661 s) ended at -25.0 ps, TNS -120 ps after legalization, and the hold repair inserted 9,665 buffers in 615 s to hold +10.5 ps, leaving setup at -23.8 ps and TNS -105 ps (F8's kept tree: -17.7 ps, -53 ps, hold +5.9 ps with 11,023 buffers; F7: -44.6 ps, -781 ps). The stage took 3,319 s in its three sessions (tree 1,451 s, setup 868 s, hold 1,001 s), beside F8's global route.
+
+The own insertion check on the tree database reads 314.4 ps earliest, 439.6 ps mean and 502.0 ps latest on ``clk`` at SS (F7's global route database: 348.2, 441.7 and 499.8 ps), so the delays on early leaves did not narrow the spread at its ends. The early-leaf step evens out each leaf's mean, not its earliest register, and which registers lie at either end was not read.
+
+Global route
+------------
+
+Global routing needed 14 extra passes, 8 min 46 s, and ended with no overflow at 33.87%. Setup read -155.5 ps before repair (F8: -213.5 ps), 652 endpoints failing after the electrical repair (311 s). The setup repair took 1,176 s to -22.9 ps, and the LVT swap pass on every endpoint within 10 ps of failing took 60 s to -17.7 ps, on the lanes' output queue and credit registers (``u_ingress.g_lane[3].u_lane.credit_owed``). Legalization kept -17.7 ps (``timing_steps.rpt``). The incremental routing of the changed nets then took the stage to -277.4 ps, TNS -38.3 ns, as in F8::
+
+   place8479/Y (BUFx6f_ASAP7_75t_L)    1   45.0 fF   31.6   32.2   1562.0
+   u_egress.g_port[0].hdr_register[58]$_DFF_P_/D     404.1  135.0   1696.9
+   slack (VIOLATED)                                                -277.4
+
+A buffer that the repair placed to drive one register came back with 45 fF of wire. The setup session's database (``hmt_grt_setup.odb``, 3,228 s) is kept. The hold session routes the placement again and repairs slews before the hold repair, so the detours of the incremental routing do not reach its database; it was running when F9 was stopped for landing, and F9 has no global route database yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, setup session, SS
+     - F7
+     - F8
+     - F9
+   * - extra passes against overflow
+     - 27
+     - 16
+     - 14
+   * - before repair
+     - -167.0 ps
+     - -213.5 ps
+     - -155.5 ps
+   * - after setup repair and LVT swaps, legalized
+     - -62.8 ps
+     - -89.4 ps
+     - -17.7 ps
+   * - after incremental routing
+     - -78.8 ps
+     - -190.7 ps
+     - -277.4 ps
+
+Next
+----
+
+- Find why incremental routing now detours single-load nets by hundreds of microns (F7 lost 16 ps there, F8 and F9 over 100 ps), before the next setup session is judged; its figures after legalization are the repair's own.
+- F8's hold session found 10,964 endpoints under the 20 ps margin on its route, against about 1,069 under 10 ps in F7, and its repair ran past 81 minutes. The margin and the tree's hold repair (15 ps on placement parasitics) are to be set together so that the global-route repair is short.
+- Run F9's hold session, route, ECO, final database and the whole sign-off, and judge the RC table fitted to F7 on F9.
+- The trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, about 400 um) carry registers at up to 242 ps of clock slew, and the upsizing left their driver as it was.

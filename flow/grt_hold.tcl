@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 # cells already, so no threshold swap can mend them after routing. The SRAMs' clock pins carry
 # 20 ps more hold uncertainty than the constraints for this repair alone.
 # F7's extraction took up to 23 ps off hold paths that met a 10 ps margin here (a transfer-path
-# scan input and the event counters), so the margin is 20 ps.
+# scan input and the event counters). The margin is the tree's 15 ps, because a larger one here
+# reopens every short path that the tree repaired to 15 ps (F8: 10,964 endpoints under 20 ps, and
+# a repair stopped after 81 minutes).
 set sram_clocks [get_pins *u_macro/clk]
 if {[llength $sram_clocks] != 20} {
     error "[llength $sram_clocks] SRAM clock pins found, not 20"
@@ -39,12 +41,21 @@ set start [clock seconds]
 repair_design -slew_margin 20
 puts "runtime: repair_design [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
 puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose
 global_connect
+estimate_parasitics -global_routing
+report_wns > $flow/grt/timing_incremental.rpt
+report_worst_slack -min >> $flow/grt/timing_incremental.rpt
+
+# FINAL GLOBAL ROUTE
+# In F8 and F9 the incremental routing of repaired nets detoured single-load nets around
+# congestion that it cannot rip up (F9: -17.7 ps before it, -277.4 ps after, on a 45 fF net).
+# The block is routed again from scratch, so that detailed routing follows negotiated guides.
+global_route -congestion_report_file $flow/grt/congestion_final.rpt -congestion_iterations 100
 
 # TIMING AFTER REPAIR
 estimate_parasitics -global_routing

@@ -185,6 +185,13 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "clock balance: $removed delay buffers removed"
 
+# LONG TREE NETS
+# Upsizing cannot mend a tree net whose slew comes from its wire. In F9 the trunk nets of the
+# root-gated trees spanned up to 245 um over 12 to 16 leaf buffers, up to 242 ps at SS. At about
+# 24 ohm and 0.19 fF a micron, 80 um of wire adds about 30 ps of slew, so longer wires get buffers.
+repair_clock_nets -max_wire_length 80
+estimate_parasitics -placement
+
 # LEAF SLEW
 # The clock slew bar is 60 ps at TT, about 75 ps at SS on these estimates. The tree builder left
 # leaf buffers driving up to 23 registers at 138 ps (F8), so each tree buffer whose loads see more

@@ -426,7 +426,8 @@ Stages and make targets
        ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
      - clock gates split and placed, tree, SRAM clock pins joined, delay
-       chains trimmed and early leaves delayed, chains by clock leaf
+       chains trimmed, tree wires over 80 um buffered, tree buffers upsized
+       for slew and early leaves delayed, chains by clock leaf
        (``hmt_cts_tree.odb``); setup repair at SS in a session with the slow
        corner alone (``hmt_cts_setup.odb``); hold repair at SS and FF
    * - ``grt``
@@ -436,7 +437,8 @@ Stages and make targets
        failing (``hmt_grt_setup.odb``), with the worst paths reported
        after the repair and after legalization (``timing_steps.rpt``);
        global route again, slew repair, and hold repair at SS and FF to a
-       20 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins
+       15 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins,
+       then a fresh global route of the repaired block
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -9,9 +9,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 # F2's trial route left 26,871 of its 41,695 markers on M2 and 8,835 on M3, where cell pins
 # are reached, while M7 was 9% used. Less capacity on M2 and M3 moves wires up.
+# M5 to M7 keep 95% of their capacity. With 80% (F9), the north band's east-west header wires
+# between the lanes and the egress ports found no horizontal room and were detoured through the
+# middle of the die (u_egress.g_port[0].grant_hdr[71], 69 um apart, routed over 250 um, 52 fF).
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.05
 global_route -congestion_report_file $flow/grt/congestion.rpt -congestion_iterations 100 -verbose
 
 # TIMING ON GLOBAL ROUTES

@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.05
 global_route -congestion_report_file $flow/grt/congestion_hold.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 

@@ -60,6 +60,16 @@ as plain assignments, and every stage from placement on sets them again, so
 a stray variable cannot widen them. The floorplan check in CI holds the placed
 design to them.
 
+Global routing keeps half of M2's capacity, 65% of M3's, 80% of M4's and 95%
+of M5 to M7's. M2 and M3 are derated for pin access, since F2's trial route
+left most of its markers there. The upper layers were derated by 20% until
+F9, whose repaired netlist then read -256.6 ps on a fresh global route: the
+header wires between the lanes and the egress ports, which run east and west
+under the north edge, found no horizontal room there and were detoured
+through the middle of the die. With 95% kept, the same netlist read -29.7 ps
+and needed 6 extra passes against overflow instead of 14 (Trumpeter-HMT
+runs, F9).
+
 Dont-use list
 -------------
 

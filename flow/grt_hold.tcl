@@ -32,7 +32,17 @@ if {[llength $sram_clocks] != 20} {
     error "[llength $sram_clocks] SRAM clock pins found, not 20"
 }
 set_clock_uncertainty -hold 28 $sram_clocks
-global_route -start_incremental
+
+# The repairs run without incremental routing. In F9 the incremental router ran a whole routing
+# pass for each hold buffer, and the hold repair had not ended after 20 minutes. The block is
+# routed again from scratch after them.
+set report $flow/grt/timing_hold_steps.rpt
+set channel [open $report w]
+puts $channel "fresh route, before repair"
+puts $channel "hold endpoints under the margin: [llength [find_timing_paths -path_delay min -slack_max 15 -group_path_count 100000 -endpoint_path_count 1]]"
+close $channel
+report_wns >> $report
+report_worst_slack -min >> $report
 
 # In F7 the setup session's incremental routing after its repairs left slews up to 442 ps
 # against 320 ps, and this session's new global route up to 498 ps on lane 3's pass-buffer
@@ -45,17 +55,15 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
 puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow/grt/congestion_repair.rpt
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
-report_wns > $flow/grt/timing_incremental.rpt
-report_worst_slack -min >> $flow/grt/timing_incremental.rpt
+set channel [open $report a]
+puts $channel "repaired and legalized, before the final route"
+close $channel
+report_wns >> $report
+report_worst_slack -min >> $report
 
 # FINAL GLOBAL ROUTE
-# In F8 and F9 the incremental routing of repaired nets detoured single-load nets around
-# congestion that it cannot rip up (F9: -17.7 ps before it, -277.4 ps after, on a 45 fF net).
-# The block is routed again from scratch, so that detailed routing follows negotiated guides.
 global_route -congestion_report_file $flow/grt/congestion_final.rpt -congestion_iterations 100
 
 # TIMING AFTER REPAIR

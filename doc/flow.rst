@@ -448,7 +448,8 @@ Stages and make targets
        after the repair and after legalization (``timing_steps.rpt``);
        global route again, slew repair, and hold repair at SS and FF to a
        15 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins,
-       then a fresh global route of the repaired block
+       both without incremental routing, then a fresh global route of the
+       repaired block
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -40,7 +40,61 @@ Global routing needed 14 extra passes, 8 min 46 s, and ended with no overflow at
    u_egress.g_port[0].hdr_register[58]$_DFF_P_/D     404.1  135.0   1696.9
    slack (VIOLATED)                                                -277.4
 
-A buffer that the repair placed to drive one register came back with 45 fF of wire. The setup session's database (``hmt_grt_setup.odb``, 3,228 s) is kept. The hold session routes the placement again and repairs slews before the hold repair, so the detours of the incremental routing do not reach its database; it was running when F9 was stopped for landing, and F9 has no global route database yet.
+A buffer that the repair placed to drive one register came back with 45 fF of wire. The setup session's database (``hmt_grt_setup.odb``, 3,228 s) is kept. The hold session of 166e456, which routes the placement again, was running when F9 was stopped for landing and is lost.
+
+Detours on a fresh route
+------------------------
+
+A fresh global route of the setup session's database, with the same settings, read -256.6 ps, TNS -61.2 ns, hold -67.8 ps, while placement parasitics read -12.1 ps on the same netlist. So the loss is not the incremental router's own: any route of the repaired netlist detoured. The guides of the worst nets show where::
+
+   u_egress.g_port[0].grant_hdr[71]   driver (106, 156), load (37, 157)   52.0 fF of wire
+     M5 down from y 157 to 129, M7 down to 89, M4 and M3 east at y 70 to 80,
+     M5 and M7 back up from y 81 to 157 at x 94 to 105
+   _017797_                            driver (116, 116), loads (73, 116)  29.1 fF of wire
+     down to y 64 and back
+
+Both run east and west under the north edge, where the header wires between the four lanes and the four egress ports cross. Summed over the width of the die, horizontal guides in the bands from y 140 to 170 use 58 to 60% of M4's derated capacity against 5 to 37% below y 130, and locally all of it. The router had derated M4 to M7 by 20%, while M7 carried 9.6% of its capacity. A route that gives critical nets preference (``-critical_nets_percentage 10``) changed nothing (-256.6 ps, 30 extra passes, 27 min). Fresh routes of the same database with less derating on the upper layers, at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derating, M2 / M3 / M4 / M5 to M7
+     - extra passes
+     - wire
+     - setup, SS
+     - TNS
+     - hold
+     - ``grant_hdr[71]`` wire
+   * - 0.5 / 0.35 / 0.2 / 0.2 (F9)
+     - 14
+     - 1,135.8 mm
+     - -256.6 ps
+     - -61.2 ns
+     - -67.8 ps
+     - 52.0 fF
+   * - 0.5 / 0.35 / 0.2 / 0.05 (kept)
+     - 6
+     - 1,117.8 mm
+     - -29.7 ps
+     - -0.28 ns
+     - -26.0 ps
+     - 14.7 fF
+   * - 0.5 / 0.35 / 0.05 / 0.05
+     - 4
+     - 1,111.7 mm
+     - -30.8 ps
+     - -0.36 ns
+     - -14.2 ps
+     - 14.0 fF
+
+M4 keeps its derating, since the SRAM pins are on M4. Global route now keeps 95% of M5 to M7 in both sessions (803504a). The hold figures here are before any hold repair.
+
+Hold session
+------------
+
+The hold session of 803504a ran its repairs with incremental routing. A stack sample after 21 minutes showed the hold repair inside ``RepairHold::makeHoldDelay``, where each inserted buffer updates parasitics through ``GlobalRouter::updateDirtyRoutes`` and a full ``FastRouteCore::run``, so each hold buffer cost a routing pass. It was stopped. The hold session now repairs without incremental routing and routes the block again from scratch afterwards (dd5cc88). F9 ran that session (``make grt`` with the hold session's script of dd5cc88) on the setup session's database, so the setup session's own routes and repair were those of 166e456, with the upper layers derated by 20%.
+
+HOLD_SESSION_FIGURES
 
 .. list-table::
    :header-rows: 1

@@ -33,9 +33,10 @@ if {[llength $sram_clocks] != 20} {
 }
 set_clock_uncertainty -hold 28 $sram_clocks
 
-# The repairs run without incremental routing. In F9 the incremental router ran a whole routing
-# pass for each hold buffer, and the hold repair had not ended after 20 minutes. The block is
-# routed again from scratch after them.
+# With global-route parasitics, every hold buffer updates them through a whole global routing
+# pass, with incremental routing or without it (F9: over 20 minutes for part of 1,939 endpoints).
+# The hold repair runs on placement parasitics, as at the tree, and the block is routed again
+# from scratch after it.
 set report $flow/grt/timing_hold_steps.rpt
 set channel [open $report w]
 puts $channel "fresh route, before repair"
@@ -51,6 +52,13 @@ report_worst_slack -min >> $report
 set start [clock seconds]
 repair_design -slew_margin 20
 puts "runtime: repair_design [expr {[clock seconds] - $start}] s"
+estimate_parasitics -placement
+set channel [open $report a]
+puts $channel "slews repaired, placement parasitics"
+puts $channel "hold endpoints under the margin: [llength [find_timing_paths -path_delay min -slack_max 15 -group_path_count 100000 -endpoint_path_count 1]]"
+close $channel
+report_wns >> $report
+report_worst_slack -min >> $report
 set start [clock seconds]
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
 puts "runtime: repair_timing_hold [expr {[clock seconds] - $start}] s"

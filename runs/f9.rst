@@ -42,6 +42,30 @@ Global routing needed 14 extra passes, 8 min 46 s, and ended with no overflow at
 
 A buffer that the repair placed to drive one register came back with 45 fF of wire. The setup session's database (``hmt_grt_setup.odb``, 3,228 s) is kept. The hold session of 166e456, which routes the placement again, was running when F9 was stopped for landing and is lost.
 
+.. list-table::
+   :header-rows: 1
+
+   * - global route, setup session, SS
+     - F7
+     - F8
+     - F9
+   * - extra passes against overflow
+     - 27
+     - 16
+     - 14
+   * - before repair
+     - -167.0 ps
+     - -213.5 ps
+     - -155.5 ps
+   * - after setup repair and LVT swaps, legalized
+     - -62.8 ps
+     - -89.4 ps
+     - -17.7 ps
+   * - after incremental routing
+     - -78.8 ps
+     - -190.7 ps
+     - -277.4 ps
+
 Detours on a fresh route
 ------------------------
 
@@ -53,7 +77,7 @@ A fresh global route of the setup session's database, with the same settings, re
    _017797_                            driver (116, 116), loads (73, 116)  29.1 fF of wire
      down to y 64 and back
 
-Both run east and west under the north edge, where the header wires between the four lanes and the four egress ports cross. Summed over the width of the die, horizontal guides in the bands from y 140 to 170 use 58 to 60% of M4's derated capacity against 5 to 37% below y 130, and locally all of it. The router had derated M4 to M7 by 20%, while M7 carried 9.6% of its capacity. A route that gives critical nets preference (``-critical_nets_percentage 10``) changed nothing (-256.6 ps, 30 extra passes, 27 min). Fresh routes of the same database with less derating on the upper layers, at 3 threads:
+Both run east and west under the north edge, where the header wires between the four lanes and the four egress ports cross. Summed over the width of the die, horizontal guides in the bands from y 140 to 170 use 58 to 60% of M4's derated capacity, against 5 to 46% in every band below y 140, and the detours show that the router found no room there. The router had derated M4 to M7 by 20%, while M7 carried 9.6% of its capacity. A route that gives critical nets preference (``-critical_nets_percentage 10``) changed nothing (-256.6 ps, 30 extra passes, 27 min). Fresh routes of the same database with less derating on the upper layers, at 3 threads:
 
 .. list-table::
    :header-rows: 1
@@ -94,36 +118,36 @@ Hold session
 
 The hold session of 803504a ran its repairs with incremental routing. A stack sample after 21 minutes showed the hold repair inside ``RepairHold::makeHoldDelay``, where each inserted buffer updates parasitics through ``GlobalRouter::updateDirtyRoutes`` and a full ``FastRouteCore::run``, so each hold buffer cost a routing pass. It was stopped. The hold session now repairs without incremental routing and routes the block again from scratch afterwards (dd5cc88). F9 ran that session (``make grt`` with the hold session's script of dd5cc88) on the setup session's database, so the setup session's own routes and repair were those of 166e456, with the upper layers derated by 20%.
 
-HOLD_SESSION_FIGURES
+The first hold session of this record (b3fafd2: hold margin 15 ps instead of 20 ps, and a fresh global route after the repairs) was stopped when the detours above were found, before its repair had ended.
 
 .. list-table::
    :header-rows: 1
 
-   * - global route, setup session, SS
-     - F7
-     - F8
-     - F9
-   * - extra passes against overflow
-     - 27
-     - 16
-     - 14
-   * - before repair
-     - -167.0 ps
-     - -213.5 ps
-     - -155.5 ps
-   * - after setup repair and LVT swaps, legalized
-     - -62.8 ps
-     - -89.4 ps
-     - -17.7 ps
-   * - after incremental routing
-     - -78.8 ps
-     - -190.7 ps
-     - -277.4 ps
+   * - hold session of 1e7599a, F9
+     - setup, SS
+     - hold, SS and FF
+     - hold endpoints under 15 ps
+   * - fresh route
+     - -29.7 ps
+     - -26.1 ps
+     - 1,939
+   * - slews repaired (52 s), placement parasitics
+     - -12.1 ps
+     - -15.9 ps
+     - 1,204
+   * - hold repaired (44 s, 1,303 buffers), placement parasitics
+     - -12.1 ps
+     - +15.0 ps
+     - 
+   * - final fresh route
+     - -31.9 ps, TNS -240 ps
+     - -22.7 ps
+     - 
+
+The session took 767 s. On the final route the worst setup endpoints are the lanes' output queue registers (``u_ingress.g_lane[3].u_lane.queue_read[1]``, -31.9 ps) and the crossbar's bank request gate enables (-13.4 ps). Hold misses by up to 22.7 ps on scan inputs of the lanes' pass buffers and the sequencer (``entry_hdr[81]/SI``, ``command_page[0]/SI``), which met the margin on placement parasitics: the hold repair on placement parasitics leaves what the routed clock and data nets take off. F9 was not routed, since F10 (next record) reached global route at the same time with the tree's slew fixed, and one route fits the machine's memory at a time.
 
 Next
 ----
 
-- Find why incremental routing now detours single-load nets by hundreds of microns (F7 lost 16 ps there, F8 and F9 over 100 ps), before the next setup session is judged; its figures after legalization are the repair's own.
-- F8's hold session found 10,964 endpoints under the 20 ps margin on its route, against about 1,069 under 10 ps in F7, and its repair ran past 81 minutes. The margin and the tree's hold repair (15 ps on placement parasitics) are to be set together so that the global-route repair is short.
-- Run F9's hold session, route, ECO, final database and the whole sign-off, and judge the RC table fitted to F7 on F9.
-- The trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, about 400 um) carry registers at up to 242 ps of clock slew, and the upsizing left their driver as it was.
+- The hold repair runs on placement parasitics and misses by up to 22.7 ps on the final route. A short second pass on global-route parasitics for the endpoints that are still under 0 ps is the next change.
+- The trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, about 245 um across) carry registers at up to 242 ps of clock slew, and upsizing cannot mend a wire-bound net. Commit 9fdcd0f buffers tree wires over 80 um (run F10).

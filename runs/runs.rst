@@ -447,6 +447,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F9 grt hold
+     - hold session of 1e7599a (M5 to M7 derated 5%, hold repair on placement parasitics, fresh route after it) on F9's setup database
+     - global route
+     - -31.9
+     - -240
+     - -22.7
+     - 0
+     - 
+     - 
+     - 
+   * - F10 cts
+     - tree wires over 80 um buffered (9fdcd0f), F9's placement
+     - clock tree with setup and hold repair
+     - -39.5
+     - -203
+     - +10.2
+     - 
+     - 
+     - 
+     - 
+   * - F10 grt
+     - global route of 1e7599a
+     - global route, both sessions
+     - -45.7 (setup session -41.3)
+     - -704
+     - -8.1
+     - 0 (6 extra passes)
+     - 
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -478,5 +508,6 @@ Records
 - `F7, the hold buffer's release places, routed <f7.rst>`__
 - `F8, the clock balance and the RC table from F7's data <f8.rst>`__
 - `F9, the clock tree within slew <f9.rst>`__
+- `F10, long tree wires and upper layers <f10.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

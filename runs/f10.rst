@@ -1,0 +1,63 @@
+=====================================
+F10, long tree wires and upper layers
+=====================================
+
+F10 takes F9's placement (F8's, commit 8b79d99) and builds the clock tree with commit 9fdcd0f, whose clock balance step buffers every tree wire longer than 80 um before it upsizes tree buffers for slew (F9 record, Clock tree). Global route runs with the settings of commit 1e7599a: M5 to M7 derated by 5% instead of 20%, and the hold session's hold repair on placement parasitics, followed by a fresh global route (F9 record, Detours on a fresh route and Hold session). Every stage ran with ``make`` at 8 threads.
+
+Clock tree
+----------
+
+``repair_clock_nets -max_wire_length 80`` found 21 long wires and put 38 buffers on them. The balance step then made 20 upsizing steps and put 391 delay buffers on early leaves in five rounds, 14 of them over the slew limit. A trial of the same command on F9's tree database (not kept) had taken the clock pins over 75 ps at SS from 251 to 87 and the worst from 242.3 to 109.2 ps. On F10's tree database after its repairs, with placement parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins over the slew, SS, placement parasitics
+     - F9 tree
+     - F10 tree
+   * - over 60 ps
+     - 312 of 16,748
+     - 376 of 16,748
+   * - over 80 ps
+     - 48
+     - 48
+   * - worst
+     - 242.3 ps (trunk net of a root-gated tree)
+     - 102.0 ps (``clock_delay_1_23``, a BUFx12f delay buffer on 23 registers)
+
+The trunk nets no longer carry the worst pins. What is left over 80 ps hangs below the balance step's own delay buffers, which take over a leaf net's whole load however far it spreads.
+
+Before repair the tree read -269.6 ps, TNS -100.2 ns, hold -105.4 ps (F9: -280.1 ps, -91.0 ns, -80.4 ps). The setup repair ended at -39.6 ps, TNS -229 ps, and the hold repair found 5,504 endpoints and inserted 10,651 buffers in 455 s, leaving -39.5 ps, TNS -203 ps, hold +10.2 ps (F9: -23.8 ps, -105 ps, +10.5 ps). The worst endpoints are the enables of the crossbar's bank request gates (``u_xbar.g_bank_request[*].u_request_gate``), whose clock arrives at 293 ps against 449 ps at the lane registers that launch them. The stage took 2,852 s in its three sessions (tree 1,285 s, setup 829 s, hold 739 s).
+
+Global route
+------------
+
+Global routing needed 6 extra passes (F9: 14), 2 min 33 s, and ended with no overflow at 30.37% and 1,108.4 mm. Setup read -87.6 ps before repair (F9: -155.5 ps). The electrical repair took 150 s, the setup repair 439 s to -29.3 ps (F9: 1,176 s to -22.9 ps) and the LVT swaps 31 s. After legalization and incremental routing the setup session read -41.3 ps, TNS -568 ps, hold +12.3 ps, against F9's -277.4 ps. The whole session took 1,045 s (F9: 3,228 s).
+
+The hold session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold session, F10
+     - setup, SS
+     - hold, SS and FF
+     - hold endpoints under 15 ps
+   * - fresh route
+     - -45.0 ps
+     - -17.6 ps
+     - 1,366
+   * - slews repaired (53 s), placement parasitics
+     - -17.3 ps
+     - -13.5 ps
+     - 1,096
+   * - hold repaired (35 s, 1,304 buffers), placement parasitics
+     - -17.3 ps
+     - +15.0 ps
+     - 
+   * - final fresh route
+     - -45.7 ps, TNS -704 ps
+     - -8.1 ps
+     - 
+
+The session took 821 s, and the final route leaves one pin over the slew limit (``place13879/A``, 330 ps). F9's hold session on its own setup database ended at -31.9 ps, TNS -240 ps, hold -22.7 ps (F9 record). The worst setup endpoints are again the bank request gate enables (-45.7 ps) and the lanes' credit and queue counters (-39.1 ps and less). F10 was routed rather than F9, because its tree carries the slew fix and its every stage from the tree on ran one commit's settings.

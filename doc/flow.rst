@@ -449,7 +449,7 @@ Stages and make targets
        global route again, slew repair, and hold repair at SS and FF to a
        15 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins,
        both without incremental routing, then a fresh global route of the
-       repaired block
+       repaired block and a second hold repair to 10 ps on its parasitics
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -149,5 +149,5 @@ The session took 767 s. On the final route the worst setup endpoints are the lan
 Next
 ----
 
-- The hold repair runs on placement parasitics and misses by up to 22.7 ps on the final route. A trial on F9's global route database (3 threads, not kept) routed it again, found 536 endpoints under 10 ps (64 under 0 ps), and a hold repair on those global-route parasitics with incremental routing inserted 457 buffers in 322 s: hold -23.0 to +5.5 ps, setup -32.1 ps before and after, TNS -253 ps. The hold session ends with that pass from commit a later than F10's.
+- The hold repair runs on placement parasitics and misses by up to 22.7 ps on the final route. A trial on F9's global route database (3 threads, not kept) routed it again, found 536 endpoints under 10 ps (64 under 0 ps), and a hold repair on those global-route parasitics with incremental routing inserted 457 buffers in 322 s: hold -23.0 to +5.5 ps, setup -32.1 ps before and after, TNS -253 ps. The hold session now ends with that pass. It was added after F10's commit and has not run in a whole session yet.
 - The trunk nets of the root-gated trees (``clkbuf_1_1_0_clk_regs``, about 245 um across) carry registers at up to 242 ps of clock slew, and upsizing cannot mend a wire-bound net. Commit 9fdcd0f buffers tree wires over 80 um (run F10).

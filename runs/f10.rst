@@ -61,3 +61,18 @@ The hold session:
      - 
 
 The session took 821 s, and the final route leaves one pin over the slew limit (``place13879/A``, 330 ps). F9's hold session on its own setup database ended at -31.9 ps, TNS -240 ps, hold -22.7 ps (F9 record). The worst setup endpoints are again the bank request gate enables (-45.7 ps) and the lanes' credit and queue counters (-39.1 ps and less). F10 was routed rather than F9, because its tree carries the slew fix and its every stage from the tree on ran one commit's settings.
+
+Bank request gate enables
+-------------------------
+
+The worst setup endpoint at the tree and at global route is the enable of a crossbar bank request gate. On placement parasitics (F10's global route database, -11.1 ps there, -45.7 ps on global-route parasitics)::
+
+   clkbuf_leaf_15_g_root_gate[3].u_root_gate.gated_clk_regs/Y        415.9
+   clock_delay_4_2/Y (BUFx8_ASAP7_75t_L)          20 loads           456.9
+   u_ingress.g_lane[3].u_lane.queue_read[0]$_SDFFE_PP0P_/CLK          459.9
+   ...                                                                905 ps of logic
+   u_xbar.g_bank_request[2].u_request_gate.u_cell/ENA                1365.5
+   clkbuf_leaf_8_clk/Y, then clock_delay_1_0 to clock_delay_5_35      1281.8 to 1403.7
+   u_xbar.g_bank_request[2].u_request_gate.u_cell/CLK                1405.4
+
+The lane's queue registers sit below root gate 3 and arrive at 460 ps, while the request gate hangs on an ungated leaf that the balance step brought to 294 ps with five delay buffers, and its enable logic takes 905 ps from the queue register. The gate is early because its own registers, behind it, are held to the mean. Either the request enable is computed from registers a cycle earlier (an RTL change, as for the hold buffer's release places in F7) or the gate's leaf is delayed toward its launching registers, which moves its gated registers late by as much. Neither is made yet.

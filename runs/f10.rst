@@ -75,4 +75,4 @@ The worst setup endpoint at the tree and at global route is the enable of a cros
    clkbuf_leaf_8_clk/Y, then clock_delay_1_0 to clock_delay_5_35      1281.8 to 1403.7
    u_xbar.g_bank_request[2].u_request_gate.u_cell/CLK                1405.4
 
-The lane's queue registers sit below root gate 3 and arrive at 460 ps, while the request gate hangs on an ungated leaf that the balance step brought to 294 ps with five delay buffers, and its enable logic takes 905 ps from the queue register. The gate is early because its own registers, behind it, are held to the mean. Either the request enable is computed from registers a cycle earlier (an RTL change, as for the hold buffer's release places in F7) or the gate's leaf is delayed toward its launching registers, which moves its gated registers late by as much. Neither is made yet.
+The lane's queue registers sit below root gate 3 and arrive at 460 ps, while the request gate hangs on an ungated leaf that the balance step brought to 294 ps with five delay buffers, and its enable logic takes 905 ps from the queue register. The leaf got one delay buffer in each of the balance step's five rounds, so it may still have been early when the rounds ended. The arrival of the gate's own registers was not read. Either the request enable is computed from registers a cycle earlier (an RTL change, as for the hold buffer's release places in F7) or the gate's leaf is delayed toward its launching registers, which moves its gated registers late by as much. Neither is made yet.

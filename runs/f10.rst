@@ -62,6 +62,35 @@ The hold session:
 
 The session took 821 s, and the final route leaves one pin over the slew limit (``place13879/A``, 330 ps). F9's hold session on its own setup database ended at -31.9 ps, TNS -240 ps, hold -22.7 ps (F9 record). The worst setup endpoints are again the bank request gate enables (-45.7 ps) and the lanes' credit and queue counters (-39.1 ps and less). F10 was routed rather than F9, because its tree carries the slew fix and its every stage from the tree on ran one commit's settings.
 
+Route, ECO and final database
+-----------------------------
+
+Detailed routing at 14 threads took 5,226 s with a peak of 38.5 GB (F7: 6,846 s, 38.6 GB) and ended with no marker after nine passes (34,739, 7,544, 6,265, 256, 3, 2, 1, 1, 0). The antenna check found nothing, and 109,348 fillers went in.
+
+.. image:: f10_route.png
+
+The ECO's extraction read the routed block at -47.8 ps of setup at SS, TNS -612 ps, and hold -20.5 ps. Its threshold-voltage swaps (95 cells, 64 s) took setup to -28.5 ps, TNS -150 ps, with hold unchanged, once applied to the routed database in their own session (356 s). The final database read the same, and the final stage took 501 s with the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's own timing, SS setup, SS and FF hold
+     - F7
+     - F10
+   * - global route, after the hold session
+     - -73.4 ps, hold +7.6 ps
+     - -45.7 ps, hold -8.1 ps
+   * - routed, extracted
+     - -78.1 ps
+     - -47.8 ps, hold -20.5 ps
+   * - after the ECO's LVT swaps
+     - -48.7 ps (151 swaps)
+     - -28.5 ps (95 swaps), hold -20.5 ps
+
+The worst setup endpoints on the final database are lane 3's output queue read pointer (``queue_read[1]``, -28.5 ps) and a bank request gate enable (-24.9 ps). Hold misses by up to 20.5 ps on the transfer path's drain-out data scan input and by about 11 to 12 ps on its ``in_data`` registers, which met the 15 ps margin on placement parasitics and lost the rest on the routed clock and data nets. The second hold repair on the final global route (see F9 record, Next) came after F10's commit.
+
+SIGNOFF_FIGURES
+
 Bank request gate enables
 -------------------------
 

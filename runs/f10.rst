@@ -89,7 +89,48 @@ The ECO's extraction read the routed block at -47.8 ps of setup at SS, TNS -612 
 
 The worst setup endpoints on the final database are lane 3's output queue read pointer (``queue_read[1]``, -28.5 ps) and a bank request gate enable (-24.9 ps). Hold misses by up to 20.5 ps on the transfer path's drain-out data scan input and by about 11 to 12 ps on its ``in_data`` registers, which met the 15 ps margin on placement parasitics and lost the rest on the routed clock and data nets. The second hold repair on the final global route (see F9 record, Next) came after F10's commit.
 
-SIGNOFF_FIGURES
+Sign-off on the final database
+------------------------------
+
+The sign-off command ran on F10's final database from F10's checkout in two parts, ``--only parasitics,slack,electrical,clocks`` at 8 jobs and ``--only routing,lvs`` at 4 jobs. The first start of the second part stopped at once because it found no final database, though the file was there, and a second start ran (``signoff run`` beside another ``signoff run`` of the same checkout, started seconds apart). The other groups (bench, gatesim, mutants, power, IR drop, DRC and the rest) were not run on F10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, final database
+     - F7
+     - F10
+   * - parasitics
+     - pass
+     - pass (563 s)
+   * - setup, SS
+     - -47.9 ps, 45 endpoints, TNS -0.69 ns
+     - -26.6 ps in func, 15 endpoints, TNS -0.13 ns; met in shift
+   * - hold, SS
+     - -10.9 ps
+     - met
+   * - hold, TT, both modes
+     - -9.8 ps
+     - -12.4 ps, 2 endpoints
+   * - hold, FF, both modes
+     - -12.5 ps, 12 endpoints
+     - -20.4 ps, 6 endpoints
+   * - slew over 320 ps, SS / TT / FF
+     - 71 / 24 / 23 pins, worst 474 ps
+     - 46 / 35 / 48 pins, worst 391.5 ps at SS
+   * - LVS
+     - pass
+     - pass (284 s)
+   * - routing
+     - pass
+     - ROUTING_RESULT
+   * - clocks
+     - port skew 91.5 ps at SS, clock slew 169.0 ps at TT on 86 pins
+     - CLOCKS_RESULT
+
+The worst setup path runs from lane 2's output queue read pointer to lane 3's (``queue_read[1]``), the cross-lane issue logic that F7 showed too. Hold misses at FF on the transfer path's drain-out data scan input (``u_holdbuf.entry_next[27]`` to ``u_xfer.drain_out_data[45]/SI``) and five more endpoints. The slew misses are the scan enable's nets at the hold buffer's split entry gates (``u_holdbuf.g_entry[26].u_entry_gate.u_cell_1/SE``, 391.5 ps at SS), which the global route's slew repair saw within the limit.
+
+Own checks on the final database, from F10's checkout: SLVT 0.00% of 88,164 cells, 97.61% of flops behind a clock gate, utilization 61.53% (53% at the start), all pass. The floorplan check passes every item but the clock layers, 659 clock wires on M2 (128.2 um) and 1,872 on M3 (287.4 um), more than F7's 67.3 and 180.8 um. The insertion check reads 516.3 ps at the latest ``clk`` sink against 300 ps (F7: 499.8 ps) and fails, and the stage margin check fails all three margins (placement -21.9 ps, tree -39.5 ps, global route -45.7 ps). RC_RESULT Scan shift simulation, idle power, the hand-off views and the four-state check were not run on F10.
 
 Bank request gate enables
 -------------------------

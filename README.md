@@ -2,42 +2,43 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt routed and filled: the 20 SRAM macros and the pins (run F7)](runs/f7_route.png)
+![hmt routed and filled: the 20 SRAM macros and the pins (run F10)](runs/f10_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route, where F9's repair reached -17.7 ps before the incremental routing of the changed nets detoured some of them. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session, with the hold session of commit 1e7599a. F10 is commit 1e7599a on F8's placement (whose inputs 1e7599a leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -47.9 ps, TNS -685 ps (45 endpoints) on the final database after the ECO's 151 LVT swaps (sign-off) | F7 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -26.6 ps, TNS -134 ps (15 endpoints) on the final database after the ECO's 95 LVT swaps (sign-off; F7: -47.9 ps) | F10 |
 | setup after placement | stage margin 0 ps | WNS -5.7 ps, TNS -47 ps | F7 |
 | setup after the clock tree | stage margin +40 ps | WNS -23.8 ps, TNS -105 ps after repair (-280.1 ps before), hold +10.5 ps | F9 |
-| setup after global route | stage margin 0 ps | WNS -73.4 ps, TNS -3,143 ps after setup and hold repair, no overflow | F7 |
-| hold at SS and FF | no negative slack | -10.9 ps at SS, -12.5 ps at FF (12 endpoints: a transfer-path scan input, event counters), final database (sign-off) | F7 |
+| setup after global route | stage margin 0 ps | WNS -45.7 ps, TNS -704 ps after setup and hold repair, no overflow (F7: -73.4 ps) | F10 |
+| hold at SS and FF | no negative slack | met at SS, -12.4 ps at TT, -20.4 ps at FF (6 endpoints, the transfer path's drain-out data scan input worst), final database (sign-off; F7: -12.5 ps at FF) | F10 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
 | instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
+| routing and LVS | clean | no router marker after 9 passes (5,226 s at 14 threads, 38.5 GB); sign-off LVS passes, final database; routing ROUTING_README; DRC not run | F10 |
 | routing, DRC and LVS | clean | no router marker after 6 passes (6,846 s at 14 threads); sign-off routing no open, short or rule violation, DRC no judged marker on the 94 of 468 windows that the deck ran on, LVS passes, final database | F7 |
 | routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
 | scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F7 |
 | hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, views of the final database | F7 |
-| slew at SS | at most 320 ps | 71 pins over, worst 474 ps (sign-off) | F7 |
+| slew at SS | at most 320 ps | 46 pins over, worst 391.5 ps at the hold buffer's entry gate scan enables (sign-off; F7: 71 pins) | F10 |
 | standard-cell and macro power, workload at TT | | 109.4 mW, 84.2 mW of it in the SRAMs (Liberty figures, an estimate) | F7 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
-| SLVT share | at most 28% | 0% (SLVT barred by the cell lists), global route database | F7 |
-| flops behind a clock gate | at least 90% | 97.61%, global route database | F7 |
+| SLVT share | at most 28% | 0% of 88,164 cells (SLVT barred by the cell lists), final database | F10 |
+| flops behind a clock gate | at least 90% | 97.61%, final database | F10 |
 | idle power against full load | at most 15% | 7.46% at TT (2.374 mW idle, 31.816 mW full load, standard cells), final netlist | F7 |
 | static IR drop per rail | 2% | 0.81% on VDD, 0.78% on VSS (ideal sources on the M9 pins) | F7 |
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 91.5 ps at SS, 260 of 1,370 port registers over; 80.1 ps at TT, 72.5 ps at FF | F7 |
 | clock slew at register clock pins, TT | at most 60 ps | 169.0 ps worst, 86 pins over (sign-off, final database) | F7 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 499.8 ps at the latest register, 441.7 ps mean (own insertion check on the global route database, placement parasitics) | F7 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.3 ps at the latest sink, 456.9 ps mean, 316.3 ps earliest (own insertion check, final database) | F10 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 
 ## Using it
@@ -67,14 +68,14 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup at every stage. F7 misses every stage margin (placement -5.7 ps, clock tree -44.6 ps, global route -73.4 ps). With the hold buffer's free-entry and release paths gone, its worst endpoints are the lanes' output queue counters, launched from another lane's pipeline valid through the issue and evening-out logic that spans the four lanes. Global route's setup repair reached -62.8 ps, and incremental routing of the changed nets then cost 16 ps. On the routed block the ECO's 151 LVT swaps took setup from -78.1 to -48.7 ps on the flow's extraction, which shows that the earlier repairs left RVT cells on the worst paths. Every failing path of F7's final database captures on a register that the tree reaches early and launches from one reached late. F9, with the clock balance mended, reached -23.8 ps after the tree and -17.7 ps at global route before the incremental routing of the changed nets, which then detoured single-load nets and read -277.4 ps (F8 likewise); that detour is not understood yet.
-- Clock insertion (499.8 ps at the latest register and 441.7 ps mean at SS on F7's global route, against the plan's 300 ps), which sets the OCV above, and the spread of arrivals behind the gates, which the hold repairs buy back with about 5,700 buffers. The own insertion check used to read lower than timing sessions because it read the constraints without the built-tree flag; it now sets it (commit 38e4d64).
-- Global routing of F7 needed 27 extra passes against overflow (F5: 9), around the directory buffer's data in the drain block's channel, where the stacked SRAMs' gap moved the directory pairs. Its global route sessions took 2,436 and 2,642 s.
-- Port-register skew 91.5 ps at SS against 55.6 ps, with 260 of 1,370 port registers over, and clock slew 169.0 ps at TT on 86 pins against 60 ps (F7's final database, sign-off clocks group). F9's tree holds its buffers within 75 ps at SS on estimates, with 48 pins still over 80 ps, most of them on the long trunk nets of the root-gated trees.
-- The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). On F4's route the swaps took setup from -54.6 to -44.4 ps, where a repair free to resize cells reached -1.1 ps. Hold and slew must therefore be met before detailed routing.
-- Slew misses 320 ps on 71 pins at SS in F7, left by the hold session's new global route, which now repairs slews (commit 9ec80da). Hold misses by up to 12.5 ps at FF on F7's final database. With a 20 ps hold margin at global route, F8's hold repair there found 10,964 endpoints under it and had not ended after 81 minutes.
-- Clock tree nets still run on M2 and M3 at the leaf pins (248 um in F7's final database), below the plan's M4 to M7.
-- No single `make signoff` has run end to end.
+- Setup at every stage. F10 misses every stage margin (placement -21.9 ps, clock tree -39.5 ps, global route -45.7 ps) and ends at -26.6 ps in sign-off. Its worst endpoints are the lanes' output queue pointers and counters, launched from another lane through the issue and evening-out logic that spans the four lanes, and the crossbar's bank request gate enables, whose gate is clocked at 294 ps against 460 ps at the lane registers that launch them and whose enable logic takes 905 ps. Neither is changed yet.
+- Hold misses by up to 20.4 ps at FF on F10's final database. Its hold repair at global route ran on placement parasitics, because on global-route parasitics every hold buffer ran a routing pass. A second, short repair on the final global route's parasitics now follows it (on F9's global route: hold -23.0 to +5.5 ps in 322 s); no routed run has carried it yet.
+- Clock insertion (516.3 ps at the latest sink and 456.9 ps mean at SS on F10's final database, against the plan's 300 ps), which sets the OCV on the paths above.
+- Port-register skew 91.5 ps at SS against 55.6 ps and clock slew 169.0 ps at TT on 86 pins against 60 ps (F7's final database, sign-off clocks group). F10's tree buffers its long trunk wires, which took its worst clock pin at SS on estimates from 242.3 to 102.0 ps; the pins still over 80 ps hang below the balance step's delay buffers.
+- The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
+- Slew misses 320 ps on 46 pins at SS in F10, on the scan enable's nets at the hold buffer's split entry gates.
+- Clock tree nets still run on M2 and M3 at the leaf pins (415.6 um in F10's final database), below the plan's M4 to M7.
+- No single `make signoff` has run end to end, and no whole sign-off run has read a database of F10's flow.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 

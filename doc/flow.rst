@@ -356,7 +356,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 12 12 15 15 15 15 7
+   :widths: 8 11 11 13 13 13 13 13 5
 
    * - Stage
      - Setup margin at SS
@@ -365,6 +365,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F4, after the stage's repair
      - F5, repair aimed at the margin
      - F7, after the stage's repair
+     - F10, after the stage's repair
      - Met
    * - place
      - 0 ps
@@ -373,6 +374,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -6.53 ps
      - -24.30 ps
      - -5.74 ps
+     - -21.94 ps (F8's placement)
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -381,6 +383,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -43.81 ps (hold +6.57 ps)
      - -46.48 ps (hold +6.17 ps)
      - -44.60 ps (hold +9.98 ps)
+     - -39.49 ps (hold +10.19 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -389,6 +392,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -54.90 ps (setup session only, hold not repaired)
      - -77.54 ps (hold +10.01 ps)
      - -78.79 ps (setup session)
+     - -45.67 ps (hold -8.10 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -402,8 +406,10 @@ margin by 85 ps and global route's by 79 ps. In F7 the global route's setup
 repair reached -62.8 ps and the incremental routing of the changed nets then
 cost 16 ps, through a few nets that it made long and slow. F8 and F9, with
 the clock balance fixes that followed from F7's worst paths, came to -17.7
-and -23.8 ps after the tree's repairs (Trumpeter-HMT runs, F8 and F9). The
-margins of a run that closes the block are not measured yet.
+and -23.8 ps after the tree's repairs (Trumpeter-HMT runs, F8 and F9). F10,
+with the upper layers kept for global routing, missed global route's margin
+by 46 ps and ended at -26.6 ps in sign-off after the ECO (Trumpeter-HMT runs,
+F10). The margins of a run that closes the block are not measured yet.
 
 Stages and make targets
 =======================

@@ -477,6 +477,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F10 final
+     - route at 14 threads, ECO of 95 LVT swaps
+     - final database and GDS, sign-off groups parasitics, slack, electrical, lvs
+     - -26.6 (sign-off)
+     - -134
+     - -20.4 at FF
+     - 
+     - 0 router markers after 9 passes
+     - 88,164
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants

@@ -123,7 +123,7 @@ The sign-off command ran on F10's final database from F10's checkout in two part
      - pass (284 s)
    * - routing
      - pass
-     - ROUTING_RESULT
+     - pass, no open, short or rule violation (1,139 s)
    * - clocks
      - port skew 91.5 ps at SS, clock slew 169.0 ps at TT on 86 pins
      - CLOCKS_RESULT

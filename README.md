@@ -22,7 +22,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
 | instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
-| routing and LVS | clean | no router marker after 9 passes (5,226 s at 14 threads, 38.5 GB); sign-off LVS passes, final database; routing ROUTING_README; DRC not run | F10 |
+| routing and LVS | clean | no router marker after 9 passes (5,226 s at 14 threads, 38.5 GB); sign-off LVS passes, final database; routing passes (no open, short or rule violation); DRC not run | F10 |
 | routing, DRC and LVS | clean | no router marker after 6 passes (6,846 s at 14 threads); sign-off routing no open, short or rule violation, DRC no judged marker on the 94 of 468 windows that the deck ran on, LVS passes, final database | F7 |
 | routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |

@@ -126,7 +126,9 @@ The sign-off command ran on F10's final database from F10's checkout in two part
      - pass, no open, short or rule violation (1,139 s)
    * - clocks
      - port skew 91.5 ps at SS, clock slew 169.0 ps at TT on 86 pins
-     - CLOCKS_RESULT
+     - port skew 123.4 ps at SS (50 of 1,370 over), 90.0 ps at TT and 70.4 ps at FF (1 over), clock slew 96.8 ps at TT on 55 pins (2,635 s)
+
+The port skew is that of one register at SS, TT and FF, lane 3's ``port_class[0]``, reached at 267.8 ps against a mean of 391.2 ps at SS, with 49 more over the bar at SS alone. The clock slew misses lie below the balance step's delay buffers (``u_egress.g_port[2].response_credits[2]``, 96.8 ps at TT), as the tree's own read showed.
 
 The worst setup path runs from lane 2's output queue read pointer to lane 3's (``queue_read[1]``), the cross-lane issue logic that F7 showed too. Hold misses at FF on the transfer path's drain-out data scan input (``u_holdbuf.entry_next[27]`` to ``u_xfer.drain_out_data[45]/SI``) and five more endpoints. The slew misses are the scan enable's nets at the hold buffer's split entry gates (``u_holdbuf.g_entry[26].u_entry_gate.u_cell_1/SE``, 391.5 ps at SS), which the global route's slew repair saw within the limit.
 

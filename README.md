@@ -36,8 +36,8 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | flops behind a clock gate | at least 90% | 97.61%, final database | F10 |
 | idle power against full load | at most 15% | 7.46% at TT (2.374 mW idle, 31.816 mW full load, standard cells), final netlist | F7 |
 | static IR drop per rail | 2% | 0.81% on VDD, 0.78% on VSS (ideal sources on the M9 pins) | F7 |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 91.5 ps at SS, 260 of 1,370 port registers over; 80.1 ps at TT, 72.5 ps at FF | F7 |
-| clock slew at register clock pins, TT | at most 60 ps | 169.0 ps worst, 86 pins over (sign-off, final database) | F7 |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 123.4 ps at SS, 50 of 1,370 port registers over; 90.0 ps at TT and 70.4 ps at FF, one register over (F7: 91.5 ps, 260 over at SS) | F10 |
+| clock slew at register clock pins, TT | at most 60 ps | 96.8 ps worst, 55 pins over (sign-off, final database; F7: 169.0 ps, 86 pins) | F10 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.3 ps at the latest sink, 456.9 ps mean, 316.3 ps earliest (own insertion check, final database) | F10 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
 
@@ -71,7 +71,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Setup at every stage. F10 misses every stage margin (placement -21.9 ps, clock tree -39.5 ps, global route -45.7 ps) and ends at -26.6 ps in sign-off. Its worst endpoints are the lanes' output queue pointers and counters, launched from another lane through the issue and evening-out logic that spans the four lanes, and the crossbar's bank request gate enables, whose gate is clocked at 294 ps against 460 ps at the lane registers that launch them and whose enable logic takes 905 ps. Neither is changed yet.
 - Hold misses by up to 20.4 ps at FF on F10's final database. Its hold repair at global route ran on placement parasitics, because on global-route parasitics every hold buffer ran a routing pass. A second, short repair on the final global route's parasitics now follows it (on F9's global route: hold -23.0 to +5.5 ps in 322 s); no routed run has carried it yet.
 - Clock insertion (516.3 ps at the latest sink and 456.9 ps mean at SS on F10's final database, against the plan's 300 ps), which sets the OCV on the paths above.
-- Port-register skew 91.5 ps at SS against 55.6 ps and clock slew 169.0 ps at TT on 86 pins against 60 ps (F7's final database, sign-off clocks group). F10's tree buffers its long trunk wires, which took its worst clock pin at SS on estimates from 242.3 to 102.0 ps; the pins still over 80 ps hang below the balance step's delay buffers.
+- Port-register skew 123.4 ps at SS against 55.6 ps, with 50 of 1,370 port registers over (one at TT and FF, lane 3's `port_class[0]`), and clock slew 96.8 ps at TT on 55 pins against 60 ps (F10's final database, sign-off clocks group; F7: 260 registers over, 169.0 ps on 86 pins). F10's tree buffers its long trunk wires; the pins still over hang below the balance step's delay buffers.
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
 - Slew misses 320 ps on 46 pins at SS in F10, on the scan enable's nets at the hold buffer's split entry gates.
 - Clock tree nets still run on M2 and M3 at the leaf pins (415.6 um in F10's final database), below the plan's M4 to M7.

@@ -378,17 +378,22 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written from F7's final database, which is not signed
-off. On them the view check passes at SS and FF: every signal pin of the
-LEF on its edge and layer, the supply shapes on M9, and one input and one
-output arc of each interface within 0.5 ps of the block's own timing at
-that corner (F5's views: within 1.5 ps).
+The latest views were written from F10's final database, which is not
+signed off, one corner a session (255 s for the fast corner). On them the
+view check passes at SS and FF: every signal pin of the LEF on its edge and
+layer, the supply shapes on M9, and one input and one output arc of each
+interface within 2.3 ps of the block's own timing at that corner (F7's
+views: within 0.5 ps).
 
 Open items
 ==========
 
 The open rows of the block's pending list, each with F1's figure. The
-latest routed run, F7, reads in sign-off on its final database: setup
+latest routed run, F10, reads in sign-off on its final database: setup
+-26.6 ps at SS (15 endpoints), hold -12.4 ps at TT and -20.4 ps at FF (6
+endpoints), 46 pins over the slew limit at SS, port-register skew 123.4 ps
+at SS (50 registers over, one at TT and FF) and clock slew 96.8 ps at TT
+on 55 pins, and its routing and LVS pass. The run before it, F7, reads: setup
 -47.9 ps at SS (45 endpoints), hold -10.9 ps at SS and -12.5 ps at FF (12
 endpoints), 71 pins over the slew limit at SS, and the rtl check proves
 every register and output, so that row is closed. Its router left no

@@ -27,7 +27,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
 | scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F7 |
-| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, views of the final database | F7 |
+| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 2.3 ps, views of the final database | F10 |
 | slew at SS | at most 320 ps | 46 pins over, worst 391.5 ps at the hold buffer's entry gate scan enables (sign-off; F7: 71 pins) | F10 |
 | standard-cell and macro power, workload at TT | | 109.4 mW, 84.2 mW of it in the SRAMs (Liberty figures, an estimate) | F7 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |

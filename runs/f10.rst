@@ -132,7 +132,7 @@ The port skew is that of one register at SS, TT and FF, lane 3's ``port_class[0]
 
 The worst setup path runs from lane 2's output queue read pointer to lane 3's (``queue_read[1]``), the cross-lane issue logic that F7 showed too. Hold misses at FF on the transfer path's drain-out data scan input (``u_holdbuf.entry_next[27]`` to ``u_xfer.drain_out_data[45]/SI``) and five more endpoints. The slew misses are the scan enable's nets at the hold buffer's split entry gates (``u_holdbuf.g_entry[26].u_entry_gate.u_cell_1/SE``, 391.5 ps at SS), which the global route's slew repair saw within the limit.
 
-Own checks on the final database, from F10's checkout: SLVT 0.00% of 88,164 cells, 97.61% of flops behind a clock gate, utilization 61.53% (53% at the start), all pass. The floorplan check passes every item but the clock layers, 659 clock wires on M2 (128.2 um) and 1,872 on M3 (287.4 um), more than F7's 67.3 and 180.8 um. The insertion check reads 516.3 ps at the latest ``clk`` sink against 300 ps (F7: 499.8 ps) and fails, and the stage margin check fails all three margins (placement -21.9 ps, tree -39.5 ps, global route -45.7 ps). RC_RESULT The hand-off views were written from the final database (``make views``, 255 s for the fast corner) and their own check passes at SS and FF, every arc within 2.3 ps of the block. Scan shift simulation, idle power and the four-state check were not run on F10.
+Own checks on the final database, from F10's checkout: SLVT 0.00% of 88,164 cells, 97.61% of flops behind a clock gate, utilization 61.53% (53% at the start), all pass. The floorplan check passes every item but the clock layers, 659 clock wires on M2 (128.2 um) and 1,872 on M3 (287.4 um), more than F7's 67.3 and 180.8 um. The insertion check reads 516.3 ps at the latest ``clk`` sink against 300 ps (F7: 499.8 ps) and fails, and the stage margin check fails all three margins (placement -21.9 ps, tree -39.5 ps, global route -45.7 ps). The RC correlation (``make rc-correlation``) compares the 2,000 worst setup paths on F10's global route database with the same paths on its final extraction. The table was fitted to F7, so this is the first judgement on data it was not fitted to: mean absolute error 2.09% (bias +1.49%), every path within 10%, worst 9.3%, pass. The hand-off views were written from the final database (``make views``, 255 s for the fast corner) and their own check passes at SS and FF, every arc within 2.3 ps of the block. Scan shift simulation, idle power and the four-state check were not run on F10.
 
 Bank request gate enables
 -------------------------

@@ -39,7 +39,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 123.4 ps at SS, 50 of 1,370 port registers over; 90.0 ps at TT and 70.4 ps at FF, one register over (F7: 91.5 ps, 260 over at SS) | F10 |
 | clock slew at register clock pins, TT | at most 60 ps | 96.8 ps worst, 55 pins over (sign-off, final database; F7: 169.0 ps, 86 pins) | F10 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.3 ps at the latest sink, 456.9 ps mean, 316.3 ps earliest (own insertion check, final database) | F10 |
-| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 1.60% mean, all within 10% (fitted table, judged on the run it was fitted to) | F1 |
+| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.09% mean, all within 10%, worst 9.3% (table fitted to F7, judged on F10's global route and extraction) | F10 |
 
 ## Using it
 

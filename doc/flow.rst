@@ -340,8 +340,9 @@ raised by 10%.
      - 8.8%
 
 Both meet the bounds. The table fitted to F1 was judged on the same run.
-The table fitted to F7 is first judged on F8, which has not been routed, so
-its figures on a run that it was not fitted to are not measured yet.
+The table fitted to F7 was first judged on F10, a run that it was not
+fitted to: mean absolute error 2.09% (bias +1.49%), every path within 10%,
+worst 9.3% (Trumpeter-HMT runs, F10).
 
 Stage margins
 =============

@@ -1,17 +1,5 @@
 # Sourced by the clock tree stage once the tree is built and the SRAM clock pins are joined
 
-# DELAY CHAIN TRIM
-# The tree builder balances each gated branch against the registers beside it with chains of
-# delay buffers, but it estimates the gates' own delay high, so the registers below a chain
-# arrive about 45 ps after the gated ones (run F3's trial, 140 buffers). Chains are cut back
-# from their ends until the latest twentieth of the registers below arrive no later than the
-# mean of the clock's gated registers, and the early leaves that this leaves behind get delay
-# buffers in the next step. Cutting whole chains to their registers' mean left leaf gates of
-# the port registers below branching chains up to 115 ps after the mean (run F6's tree).
-# A buffer is cut once the excess is half its delay, so that the registers land nearest the
-# mean: cutting only at the full delay left F7's mesh port registers below a 44 ps buffer at
-# 497 ps, 60 ps after the lane registers that they feed, and their paths were the worst ones.
-# Arrivals are late ones at the slow corner.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -47,12 +35,33 @@ proc register_pins_below {net} {
             if {[string match SDFH* $master]} {
                 lappend pins $iterm
             } elseif {[string match ICG* $master]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
+                set output [[$inst findITerm GCLK] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             } elseif {[regexp {^BUF} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
+            }
+        }
+    }
+    return $pins
+}
+
+# Register clock pins at or below a list of clock sinks
+proc register_pins_of {sinks} {
+    set pins {}
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend pins $iterm
+        } elseif {[string match ICG* $master]} {
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+                set pins [concat $pins [register_pins_below $output]]
             }
         }
     }
@@ -100,6 +109,62 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# LONG TREE NETS
+# Upsizing cannot mend a tree net whose slew comes from its wire. In F9 the trunk nets of the
+# root-gated trees spanned up to 245 um over 12 to 16 leaf buffers, up to 242 ps at SS. At about
+# 24 ohm and 0.19 fF a micron, 80 um of wire adds about 30 ps of slew, so longer wires get buffers.
+repair_clock_nets -max_wire_length 80
+estimate_parasitics -placement
+
+# LEAF SLEW
+# The clock slew bar is 60 ps at TT, about 75 ps at SS on these estimates. The tree builder left
+# leaf buffers driving up to 23 registers at 138 ps (F8), so each tree buffer whose loads see more
+# than the limit is upsized until they do, or to the root buffer's size. Its loads then arrive
+# earlier, which the next steps even out.
+set slew_limit 75.0
+set upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set size [lsearch -exact $upsizes [[$driver getMaster] getName]]
+    if {$size < 0} {
+        continue
+    }
+    while {$size < [llength $upsizes] - 1 && [load_slew $net] > $slew_limit} {
+        incr size
+        $driver swapMaster [[ord::get_db] findMaster [lindex $upsizes $size]]
+        incr upsized
+    }
+}
+puts "clock balance: $upsized upsizing steps on tree buffers for slew"
+estimate_parasitics -placement
+
+# DELAY CHAIN TRIM
+# The tree builder balances each gated branch against the registers beside it with chains of
+# delay buffers, but it estimates the gates' own delay high, so the registers below a chain
+# arrive about 45 ps after the gated ones (run F3's trial, 140 buffers). Chains are cut back
+# from their ends until the latest twentieth of the registers below arrive no later than the
+# mean of the clock's gated registers, and the early leaves that this leaves behind get delay
+# buffers in the next step. Cutting whole chains to their registers' mean left leaf gates of
+# the port registers below branching chains up to 115 ps after the mean (run F6's tree).
+# A buffer is cut once the excess is half its delay, so that the registers land nearest the
+# mean: cutting only at the full delay left F7's mesh port registers below a 44 ps buffer at
+# 497 ps, 60 ps after the lane registers that they feed, and their paths were the worst ones.
+# Arrivals are late ones at the slow corner.
+# The trim runs after the long tree wires are buffered and the tree buffers upsized, because
+# both move the arrivals that it reads. In F10 the trim ran first, and lane 2's queue registers
+# ended 46 ps after the mean at sign-off, below two delay buffers that it had kept.
 # The target is the mean over the registers of clk behind at least one gate
 set gated {}
 foreach inst [$block getInsts] {
@@ -185,47 +250,6 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "clock balance: $removed delay buffers removed"
 
-# LONG TREE NETS
-# Upsizing cannot mend a tree net whose slew comes from its wire. In F9 the trunk nets of the
-# root-gated trees spanned up to 245 um over 12 to 16 leaf buffers, up to 242 ps at SS. At about
-# 24 ohm and 0.19 fF a micron, 80 um of wire adds about 30 ps of slew, so longer wires get buffers.
-repair_clock_nets -max_wire_length 80
-estimate_parasitics -placement
-
-# LEAF SLEW
-# The clock slew bar is 60 ps at TT, about 75 ps at SS on these estimates. The tree builder left
-# leaf buffers driving up to 23 registers at 138 ps (F8), so each tree buffer whose loads see more
-# than the limit is upsized until they do, or to the root buffer's size. Its loads then arrive
-# earlier, which the next step evens out.
-set slew_limit 75.0
-set upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-        continue
-    }
-    set size [lsearch -exact $upsizes [[$driver getMaster] getName]]
-    if {$size < 0} {
-        continue
-    }
-    while {$size < [llength $upsizes] - 1 && [load_slew $net] > $slew_limit} {
-        incr size
-        $driver swapMaster [[ord::get_db] findMaster [lindex $upsizes $size]]
-        incr upsized
-    }
-}
-puts "clock balance: $upsized upsizing steps on tree buffers for slew"
-estimate_parasitics -placement
-
 # EARLY LEAVES
 # Leaf nets of the tree whose registers still arrive well before the mean get a delay buffer
 # between their driver and their loads, one round at a time. A leaf net here drives only
@@ -236,10 +260,13 @@ estimate_parasitics -placement
 # trees the mesh output header gates sat on one and reached their registers at 280 to 309 ps
 # against a mean of 428 ps.
 # A BUFx4 on a leaf load adds about 50 ps at SS, so a leaf 20 ps early ended 30 ps late (run
-# F5's worst path). Each new buffer is therefore tried in three sizes and keeps the one that
+# F5's worst path). Each new buffer is therefore tried in four sizes and keeps the one that
 # lands nearest the mean, and it is taken out again where none beats the leaf's own arrival.
-set delay_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set early_limit 18.0
+# Within the slew limit a leaf often takes only a BUFx8 of about 22 ps a round, so five rounds
+# left F10's crossbar bank request gates 75 ps before the mean, with 905 ps of enable logic
+# behind them. Rounds go on until no leaf is 12 ps early, at most ten.
+set delay_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set early_limit 12.0
 set all_registers {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -252,7 +279,7 @@ foreach inst [$block getInsts] {
 set delays_added 0
 set over_limit 0
 set refused {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set target [mean_arrival $all_registers]
     set added {}
     foreach net [$block getNets] {
@@ -260,23 +287,31 @@ for {set round 1} {$round <= 5} {incr round} {
             continue
         }
         set driver ""
+        set sinks {}
         set leaf 1
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {![string match SDFH* $master] && ![string match ICG* $master] \
-                && ![string match fakeram* $master] && ![is_dummy_load [$iterm getInst]]} {
+            } elseif {[string match SDFH* $master] || [string match ICG* $master] \
+                || [string match fakeram* $master]} {
+                lappend sinks $iterm
+            } elseif {![is_dummy_load [$iterm getInst]]} {
                 set leaf 0
             }
         }
-        if {!$leaf || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        if {[llength $sinks] == 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
             continue
         }
-        set pins [register_pins_below $net]
+        set pins [register_pins_of $sinks]
         if {[llength $pins] == 0} {
             continue
         }
+
+        # Registers and gates that hang on a net of the tree itself, beside its buffers, are moved
+        # behind a delay buffer of their own. F10's lane 3 port_class[0] sat on such a net, 123 ps
+        # before the port registers' mean at SS, and set the port skew at every corner.
+        set moved [expr {$leaf ? [net_loads $net] : $sinks}]
 
         # pclk is asynchronous to clk, so its leaves are not held to clk's mean
         set first [lindex $pins 0]
@@ -292,14 +327,25 @@ for {set round 1} {$round <= 5} {incr round} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_buffers 0]] $name]
         set output [odb::dbNet_create $block "${name}_net"]
         $output setSigType CLOCK
-        foreach iterm [net_loads $net] {
+        foreach iterm $moved {
             $iterm disconnect
             $iterm connect $output
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
+
+        # The buffer sits among its loads, so that the leaf's wire stays with the stronger tree
+        # buffer. At the driver, one of F10's BUFx4 delay buffers drove 22 fF of wire to a single
+        # gate of the drain-out port registers.
+        set sum_x 0
+        set sum_y 0
+        set loads [net_loads $output]
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
         $buffer setPlacementStatus PLACED
         lappend added [list $buffer $net $pins $early]
     }

@@ -12,8 +12,58 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 estimate_parasitics -placement
 set repair_start [clock seconds]
 repair_design
-detailed_placement
 puts "runtime: repair_design on the enable nets [expr {[clock seconds] - $repair_start}] s"
+
+# SCAN ENABLE NETS
+# Global-route estimates read the scan enable's nets at about half their extracted slew, since
+# their many short branches run on M2 and M3. In F10 one BUFx24 drove 42 gate enables over
+# 60 by 30 um, 206 ps estimated and 391 ps extracted against 320 ps, and such nets gave most of
+# sign-off's slew misses. Every net with a scan enable pin is split by location into groups of
+# at most 24 loads within 30 um, each behind a buffer of its own.
+set leaf_max_sinks 24
+set leaf_max_span 30.0
+set scan_enable_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set sinks {}
+    set scan_enable 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            set scan_enable 1
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {!$scan_enable} {
+        continue
+    }
+    set groups [split_cluster $sinks]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    foreach group $groups {
+        set name "scan_enable_buffer_$scan_enable_buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        place_at $buffer [centroid $group]
+        $buffer setPlacementStatus PLACED
+        incr scan_enable_buffers
+    }
+}
+puts "scan enable: $scan_enable_buffers buffers on the scan enable's nets"
+detailed_placement
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before the

@@ -75,20 +75,28 @@ report_worst_slack -min >> $report
 global_route -congestion_report_file $flow/grt/congestion_final.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 set channel [open $report a]
-puts $channel "final route, before the second hold repair"
-puts $channel "hold endpoints under 10 ps: [llength [find_timing_paths -path_delay min -slack_max 10 -group_path_count 100000 -endpoint_path_count 1]]"
+puts $channel "final route, before its repairs"
+puts $channel "hold endpoints under 15 ps: [llength [find_timing_paths -path_delay min -slack_max 15 -group_path_count 100000 -endpoint_path_count 1]]"
 close $channel
 report_wns >> $report
 report_worst_slack -min >> $report
 
-# HOLD ON THE FINAL ROUTE
-# The repair on placement parasitics left F9's final route up to 23 ps short of hold, on scan
-# inputs of the lanes' pass buffers. What is under 10 ps on the routed estimates is repaired
-# once more with incremental routing. On F9's final route that took 457 buffers and 322 s for
+# REPAIR ON THE FINAL ROUTE
+# The final route is the one that detailed routing follows, and nothing after it repaired F10's
+# slews, setup or hold: the route read a scan enable net at 391 ps of slew, setup at -45.7 ps
+# and hold at -8.1 ps here, and extraction lost 12 ps more of hold on the transfer path's scan
+# inputs. Slews and setup are repaired on its parasitics with incremental routing, and then
+# hold to 15 ps. On F9's final route a hold repair to 10 ps took 457 buffers and 322 s for
 # 536 endpoints, hold from -23.0 to +5.5 ps, setup unchanged at -32.1 ps.
 global_route -start_incremental
 set start [clock seconds]
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2
+repair_design -slew_margin 20
+puts "runtime: repair_design on global-route parasitics [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 5
+puts "runtime: repair_timing_setup on global-route parasitics [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 3
 puts "runtime: repair_timing_hold on global-route parasitics [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_hold_repair.rpt

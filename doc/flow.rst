@@ -442,9 +442,11 @@ Stages and make targets
      - ``flow/cts.tcl``, ``flow/clock_gates.tcl``,
        ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
-     - clock gates split and placed, tree, SRAM clock pins joined, delay
-       chains trimmed, tree wires over 80 um buffered, tree buffers upsized
-       for slew and early leaves delayed, chains by clock leaf
+     - clock gates split and placed, scan enable nets split into groups of
+       24 loads within 30 um, tree, SRAM clock pins joined, tree wires over
+       80 um buffered, tree buffers upsized for slew, delay chains trimmed,
+       early leaves and registers on tree nets delayed in up to ten rounds,
+       chains by clock leaf
        (``hmt_cts_tree.odb``); setup repair at SS in a session with the slow
        corner alone (``hmt_cts_setup.odb``); hold repair at SS and FF
    * - ``grt``
@@ -456,7 +458,8 @@ Stages and make targets
        global route again, slew repair, and hold repair at SS and FF to a
        15 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins,
        both without incremental routing, then a fresh global route of the
-       repaired block and a second hold repair to 10 ps on its parasitics
+       repaired block and, on its parasitics with incremental routing, slew,
+       setup and hold repair to 15 ps
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill

@@ -675,7 +675,7 @@ Scan stitching
 Clock tree
 ----------
 
-The tree is built in four steps, each a script that finds its objects by
+The tree is built in five steps, each a script that finds its objects by
 query. Its targets are a clock slew of at most 60 ps at TT at every register
 clock pin (the specification's limit for ASAP7), port registers within
 55.6 ps (5% of the period) of their interface's mean arrival at every
@@ -692,7 +692,10 @@ corner, and an insertion delay of about 300 ps at SS.
   40 fF with 46 ps of output slew at TT, which covers 24 clock pins of
   0.49 fF and their wire in such a box, and parts of eight registers or
   fewer take ``ICGx5`` at half the area. The enable nets, which now reach
-  every copy, are buffered again before the tree.
+  every copy, are buffered again before the tree. The scan enable's nets
+  are split by location into groups of at most 24 loads within 30 um, each
+  behind a buffer, because global-route estimates read their slew at about
+  half the extracted figure.
 - Root gates drive the leaf gates of a unit and its other registers. They
   take ``ICGx8DC`` and sit in a row just inside the south edge beside the
   ``clk`` pin, so that their trees start where the ungated tree starts.
@@ -710,6 +713,14 @@ corner, and an insertion delay of about 300 ps at SS.
   nearest driver of a leaf net of the tree of its own clock or root gate, or
   to a net higher up where that is more than 20 um nearer, and never below a
   leaf gate.
+- Balance. Tree wires over 80 um are buffered, and tree buffers whose loads
+  see more than 75 ps of slew at SS are upsized. The builder's delay chains
+  are then cut back from their ends while the latest twentieth of the
+  registers below still arrives at or after the mean of the gated
+  registers. Every leaf net whose registers arrive 12 ps or more before the
+  mean of all registers, and every register or gate hung on a net of the tree
+  itself that does, gets a delay buffer placed among its loads, in rounds
+  until none is early or ten rounds have run.
 
 After the tree the constraints are read again, so that port budgets count
 from the registers' mean arrival. ``scan_en`` is left free from this stage
@@ -717,8 +728,9 @@ on, so that the shift paths from QN to SI get hold repair as well. The stage
 then repairs slew and capacitance, setup at SS, and hold at SS and FF with
 both corners loaded and a 15 ps margin, the difference we allow between
 placement estimates and extracted parasitics. Global route repairs again on
-its own parasitics (hold margin 10 ps), and what is left after detailed
-routing is for the scripted ECO stage. Every repair's runtime is logged.
+its own parasitics, and once more on the final global route that detailed
+routing follows (hold to 15 ps), and what is left after detailed routing is
+for the scripted ECO stage. Every repair's runtime is logged.
 
 Stage margins
 -------------

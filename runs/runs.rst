@@ -487,6 +487,26 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 router markers after 9 passes
      - 88,164
      - 
+   * - F11 cts
+     - scan enable nets split, clock balance of d679a51, F8's placement
+     - clock tree with setup and hold repair
+     - -19.2
+     - -40
+     - +11.0
+     - 
+     - 
+     - 
+     - 
+   * - F11 grt
+     - slew, setup and hold repair on the final global route (d679a51)
+     - global route, both sessions
+     - -13.8 (setup session -23.9)
+     - -30
+     - +14.8
+     - 0 (4 extra passes)
+     - 
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -519,5 +539,6 @@ Records
 - `F8, the clock balance and the RC table from F7's data <f8.rst>`__
 - `F9, the clock tree within slew <f9.rst>`__
 - `F10, long tree wires and upper layers <f10.rst>`__
+- `F11, scan enable nets, balanced port registers, repairs on the final route <f11.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

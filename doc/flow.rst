@@ -357,7 +357,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 11 11 13 13 13 13 13 5
+   :widths: 8 10 10 11 11 11 11 11 11 4
 
    * - Stage
      - Setup margin at SS
@@ -367,6 +367,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F5, repair aimed at the margin
      - F7, after the stage's repair
      - F10, after the stage's repair
+     - F11, after the stage's repair
      - Met
    * - place
      - 0 ps
@@ -375,6 +376,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -6.53 ps
      - -24.30 ps
      - -5.74 ps
+     - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
      - no
    * - cts
@@ -385,6 +387,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -46.48 ps (hold +6.17 ps)
      - -44.60 ps (hold +9.98 ps)
      - -39.49 ps (hold +10.19 ps)
+     - -19.23 ps (hold +10.95 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -394,6 +397,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -77.54 ps (hold +10.01 ps)
      - -78.79 ps (setup session)
      - -45.67 ps (hold -8.10 ps)
+     - -13.77 ps (hold +14.76 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -410,7 +414,11 @@ the clock balance fixes that followed from F7's worst paths, came to -17.7
 and -23.8 ps after the tree's repairs (Trumpeter-HMT runs, F8 and F9). F10,
 with the upper layers kept for global routing, missed global route's margin
 by 46 ps and ended at -26.6 ps in sign-off after the ECO (Trumpeter-HMT runs,
-F10). The margins of a run that closes the block are not measured yet.
+F10). F11, with the scan enable nets split, the balance rounds run until no
+leaf is 12 ps early and the final global route repaired, missed the tree's
+margin by 59 ps and global route's by 14 ps, and ended at -8.6 ps in sign-off
+after the ECO (Trumpeter-HMT runs, F11). The margins of a run that closes the
+block are not measured yet.
 
 Stages and make targets
 =======================

@@ -87,3 +87,62 @@ The setup session's global route needed 4 extra passes (F10: 6), 2 min 23 s, and
      - 
 
 The session took 1,806 s (F10: 821 s without the repairs on the final route). F10's hold session ended at -45.7 ps, TNS -704 ps, hold -8.1 ps. The worst endpoints are lane 3's output queue read pointer (``queue_read[1]``, -13.8 ps) and lane 2's credit counter (-6.8 ps), both on the cross-lane issue logic; the bank request gate enables meet by 1.6 ps.
+
+Route, ECO and final database
+-----------------------------
+
+Detailed routing at 14 threads took 5,736 s with a peak of 38.4 GB and ended with no marker after six passes (35,023, 7,647, 6,455, 288, 15, 0; F10: 5,226 s, nine passes).
+
+The ECO's extraction read the routed block at -36.0 ps of setup at SS, TNS -391 ps, and hold -8.5 ps (F10: -47.8 ps, -612 ps, -20.5 ps). Its 52 LVT swaps (44 s) took setup to -10.4 ps on a single endpoint, lane 3's ``queue_read[1]`` (F10: 95 swaps to -28.5 ps, TNS -150 ps). Hold misses on two endpoints, by 8.5 ps on an egress queue entry's scan input (``u_egress.g_queue[1].g_entry[4].entry_hdr[34]/SI``) and by 0.1 ps on a drain-out data register. The extraction reads six pins over the slew limit, four data inputs of lane 3's pass buffer on one net at 371 ps (``entry_hdr[78]``) and two output port buffers at 328 and 321 ps; no scan enable pin is among them (F10: 46 pins at SS in sign-off, most of them scan enables of the hold buffer's entry gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's own timing, SS setup, SS and FF hold
+     - F10
+     - F11
+   * - clock tree, after repair
+     - -39.5 ps, hold +10.2 ps
+     - -19.2 ps, hold +11.0 ps
+   * - global route, after the hold session
+     - -45.7 ps, hold -8.1 ps
+     - -13.8 ps, hold +14.8 ps
+   * - routed, extracted
+     - -47.8 ps, hold -20.5 ps
+     - -36.0 ps, hold -8.5 ps
+   * - after the ECO's LVT swaps
+     - -28.5 ps (95 swaps)
+     - -10.4 ps (52 swaps)
+
+Global route's hold of +14.8 ps became -8.5 ps on the extracted route, a loss of 23 ps on a scan input, as F10 lost 12 ps between the same stages. The setup loss from global route to extraction was 22 ps (F10: 2 ps).
+
+.. image:: f11_route.png
+
+Sign-off on the final database
+------------------------------
+
+The sign-off command ran on F11's final database from F11's checkout in two parts, ``--only parasitics,slack,electrical,clocks`` at 8 jobs and, 90 s later, ``--only routing,lvs`` at 4 jobs. The other groups (DRC, bench, gatesim, mutants, power, IR drop and the rest) were not run on F11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, final database
+     - F10
+     - F11
+   * - setup, SS, func
+     - -26.6 ps, 15 endpoints, TNS -0.13 ns
+     - -8.6 ps, 1 of 33,834 endpoints; met in shift
+   * - hold, SS / TT / FF, both modes
+     - met / -12.4 ps / -20.4 ps
+     - +13.4 ps / +8.7 ps / +0.3 ps, met
+   * - slew over 320 ps at SS
+     - 46 pins, worst 391.5 ps (scan enables of the hold buffer's entry gates)
+     - 5 pins, worst 367.6 ps (one net of lane 3's pass buffer headers, ``entry_hdr[78]``), one output port buffer at 324.5 ps
+   * - capacitance, fanout
+     - met
+     - met
+   * - LVS
+     - pass
+     - pass (242 s)
+
+The one setup miss runs from lane 1's output queue read pointer to lane 3's (``queue_read[1]``) through the issue logic that spans the four lanes. Lane 1's register is clocked at 411.8 ps, below root gate 1 and a BUFx4 delay buffer on 17 registers with 67 ps of slew, and lane 3's at 352.5 ps, below root gate 3 and two BUFx4 delay buffers, so 59 ps of the path's cycle go to skew between the two lanes' queue registers. The slew misses are a data net that global route's estimates read within the limit after the repairs on the final route, as the scan enable nets were in F10.

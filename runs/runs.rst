@@ -507,6 +507,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 
      - 
+   * - F11 final
+     - route at 14 threads, ECO of 52 LVT swaps
+     - final database and GDS, sign-off groups parasitics, slack, electrical, clocks, routing, lvs
+     - -8.6 (sign-off)
+     - -9
+     - +0.3 at FF
+     - 
+     - 0 router markers after 6 passes
+     - 89,753
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants

@@ -2,21 +2,21 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt routed and filled: the 20 SRAM macros and the pins (run F10)](runs/f10_route.png)
+![hmt routed and filled: the 20 SRAM macros and the pins (run F11)](runs/f11_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off and meets hold at every corner. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session, with the hold session of commit 1e7599a. F10 is commit 1e7599a on F8's placement (whose inputs 1e7599a leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session, with the hold session of commit 1e7599a. F10 is commit 1e7599a on F8's placement (whose inputs 1e7599a leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F11 is commit d679a51 on F8's placement (whose inputs d679a51 leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -26.6 ps, TNS -134 ps (15 endpoints) on the final database after the ECO's 95 LVT swaps (sign-off; F7: -47.9 ps) | F10 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | WNS -8.6 ps on 1 of 33,834 endpoints (lane 1's to lane 3's output queue read pointer) on the final database after the ECO's 52 LVT swaps (sign-off; F10: -26.6 ps on 15) | F11 |
 | setup after placement | stage margin 0 ps | WNS -5.7 ps, TNS -47 ps | F7 |
-| setup after the clock tree | stage margin +40 ps | WNS -23.8 ps, TNS -105 ps after repair (-280.1 ps before), hold +10.5 ps | F9 |
-| setup after global route | stage margin 0 ps | WNS -45.7 ps, TNS -704 ps after setup and hold repair, no overflow (F7: -73.4 ps) | F10 |
-| hold at SS and FF | no negative slack | met at SS, -12.4 ps at TT, -20.4 ps at FF (6 endpoints, the transfer path's drain-out data scan input worst), final database (sign-off; F7: -12.5 ps at FF) | F10 |
+| setup after the clock tree | stage margin +40 ps | WNS -19.2 ps, TNS -40 ps after repair (-217.9 ps before), hold +11.0 ps | F11 |
+| setup after global route | stage margin 0 ps | WNS -13.8 ps, TNS -30 ps after setup and hold repair, hold +14.8 ps, no overflow (F10: -45.7 ps) | F11 |
+| hold at SS and FF | no negative slack | met at SS (+13.4 ps), TT (+8.7 ps) and FF (+0.3 ps) in both modes, final database (sign-off; F10: -20.4 ps at FF) | F11 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
@@ -28,17 +28,17 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
 | scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F7 |
 | hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 2.3 ps, views of the final database | F10 |
-| slew at SS | at most 320 ps | 46 pins over, worst 391.5 ps at the hold buffer's entry gate scan enables (sign-off; F7: 71 pins) | F10 |
+| slew at SS | at most 320 ps | 5 pins over, worst 367.6 ps on one net of lane 3's pass buffer (`entry_hdr[78]`), and one output port buffer at 324.5 ps (sign-off; F10: 46 pins) | F11 |
 | standard-cell and macro power, workload at TT | | 109.4 mW, 84.2 mW of it in the SRAMs (Liberty figures, an estimate) | F7 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
-| SLVT share | at most 28% | 0% of 88,164 cells (SLVT barred by the cell lists), final database | F10 |
-| flops behind a clock gate | at least 90% | 97.61%, final database | F10 |
+| SLVT share | at most 28% | 0% of 89,753 cells (SLVT barred by the cell lists), final database | F11 |
+| flops behind a clock gate | at least 90% | 97.61%, final database | F11 |
 | idle power against full load | at most 15% | 7.46% at TT (2.374 mW idle, 31.816 mW full load, standard cells), final netlist | F7 |
 | static IR drop per rail | 2% | 0.81% on VDD, 0.78% on VSS (ideal sources on the M9 pins) | F7 |
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 123.4 ps at SS, 50 of 1,370 port registers over; 90.0 ps at TT and 70.4 ps at FF, one register over (F7: 91.5 ps, 260 over at SS) | F10 |
 | clock slew at register clock pins, TT | at most 60 ps | 96.8 ps worst, 55 pins over (sign-off, final database; F7: 169.0 ps, 86 pins) | F10 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.3 ps at the latest sink, 456.9 ps mean, 316.3 ps earliest (own insertion check, final database) | F10 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.2 ps at the latest sink, 449.7 ps mean, 409.0 ps earliest (own insertion check, final database; F10: 516.3, 456.9, 316.3 ps) | F11 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.09% mean, all within 10%, worst 9.3% (table fitted to F7, judged on F10's global route and extraction) | F10 |
 
 ## Using it
@@ -68,14 +68,14 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Setup at every stage. F10 misses every stage margin (placement -21.9 ps, clock tree -39.5 ps, global route -45.7 ps) and ends at -26.6 ps in sign-off. Its worst endpoints are the lanes' output queue pointers and counters, launched from another lane through the issue and evening-out logic that spans the four lanes, and the crossbar's bank request gate enables, whose gate is clocked at 294 ps against 460 ps at the lane registers that launch them and whose enable logic takes 905 ps. Neither is changed yet.
-- Hold misses by up to 20.4 ps at FF on F10's final database. Its hold repair at global route ran on placement parasitics, because on global-route parasitics every hold buffer ran a routing pass. A second, short repair on the final global route's parasitics now follows it (on F9's global route: hold -23.0 to +5.5 ps in 322 s); no routed run has carried it yet.
-- Clock insertion (516.3 ps at the latest sink and 456.9 ps mean at SS on F10's final database, against the plan's 300 ps), which sets the OCV on the paths above.
-- Port-register skew 123.4 ps at SS against 55.6 ps, with 50 of 1,370 port registers over (one at TT and FF, lane 3's `port_class[0]`), and clock slew 96.8 ps at TT on 55 pins against 60 ps (F10's final database, sign-off clocks group; F7: 260 registers over, 169.0 ps on 86 pins). F10's tree buffers its long trunk wires; the pins still over hang below the balance step's delay buffers.
+- Setup at every stage. F11 misses every stage margin (placement -21.9 ps, clock tree -19.2 ps, global route -13.8 ps) and ends at -8.6 ps in sign-off on one endpoint, lane 3's output queue read pointer, launched from lane 1 through the issue and evening-out logic that spans the four lanes. The crossbar's bank request gate enables, F10's worst endpoints at the tree, meet since F11's balance rounds bring their gates' leaves to the mean.
+- Hold is met in sign-off on F11's final database (+0.3 ps at FF), after the repairs on the final global route. The flow's own extraction reads -8.5 ps at one egress queue scan input there, which sign-off does not.
+- Clock insertion (516.2 ps at the latest sink and 449.7 ps mean at SS on F11's final database, against the plan's 300 ps), which sets the OCV on the paths above. F7, F9, F10 and F11 each changed the tree's balancing and each ended between 440 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
+- Port-register skew and clock slew: F10's final database read 123.4 ps at SS against 55.6 ps (50 of 1,370 port registers over) and 96.8 ps at TT on 55 pins against 60 ps. F11's tree brought every port register reached through buffers within 37 ps and the clock pins over 80 ps at SS from 48 to 11 on placement parasitics; see its record for the sign-off figures.
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
-- Slew misses 320 ps on 46 pins at SS in F10, on the scan enable's nets at the hold buffer's split entry gates.
-- Clock tree nets still run on M2 and M3 at the leaf pins (415.6 um in F10's final database), below the plan's M4 to M7.
-- No single `make signoff` has run end to end, and no whole sign-off run has read a database of F10's flow.
+- Slew misses 320 ps on 5 pins at SS in F11: one net of lane 3's pass buffer headers at 367.6 ps, which global route's estimates read within the limit, and one output port buffer at 324.5 ps. F10's misses on the scan enable's nets are gone with the split of those nets.
+- Clock tree nets still run on M2 and M3 at the leaf pins (134.3 um on M2 and 284.9 um on M3 in F11's final database), below the plan's M4 to M7.
+- No single `make signoff` has run end to end. F11's final database was signed off by groups (parasitics, slack, electrical, clocks, routing, LVS); DRC, bench, gate-level simulation, mutants, power, IR drop and the own scan shift, idle power and four-state checks did not run on it.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 

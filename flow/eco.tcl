@@ -43,6 +43,45 @@ global_route -start_incremental
 timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp
+
+# SLEW REPAIR BY THRESHOLD VOLTAGE
+# The drivers of nets whose extracted slew misses the limit are swapped to their LVT twins too.
+# F11's misses were BUFx2 RVT repair buffers driving about 30 fF of wire along the north edge,
+# which global route's estimates had read within the limit.
+set report $flow/eco/slew_violators.rpt
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set lines [split [read $file] "\n"]
+close $file
+set slew_swaps 0
+foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "unread slew report line: $line"
+    }
+    set pin [get_pins [regsub -all {([][])} [lindex $line 0] {\\\1}]]
+    if {[llength $pin] != 1} {
+        error "slew report names no single pin: $line"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {![string match *_R $master]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr slew_swaps
+        }
+    }
+}
+puts "eco: $slew_swaps drivers of nets over the slew limit swapped to their LVT twins"
+report_check_types -max_slew -violators
+
 set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

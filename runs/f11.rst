@@ -141,8 +141,22 @@ The sign-off command ran on F11's final database from F11's checkout in two part
    * - capacitance, fanout
      - met
      - met
+   * - port-register skew, SS / TT / FF
+     - 123.4 / 90.0 / 70.4 ps (50 of 1,370 over at SS)
+     - 32.9 / 26.9 / 23.9 ps, none over 55.6 ps, pass
+   * - clock slew at TT
+     - 96.8 ps, 55 pins over 60 ps
+     - 91.8 ps, 31 pins over (``u_ingress.g_lane[1].mesh_in_credit[0]`` worst)
    * - LVS
      - pass
      - pass (242 s)
+   * - routing
+     - pass
+     - pass, no open, short or rule violation (907 s)
 
-The one setup miss runs from lane 1's output queue read pointer to lane 3's (``queue_read[1]``) through the issue logic that spans the four lanes. Lane 1's register is clocked at 411.8 ps, below root gate 1 and a BUFx4 delay buffer on 17 registers with 67 ps of slew, and lane 3's at 352.5 ps, below root gate 3 and two BUFx4 delay buffers, so 59 ps of the path's cycle go to skew between the two lanes' queue registers. The slew misses are a data net that global route's estimates read within the limit after the repairs on the final route, as the scan enable nets were in F10.
+The one setup miss runs from lane 1's output queue read pointer to lane 3's (``queue_read[1]``) through the issue logic that spans the four lanes. Lane 1's register is clocked at 411.8 ps, below root gate 1 and a BUFx4 delay buffer on 17 registers with 67 ps of slew, and lane 3's at 352.5 ps, below root gate 3 and two BUFx4 delay buffers, so 59 ps of the path's cycle go to skew between the two lanes' queue registers. The slew misses are a data net that global route's estimates read within the limit after the repairs on the final route, as the scan enable nets were in F10. The clocks group took 2,128 s. Port-register skew passes at every corner for the first time: lane 3's ``port_class[0]``, F10's outlier, now has a delay buffer of its own, and the early drain-in data registers were brought up by the later rounds. The clock slew misses hang on two tree leaf nets that the tree's own read showed over 80 ps at SS: ``clkbuf_leaf_9_clk_regs``, a BUFx16f on 23 port credit and valid registers (86.9 ps at SS), and ``clkbuf_leaf_21_clk``, a BUFx12f on eight gates (94.7 ps). The first is at the largest size that the balance step uses, and its wire sets the slew, while the balance step does not split a leaf net. The second was left at BUFx12f. Since F11 the trim runs after the upsizing and moves each cut delay buffer's loads onto the net above it, which may have loaded that net after its size was chosen; this was not checked.
+
+ECO slew swaps, trial
+---------------------
+
+After F11 the ECO also swaps the driver of every net whose extracted slew misses the limit to its LVT twin, which changes no wire. A trial of that ECO session on F11's route database (its database not kept, the swaps not applied) swapped 3 drivers, all BUFx2 RVT repair buffers, beside the 52 setup swaps. The pins over the limit on the flow's extraction went from six to four, the four data inputs on lane 3's ``entry_hdr[78]`` net, from 371.0 to 329.1 ps, and both output port buffers came within it. That net still misses by 9 ps.

@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt routed and filled: the 20 SRAM macros and the pins (run F11)](runs/f11_route.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off and meets hold at every corner. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off, meets hold and the port-register skew at every corner, and still misses the clock slew on 31 pins and the slew on 5. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
@@ -22,11 +22,11 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
 | bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
 | instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
-| routing and LVS | clean | no router marker after 9 passes (5,226 s at 14 threads, 38.5 GB); sign-off LVS passes, final database; routing passes (no open, short or rule violation); DRC not run | F10 |
+| routing and LVS | clean | no router marker after 6 passes (5,736 s at 14 threads, 38.4 GB); sign-off routing (no open, short or rule violation) and LVS pass, final database; DRC not run | F11 |
 | routing, DRC and LVS | clean | no router marker after 6 passes (6,846 s at 14 threads); sign-off routing no open, short or rule violation, DRC no judged marker on the 94 of 468 windows that the deck ran on, LVS passes, final database | F7 |
 | routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
 | RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
-| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F7 |
+| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F11 |
 | hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 2.3 ps, views of the final database | F10 |
 | slew at SS | at most 320 ps | 5 pins over, worst 367.6 ps on one net of lane 3's pass buffer (`entry_hdr[78]`), and one output port buffer at 324.5 ps (sign-off; F10: 46 pins) | F11 |
 | standard-cell and macro power, workload at TT | | 109.4 mW, 84.2 mW of it in the SRAMs (Liberty figures, an estimate) | F7 |
@@ -36,8 +36,8 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | flops behind a clock gate | at least 90% | 97.61%, final database | F11 |
 | idle power against full load | at most 15% | 7.46% at TT (2.374 mW idle, 31.816 mW full load, standard cells), final netlist | F7 |
 | static IR drop per rail | 2% | 0.81% on VDD, 0.78% on VSS (ideal sources on the M9 pins) | F7 |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 123.4 ps at SS, 50 of 1,370 port registers over; 90.0 ps at TT and 70.4 ps at FF, one register over (F7: 91.5 ps, 260 over at SS) | F10 |
-| clock slew at register clock pins, TT | at most 60 ps | 96.8 ps worst, 55 pins over (sign-off, final database; F7: 169.0 ps, 86 pins) | F10 |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 32.9 ps at SS, 26.9 ps at TT, 23.9 ps at FF, none of 1,370 port registers over (sign-off, final database; F10: 123.4 ps at SS, 50 over) | F11 |
+| clock slew at register clock pins, TT | at most 60 ps | 91.8 ps worst, 31 pins over, on two tree leaf nets (sign-off, final database; F10: 96.8 ps, 55 pins) | F11 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.2 ps at the latest sink, 449.7 ps mean, 409.0 ps earliest (own insertion check, final database; F10: 516.3, 456.9, 316.3 ps) | F11 |
 | estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.09% mean, all within 10%, worst 9.3% (table fitted to F7, judged on F10's global route and extraction) | F10 |
 
@@ -71,9 +71,9 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Setup at every stage. F11 misses every stage margin (placement -21.9 ps, clock tree -19.2 ps, global route -13.8 ps) and ends at -8.6 ps in sign-off on one endpoint, lane 3's output queue read pointer, launched from lane 1 through the issue and evening-out logic that spans the four lanes. The crossbar's bank request gate enables, F10's worst endpoints at the tree, meet since F11's balance rounds bring their gates' leaves to the mean.
 - Hold is met in sign-off on F11's final database (+0.3 ps at FF), after the repairs on the final global route. The flow's own extraction reads -8.5 ps at one egress queue scan input there, which sign-off does not.
 - Clock insertion (516.2 ps at the latest sink and 449.7 ps mean at SS on F11's final database, against the plan's 300 ps), which sets the OCV on the paths above. F7, F9, F10 and F11 each changed the tree's balancing and each ended between 440 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
-- Port-register skew and clock slew: F10's final database read 123.4 ps at SS against 55.6 ps (50 of 1,370 port registers over) and 96.8 ps at TT on 55 pins against 60 ps. F11's tree brought every port register reached through buffers within 37 ps and the clock pins over 80 ps at SS from 48 to 11 on placement parasitics; see its record for the sign-off figures.
+- Clock slew 91.8 ps at TT on 31 pins against 60 ps (F11's final database, sign-off clocks group). The pins hang on two tree leaf nets, a BUFx16f on 23 port credit and valid registers whose wire sets the slew, and a BUFx12f on eight gates; the balance step does not split a leaf net. Port-register skew passes at every corner since F11 (32.9 ps at SS against 55.6 ps).
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
-- Slew misses 320 ps on 5 pins at SS in F11: one net of lane 3's pass buffer headers at 367.6 ps, which global route's estimates read within the limit, and one output port buffer at 324.5 ps. F10's misses on the scan enable's nets are gone with the split of those nets.
+- Slew misses 320 ps on 5 pins at SS in F11: one net of lane 3's pass buffer headers at 367.6 ps, which global route's estimates read within the limit, and one output port buffer at 324.5 ps. F10's misses on the scan enable's nets are gone with the split of those nets. The ECO now also swaps such nets' RVT drivers to their LVT twins; on F11's route database that took the worst from 371.0 to 329.1 ps and left four pins over, and no routed run has carried it yet.
 - Clock tree nets still run on M2 and M3 at the leaf pins (134.3 um on M2 and 284.9 um on M3 in F11's final database), below the plan's M4 to M7.
 - No single `make signoff` has run end to end. F11's final database was signed off by groups (parasitics, slack, electrical, clocks, routing, LVS); DRC, bench, gate-level simulation, mutants, power, IR drop and the own scan shift, idle power and four-state checks did not run on it.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.

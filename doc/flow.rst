@@ -474,8 +474,9 @@ Stages and make targets
    * - ``eco``
      - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
      - OpenRCX extraction read back into the timer at both corners, setup
-       repair by threshold-voltage swaps alone, then the swaps applied to the
-       routed database in a second session (no wire changes), timing
+       repair by threshold-voltage swaps alone, LVT swaps of the drivers of
+       nets over the slew limit, then the swaps applied to the routed
+       database in a second session (no wire changes), timing
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -543,7 +544,10 @@ On F7's routed database the ECO chose 151 swaps in 135 s and took setup
 from -78.1 to -48.7 ps (TNS from -2,275 to -720 ps); sign-off then read
 -47.9 ps on the final database. The gain is large because the routed
 block's worst paths still held RVT cells after every earlier repair, which
-points at those repairs rather than at the ECO. Hold cannot be repaired
+points at those repairs rather than at the ECO. The ECO also swaps the RVT
+driver of each net whose extracted slew misses the limit to its LVT twin. On
+F11's route database that took the worst slew from 371.0 to 329.1 ps and
+brought two of six pins within the limit (Trumpeter-HMT runs, F11). Hold cannot be repaired
 here by swaps: the SRAM input paths that missed at FF in F5 were RVT
 cells already, and no slower threshold is allowed. F7's hold misses were
 not read for this.

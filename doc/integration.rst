@@ -389,11 +389,15 @@ Open items
 ==========
 
 The open rows of the block's pending list, each with F1's figure. The
-latest routed run, F10, reads in sign-off on its final database: setup
+latest routed run, F11, reads in sign-off on its final database: setup
+-8.6 ps at SS on one endpoint, hold met at every corner (+0.3 ps at FF),
+5 pins over the slew limit at SS, port-register skew within the bar at
+every corner (32.9 ps at SS) and clock slew 91.8 ps at TT on 31 pins, and
+its routing and LVS pass. Its views were not written. F10 read setup
 -26.6 ps at SS (15 endpoints), hold -12.4 ps at TT and -20.4 ps at FF (6
 endpoints), 46 pins over the slew limit at SS, port-register skew 123.4 ps
 at SS (50 registers over, one at TT and FF) and clock slew 96.8 ps at TT
-on 55 pins, and its routing and LVS pass. The run before it, F7, reads: setup
+on 55 pins, and its routing and LVS pass. F7 reads: setup
 -47.9 ps at SS (45 endpoints), hold -10.9 ps at SS and -12.5 ps at FF (12
 endpoints), 71 pins over the slew limit at SS, and the rtl check proves
 every register and output, so that row is closed. Its router left no

@@ -39,7 +39,7 @@ Figures are from the runs named in the last column (`runs/runs.rst` and the reco
 | port-register skew against the mean | 55.6 ps (sign-off bar) | 32.9 ps at SS, 26.9 ps at TT, 23.9 ps at FF, none of 1,370 port registers over (sign-off, final database; F10: 123.4 ps at SS, 50 over) | F11 |
 | clock slew at register clock pins, TT | at most 60 ps | 91.8 ps worst, 31 pins over, on two tree leaf nets (sign-off, final database; F10: 96.8 ps, 55 pins) | F11 |
 | clock insertion on `clk` at SS | at most about 300 ps (plan) | 516.2 ps at the latest sink, 449.7 ps mean, 409.0 ps earliest (own insertion check, final database; F10: 516.3, 456.9, 316.3 ps) | F11 |
-| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.09% mean, all within 10%, worst 9.3% (table fitted to F7, judged on F10's global route and extraction) | F10 |
+| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.17% mean, 99.4% within 10%, worst 10.5% (table fitted to F7, judged on F11's global route and extraction; F10: 2.09%) | F11 |
 
 ## Using it
 

@@ -156,7 +156,7 @@ The sign-off command ran on F11's final database from F11's checkout in two part
 
 The one setup miss runs from lane 1's output queue read pointer to lane 3's (``queue_read[1]``) through the issue logic that spans the four lanes. Lane 1's register is clocked at 411.8 ps, below root gate 1 and a BUFx4 delay buffer on 17 registers with 67 ps of slew, and lane 3's at 352.5 ps, below root gate 3 and two BUFx4 delay buffers, so 59 ps of the path's cycle go to skew between the two lanes' queue registers. The slew misses are a data net that global route's estimates read within the limit after the repairs on the final route, as the scan enable nets were in F10. The clocks group took 2,128 s. Port-register skew passes at every corner for the first time: lane 3's ``port_class[0]``, F10's outlier, now has a delay buffer of its own, and the early drain-in data registers were brought up by the later rounds. The clock slew misses hang on two tree leaf nets that the tree's own read showed over 80 ps at SS: ``clkbuf_leaf_9_clk_regs``, a BUFx16f on 23 port credit and valid registers (86.9 ps at SS), and ``clkbuf_leaf_21_clk``, a BUFx12f on eight gates (94.7 ps). The first is at the largest size that the balance step uses, and its wire sets the slew, while the balance step does not split a leaf net. The second was left at BUFx12f. Since F11 the trim runs after the upsizing and moves each cut delay buffer's loads onto the net above it, which may have loaded that net after its size was chosen; this was not checked.
 
-Own checks on the final database, from F11's checkout: SLVT 0.00% of 89,753 cells, 97.61% of flops behind a clock gate, utilization 61.98% (53% at the start), all pass, and the scan shift simulation passes on all 16 chains (15,038 flops, ``make scan-sim``). The floorplan check passes every item but the clock layers, 643 clock wires on M2 (134.3 um) and 2,046 on M3 (284.9 um), about as in F10. The insertion check reads 516.2 ps at the latest ``clk`` sink, 449.7 ps mean and 409.0 ps earliest against 300 ps (F10: 516.3, 456.9, 316.3 ps), so the spread fell from 200 to 107 ps while the latest sink stayed, and the check fails. The stage margin check fails all three margins (placement -21.9 ps, F8's placement; tree -19.2 ps; global route -13.8 ps). The RC correlation (``make rc-correlation``, the table fitted to F7) compares the 2,000 worst setup paths on F11's global route database with the same paths on its final extraction: mean absolute error 2.17% (bias +1.57%), 99.4% of paths within 10%, worst 10.5%, pass (F10: 2.09%, all within 10%). The hand-off views were not rebuilt from F11.
+Own checks on the final database, from F11's checkout: SLVT 0.00% of 89,753 cells, 97.61% of flops behind a clock gate, utilization 61.98% (53% at the start), all pass, and the scan shift simulation passes on all 16 chains (15,038 flops, ``make scan-sim``). The floorplan check passes every item but the clock layers, 643 clock wires on M2 (134.3 um) and 2,046 on M3 (284.9 um), about as in F10. The insertion check reads 516.2 ps at the latest ``clk`` sink, 449.7 ps mean and 409.0 ps earliest against 300 ps (F10: 516.3, 456.9, 316.3 ps), so the spread fell from 200 to 107 ps while the latest sink stayed, and the check fails. The stage margin check fails all three margins (placement -21.9 ps, F8's placement; tree -19.2 ps; global route -13.8 ps). The RC correlation (``make rc-correlation``, the table fitted to F7) compares the 2,000 worst setup paths on F11's global route database with the same paths on its final extraction: mean absolute error 2.17% (bias +1.57%), 99.4% of paths within 10%, worst 10.5%, pass (F10: 2.09%, all within 10%). The hand-off views were not rebuilt from F11, the four-state check did not run, and the idle power check (``make own-power``) was started on the final netlist but had not ended when this record was written.
 
 
 ECO slew swaps, trial

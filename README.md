@@ -75,7 +75,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
 - Slew misses 320 ps on 5 pins at SS in F11: one net of lane 3's pass buffer headers at 367.6 ps, which global route's estimates read within the limit, and one output port buffer at 324.5 ps. F10's misses on the scan enable's nets are gone with the split of those nets. The ECO now also swaps such nets' RVT drivers to their LVT twins; on F11's route database that took the worst from 371.0 to 329.1 ps and left four pins over, and no routed run has carried it yet.
 - Clock tree nets still run on M2 and M3 at the leaf pins (134.3 um on M2 and 284.9 um on M3 in F11's final database), below the plan's M4 to M7.
-- No single `make signoff` has run end to end. F11's final database was signed off by groups (parasitics, slack, electrical, clocks, routing, LVS); DRC, bench, gate-level simulation, mutants, power, IR drop and the own idle power and four-state checks did not run on it (the idle power simulation was started and had not ended when the session's work landed).
+- No single `make signoff` has run end to end. F11's final database was signed off by groups (parasitics, slack, electrical, clocks, routing, LVS); DRC, bench, gate-level simulation, mutants, power, IR drop and the own idle power and four-state checks did not run on it (the idle power simulation was started and had not ended when these figures were recorded).
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 

@@ -68,6 +68,11 @@ proc register_pins_of {sinks} {
     return $pins
 }
 
+# An SRAM clock pin's own buffer hangs on a leaf net and moves with that leaf's registers
+proc is_sram_clock_buffer {inst} {
+    return [string match sram_clock_buffer_* [$inst getName]]
+}
+
 proc is_dummy_load {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -256,7 +261,7 @@ puts "clock balance: $removed delay buffers removed"
 # register and clock gate clock pins, so a delay ahead of a leaf gate also moves its enable's
 # required time later. Leaf gates' own nets are left as they are.
 # The tree builder hangs dummy loads (inverters with no output net) on some leaf nets, and the
-# SRAM clock pins are joined to the nearest leaf net. Such a net still counts as a leaf: in F8's
+# SRAM clock pins' own buffers hang on the nearest leaf net. Such a net still counts as a leaf: in F8's
 # trees the mesh output header gates sat on one and reached their registers at 280 to 309 ps
 # against a mean of 428 ps.
 # A BUFx4 on a leaf load adds about 50 ps at SS, so a leaf 20 ps early ended 30 ps late (run
@@ -296,7 +301,7 @@ for {set round 1} {$round <= 10} {incr round} {
             } elseif {[string match SDFH* $master] || [string match ICG* $master] \
                 || [string match fakeram* $master]} {
                 lappend sinks $iterm
-            } elseif {![is_dummy_load [$iterm getInst]]} {
+            } elseif {![is_dummy_load [$iterm getInst]] && ![is_sram_clock_buffer [$iterm getInst]]} {
                 set leaf 0
             }
         }

@@ -128,6 +128,12 @@ proc tree_nets {net_name} {
 # Each SRAM clock pin joins the nearest driver of a leaf net of the tree of its own clock or root
 # gate, which also clocks registers. A driver higher up the tree, clocked earlier, is taken only
 # where it is more than 20 um nearer.
+# The pin is driven by a buffer of its own beside the macro, on that net. An SRAM clock pin is
+# 25 fF, as much as ten register clock pins, and in F11 every leaf net that carried one or two of
+# them put its far registers over the clock slew bar (up to 91.8 ps at TT against 60 ps, where
+# placement estimates had read 73 ps at SS), while no leaf net without one went over by more
+# than 11 ps.
+set sram_clock_buffers 0
 foreach entry $sram_clocks {
     lassign $entry pin net_name
     set pin_box [$pin getBBox]
@@ -158,9 +164,25 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "no tree net below $net_name for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    puts "sram clock: [[$pin getInst] getName] on [$best getName], [expr {$best_wire / 1000.0}] um from its driver"
+    set name "sram_clock_buffer_$sram_clock_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    set macro_box [[$pin getInst] getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 3.0]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sram_clock_buffers
+    puts "sram clock: [[$pin getInst] getName] behind $name on [$best getName], [expr {$best_wire / 1000.0}] um from its driver"
 }
+detailed_placement
 
 # BALANCE
 source [file join [file dirname [info script]] clock_balance.tcl]

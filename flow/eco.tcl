@@ -40,46 +40,81 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-timed repair_timing_setup repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
-    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-    -skip_size_down -skip_last_gasp
+proc repair_by_swaps {} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
+        -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+        -skip_size_down -skip_last_gasp
+}
+timed repair_timing_setup repair_by_swaps
 
-# SLEW REPAIR BY THRESHOLD VOLTAGE
-# The drivers of nets whose extracted slew misses the limit are swapped to their LVT twins too.
-# F11's misses were BUFx2 RVT repair buffers driving about 30 fF of wire along the north edge,
-# which global route's estimates had read within the limit.
-set report $flow/eco/slew_violators.rpt
-report_check_types -max_slew -violators > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-set slew_swaps 0
-foreach line $lines {
-    if {![string match *VIOLATED* $line]} {
-        continue
-    }
-    if {[llength $line] != 5} {
-        error "unread slew report line: $line"
-    }
-    set pin [get_pins [regsub -all {([][])} [lindex $line 0] {\\\1}]]
-    if {[llength $pin] != 1} {
-        error "slew report names no single pin: $line"
-    }
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set master [[$inst getMaster] getName]
-        if {![string match *_R $master]} {
-            continue
+# SLVT TWINS
+# The cell lists bar SLVT, and the ECO opens the SLVT twin of every cell that they allow in LVT,
+# for what the LVT swaps leave. F11's ECO ended 10.4 ps short on one endpoint (lane 1's to lane
+# 3's queue register) and 9 ps over the slew limit on one net, with their cells LVT already. The
+# SLVT share check holds the count under the specification's 28%.
+proc twin_allowed {name} {
+    global dont_use_cells
+    set lvt [regsub {_(R|SL)$} $name _L]
+    foreach pattern $dont_use_cells {
+        if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern $lvt]} {
+            return 0
         }
-        set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
-        if {$twin ne "NULL"} {
-            $inst swapMaster $twin
-            incr slew_swaps
-        }
+    }
+    return 1
+}
+set opened 0
+foreach lib_cell [get_lib_cells */*_ASAP7_75t_SL] {
+    if {[twin_allowed [get_name $lib_cell]]} {
+        unset_dont_use $lib_cell
+        incr opened
     }
 }
-puts "eco: $slew_swaps drivers of nets over the slew limit swapped to their LVT twins"
+puts "eco: $opened SLVT library cells opened"
+timed repair_timing_setup_slvt repair_by_swaps
+
+# SLEW REPAIR BY THRESHOLD VOLTAGE
+# The drivers of nets whose extracted slew misses the limit are swapped to their LVT twins, and
+# where that is not enough to their SLVT twins. F11's misses were BUFx2 RVT repair buffers
+# driving about 30 fF of wire along the north edge, which global route's estimates had read
+# within the limit.
+proc swap_slew_drivers {from to} {
+    global flow
+    set report $flow/eco/slew_violators_$to.rpt
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set swapped 0
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            error "unread slew report line: $line"
+        }
+        set pin [get_pins [regsub -all {([][])} [lindex $line 0] {\\\1}]]
+        if {[llength $pin] != 1} {
+            error "slew report names no single pin: $line"
+        }
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set master [[$inst getMaster] getName]
+            if {![string match *_$from $master]} {
+                continue
+            }
+            set twin_name [regsub "_${from}\$" $master _$to]
+            set twin [[ord::get_db] findMaster $twin_name]
+            if {$twin ne "NULL" && [twin_allowed $twin_name]} {
+                $inst swapMaster $twin
+                incr swapped
+            }
+        }
+    }
+    puts "eco: $swapped drivers of nets over the slew limit swapped from $from to $to"
+}
+swap_slew_drivers R L
+swap_slew_drivers L SL
 report_check_types -max_slew -violators
 
 set swaps {}
@@ -93,12 +128,12 @@ foreach inst [$block getInsts] {
     if {$master eq $before} {
         continue
     }
-    if {[regsub {_[LR]$} $master {}] ne [regsub {_[LR]$} $before {}]} {
+    if {[regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $before {}]} {
         error "the ECO changed $name from $before to $master"
     }
     lappend swaps "$name $master"
 }
-puts "eco: [llength $swaps] cells swapped to their LVT twins"
+puts "eco: [llength $swaps] cells swapped to their LVT or SLVT twins"
 
 # SWAP LIST
 # The incremental global router drops the detailed wires of every net on a changed cell, so
@@ -107,3 +142,6 @@ puts "eco: [llength $swaps] cells swapped to their LVT twins"
 set file [open $flow/eco/swaps.txt w]
 puts $file [join $swaps "\n"]
 close $file
+
+report_worst_slack -max
+report_worst_slack -min

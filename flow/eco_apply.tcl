@@ -18,7 +18,7 @@ foreach line $swaps {
     if {$inst eq "NULL" || $master eq "NULL"} {
         error "swap list names $name ($master_name), which this database or library lacks"
     }
-    if {[regsub {_[LR]$} $master_name {}] ne [regsub {_[LR]$} [[$inst getMaster] getName] {}]} {
+    if {[regsub {_(L|R|SL)$} $master_name {}] ne [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
         error "$master_name is not a twin of [[$inst getMaster] getName] on $name"
     }
     $inst swapMaster $master

@@ -48,7 +48,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, four-state reset check, flow through placement, floorplan and scan chain check, early sign-off |
-| `make signoff` | every stage from a clean build to GDS, the hand-off views, the whole `signoff` run in both modes and the project's own checks (several hours) |
+| `make signoff` | every stage from a clean build to GDS, then side by side the whole `signoff` run in both modes, the hand-off views and their check, and the project's own checks (several hours) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views` | the flow stages; each writes its database under `build/flow/` and reruns when its inputs' content changes |
 | `make check`, `make check-selftest` | the floorplan and chain check, and its failure on a damaged database |
 | `make own STAGE=...`, `make own-selftest` | the own checks (SLVT share, gated flops, utilization, clock insertion, idle power) and their failures on bad inputs, with the stage margin and set-up checks |

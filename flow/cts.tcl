@@ -98,7 +98,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 puts "runtime: clock_tree_synthesis [expr {[clock seconds] - $tree_start}] s"
 set_propagated_clock [all_clocks]
 
-# Nets of the tree below a clock net, through tree buffers only, so never below a clock gate.
+# Nets of the tree below a clock net, through tree buffers only, so never below a clock gate or
+# an SRAM's own buffer.
 # Dummy loads of the tree builder are buffers with no output net.
 proc tree_nets {net_name} {
     global block
@@ -114,7 +115,8 @@ proc tree_nets {net_name} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[regexp {^(BUF|CKINV|INV)} $master] && [[$iterm getMTerm] getName] eq "A"
+                && ![string match sram_clock_buffer_* [$inst getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output

@@ -100,10 +100,13 @@ Dont-use list
        SLVT gates are never chosen there.
    * - ``*_ASAP7_75t_SL``
      - ours
-     - Every SLVT cell is barred, which holds the SLVT share at 0% against
-       the specification's cap of 28%. The SLVT Liberty is still read (see
-       ``flow/config.mk``), so the dont-use list and not a missing file keeps
-       those cells out. F1 measured 0.00% with the own SLVT check.
+     - Every SLVT cell is barred in every stage up to detailed routing,
+       which holds the SLVT share near 0% against the specification's cap of
+       28%. The SLVT Liberty is still read (see ``flow/config.mk``), so the
+       dont-use list and not a missing file keeps those cells out, and the
+       ECO stage may swap a cell on a path or net that still fails to its
+       SLVT twin (see ECO on the routed block). F1 measured 0.00% with the
+       own SLVT check.
 
 The weakest buffers and inverters are kept off clock nets by the clock-tree
 lists below rather than by the dont-use list, since they serve data paths.
@@ -451,7 +454,8 @@ Stages and make targets
        ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
      - clock gates split and placed, scan enable nets split into groups of
-       24 loads within 30 um, tree, SRAM clock pins joined, tree wires over
+       24 loads within 30 um, tree, SRAM clock pins joined behind a buffer
+       each, tree wires over
        80 um buffered, tree buffers upsized for slew, delay chains trimmed,
        early leaves and registers on tree nets delayed in up to ten rounds,
        chains by clock leaf
@@ -474,9 +478,10 @@ Stages and make targets
    * - ``eco``
      - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
      - OpenRCX extraction read back into the timer at both corners, setup
-       repair by threshold-voltage swaps alone, LVT swaps of the drivers of
-       nets over the slew limit, then the swaps applied to the routed
-       database in a second session (no wire changes), timing
+       repair by LVT swaps, SLVT swaps on the paths still failing, LVT and
+       then SLVT swaps of the drivers of nets over the slew limit, then the
+       swaps applied to the routed database in a second session (no wire
+       changes), timing
    * - ``final``
      - ``flow/final.tcl``
      - database, DEF, netlist, OpenRCX SPEF, timing, then GDS in KLayout
@@ -547,7 +552,22 @@ block's worst paths still held RVT cells after every earlier repair, which
 points at those repairs rather than at the ECO. The ECO also swaps the RVT
 driver of each net whose extracted slew misses the limit to its LVT twin. On
 F11's route database that took the worst slew from 371.0 to 329.1 ps and
-brought two of six pins within the limit (Trumpeter-HMT runs, F11). Hold cannot be repaired
+brought two of six pins within the limit (Trumpeter-HMT runs, F11).
+
+What the LVT swaps leave is swapped to SLVT twins, which the cell lists bar
+everywhere else. F11's ECO ended at -10.4 ps on one endpoint (lane 1's to
+lane 3's queue register, a path of 23 LVT cells with 59 ps of adverse skew)
+and with four pins 9 ps over the slew limit behind an LVT buffer. A second
+call of the repair with the SLVT cells taken off the dont-use list made one
+swap and gained nothing, so the stage swaps the cells of the worst path
+itself: the cell with the largest delay on the path first, one at a time,
+until every endpoint meets 5 ps, passing over clock nets, barred kinds and
+any cell whose output has less than 15 ps of hold slack. Drivers still over
+the slew limit after their LVT swap get their SLVT twin. On F11's route
+database this took 5 SLVT cells to +5.0 ps and cleared the slew misses, and
+the own SLVT check holds the share under 28% (Trumpeter-HMT runs, F12).
+
+Hold cannot be repaired
 here by swaps: the SRAM input paths that missed at FF in F5 were RVT
 cells already, and no slower threshold is allowed. F7's hold misses were
 not read for this.

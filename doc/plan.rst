@@ -712,7 +712,11 @@ corner, and an insertion delay of about 300 ps at SS.
   ahead of the registers around them. Afterwards each is joined to the
   nearest driver of a leaf net of the tree of its own clock or root gate, or
   to a net higher up where that is more than 20 um nearer, and never below a
-  leaf gate.
+  leaf gate. Each pin is driven there by a BUFx12f of its own beside the
+  macro. An SRAM clock pin is 25 fF, as much as ten register clock pins, and
+  in F11, where the pins hung on the leaf nets directly, 7 of the 10 leaf
+  nets over the clock slew bar carried one or two of them (up to 91.8 ps at
+  TT against 60 ps). The buffer moves with its leaf net in the balance step.
 - Balance. Tree wires over 80 um are buffered, and tree buffers whose loads
   see more than 75 ps of slew at SS are upsized. The builder's delay chains
   are then cut back from their ends while the latest twentieth of the

@@ -170,8 +170,9 @@ $(FLOW)/final/hmt_final.odb: $(call stamps,flow/final.tcl $(STAGE_INPUTS)) $(PLA
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/final/final.log flow/final.tcl
 
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+# The ECO may leave a few SLVT cells, so every flavour is streamed.
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 SRAM_LEFS := $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(name).lef)
 
 $(FLOW)/final/hmt_final.gds: $(FLOW)/final/hmt_final.odb

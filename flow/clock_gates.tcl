@@ -10,10 +10,13 @@ proc is_clock_gate {inst} {
 }
 
 # GATE SIZES
-# A leaf gate drives its registers directly, with no tree below it. ICGx8DC holds the slew at a
-# register clock pin under 40 ps at TT up to about 40 fF, some 24 registers and their wire in a
-# 25 um box. Small clusters take ICGx5, which has half the area.
-set leaf_max_sinks 24
+# A leaf gate drives its registers directly, with no tree below it. ICGx8DC holds the slew at its
+# own output near 30 ps at TT, but on F11's routed leaf gate nets the wire added up to 36 ps more:
+# of the 69 gates with 20 to 24 registers the worst reached 68.1 ps against the 60 ps bar and
+# four more were over 50 ps, while none of the 85 with 13 to 16 registers passed 45 ps. A gate
+# therefore drives at most 16 registers in a 25 um box. Small clusters take ICGx5, which has half
+# the area.
+set leaf_max_sinks 16
 set leaf_max_span 25.0
 set small_gate ICGx5_ASAP7_75t_L
 set large_gate ICGx8DC_ASAP7_75t_L

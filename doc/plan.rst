@@ -686,12 +686,14 @@ corner, and an insertion delay of about 300 ps at SS.
   gate delay before theirs. The synthesized gate of a wide register drives
   registers that the placer spread over up to 150 x 70 um, so each leaf gate
   is split by placement cluster: its registers are cut in two at the median
-  of the longer side until each part has at most 24 registers within a
+  of the longer side until each part has at most 16 registers within a
   25 um box, and every part gets its own copy of the gate on the same clock,
   enable and test input, placed at the part's centre. ``ICGx8DC`` drives
-  40 fF with 46 ps of output slew at TT, which covers 24 clock pins of
-  0.49 fF and their wire in such a box, and parts of eight registers or
-  fewer take ``ICGx5`` at half the area. The enable nets, which now reach
+  40 fF with 46 ps of output slew at TT, but the routed wire of a gate's net
+  adds to that at its far registers: with up to 24 registers a part, F11's
+  worst gate net read 68.1 ps at TT against the 60 ps bar, while none of
+  its 85 gate nets of 13 to 16 registers passed 45 ps. Parts of eight
+  registers or fewer take ``ICGx5`` at half the area. The enable nets, which now reach
   every copy, are buffered again before the tree. The scan enable's nets
   are split by location into groups of at most 24 loads within 30 um, each
   behind a buffer, because global-route estimates read their slew at about

@@ -53,3 +53,70 @@ The whole sign-off command (``signoff run signoff/hmt.toml -j 6``, 3,190 s) on t
      - 111.2 mW; 0.82% / 0.73%
 
 Slack and electrical fail only because their pending rows now cover nothing, and the record check because setup moved from F7's recorded -47.9 ps. The own idle power check on the same final netlist read 8.28% of full load (pass, 1,649 s at 3 threads; F7: 7.46%), and the own SLVT check 6 SLVT cells of 89,753, 0.01% (pass).
+
+Clock tree
+----------
+
+The gate split now gives 1,773 leaf gates from the 144 in the netlist (F11: 1,678), with 12 root gates, and the scan enable split 1,195 buffers as before. The 20 SRAM clock pins each got their own buffer on a leaf net. The balance step made 7 upsizing steps (F11: 19), took out 67 of the tree builder's delay buffers in seven trim passes and added 456 delay buffers in seven rounds (the eighth found no leaf 12 ps early), none over the slew limit (F11: 406 in nine, one over). The target rose from 416.7 to 433.5 ps. The tree session took 1,168 s, the setup session 624 s and the hold session 760 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree, SS, placement parasitics
+     - F11
+     - F12
+   * - clock pins over 60 ps
+     - 232 of 16,748
+     - 136 of 16,843
+   * - clock pins over 80 ps
+     - 11
+     - 0
+   * - worst clock pin slew
+     - 94.7 ps (four gates on ``clkbuf_leaf_21_clk``, BUFx12f, 8 pins)
+     - 74.4 ps (a sequencer gate on ``clkbuf_leaf_48_clk``, BUFx8, 5 pins)
+   * - setup before repair
+     - -217.9 ps, TNS -87.6 ns
+     - -229.7 ps, TNS -81.9 ns
+   * - setup after setup repair
+     - -23.7 ps, TNS -46 ps (511 s)
+     - -27.6 ps, TNS -87 ps (425 s)
+   * - after hold repair
+     - -19.2 ps, TNS -40 ps, hold +11.0 ps (10,463 buffers, 526 s)
+     - -26.1 ps, TNS -73 ps, hold +11.1 ps (11,529 buffers, 434 s)
+
+The worst endpoint is again lane 3's output queue read pointer (``queue_read[1]``), on the cross-lane issue logic.
+
+Global route
+------------
+
+The setup session's global route needed 8 extra passes (F11: 4), 3 min 56 s, and ended with no overflow at 31.11% and 1,134.0 mm. Setup read -83.8 ps before repair (F11: -96.4 ps). The electrical repair took 172 s, the setup repair 333 s and the LVT swaps 32 s, to -17.0 ps before and after legalization, and the session ended at -40.5 ps, TNS -190 ps, hold +7.4 ps after incremental routing (F11: -23.9 ps). It took 1,134 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold session, F12
+     - setup, SS
+     - hold, SS and FF
+     - hold endpoints under 15 ps
+   * - fresh route
+     - -21.9 ps
+     - -12.9 ps
+     - 1,258
+   * - slews repaired (54 s, 42 buffers), placement parasitics
+     - -4.9 ps
+     - -23.2 ps
+     - 1,340
+   * - hold repaired (48 s, 1,457 buffers), placement parasitics
+     - -4.9 ps
+     - +15.0 ps
+     - 
+   * - final fresh route
+     - -23.2 ps
+     - -10.0 ps
+     - 372
+   * - slews (52 s, 30 buffers), setup (156 s, 87 cells resized, 11 buffers, 27 pin swaps) and hold (190 s, 307 buffers) repaired on it, end of the stage
+     - -17.0 ps, TNS -28 ps
+     - +14.9 ps
+     - 
+
+The session took 1,447 s (F11: 1,806 s) and ended about as F11's did (-13.8 ps, TNS -30 ps, hold +14.8 ps).

@@ -517,6 +517,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 router markers after 6 passes
      - 89,753
      - 
+   * - F11 ECO
+     - ECO with SLVT twins (b11dcbd) on F11's route, 52 LVT and 6 SLVT swaps
+     - final database and GDS, whole sign-off command
+     - +6.7 (sign-off)
+     - 0
+     - +0.3 at FF
+     - 
+     - DRC pass (94 of 468 windows)
+     - 89,753
+     - 
+   * - F12 cts
+     - SRAM clock pins behind buffers of their own, leaf gates of at most 16 registers (751c322), F8's placement
+     - clock tree with setup and hold repair
+     - -26.1
+     - -73
+     - +11.1
+     - 
+     - 
+     - 
+     - 
+   * - F12 grt
+     - as F11
+     - global route, both sessions
+     - -17.0 (setup session -40.5)
+     - -28
+     - +14.9
+     - 0 (8 extra passes)
+     - 
+     - 88,994
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -550,5 +580,6 @@ Records
 - `F9, the clock tree within slew <f9.rst>`__
 - `F10, long tree wires and upper layers <f10.rst>`__
 - `F11, scan enable nets, balanced port registers, repairs on the final route <f11.rst>`__
+- `F12, SRAM clock buffers, smaller leaf gates, SLVT twins in the ECO <f12.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

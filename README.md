@@ -72,7 +72,7 @@ The known misses stand in `signoff/pending` with their figures. The main open it
 - Hold is met in sign-off on F11's final database (+0.3 ps at FF), after the repairs on the final global route. The flow's own extraction reads -8.5 ps at one egress queue scan input there, which sign-off does not.
 - Clock insertion (516.2 ps at the latest sink and 449.7 ps mean at SS on F11's final database, against the plan's 300 ps), which sets the OCV on the paths above. F7, F9, F10 and F11 each changed the tree's balancing and each ended between 440 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
 - Clock slew 91.8 ps at TT on 31 pins against 60 ps (F11's final database, sign-off clocks group). The pins hang on two tree leaf nets, a BUFx16f on 23 port credit and valid registers whose wire sets the slew, and a BUFx12f on eight gates; the balance step does not split a leaf net. Port-register skew passes at every corner since F11 (32.9 ps at SS against 55.6 ps).
-- The ECO on the routed block can only swap cells to their LVT twins: the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew must therefore be met before detailed routing.
+- The ECO on the routed block only swaps cells to their LVT twins and, for what those leave, to their SLVT twins, since the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and clock slew must therefore be met before detailed routing.
 - Slew misses 320 ps on 5 pins at SS in F11: one net of lane 3's pass buffer headers at 367.6 ps, which global route's estimates read within the limit, and one output port buffer at 324.5 ps. F10's misses on the scan enable's nets are gone with the split of those nets. The ECO now also swaps such nets' RVT drivers to their LVT twins; on F11's route database that took the worst from 371.0 to 329.1 ps and left four pins over, and no routed run has carried it yet.
 - Clock tree nets still run on M2 and M3 at the leaf pins (134.3 um on M2 and 284.9 um on M3 in F11's final database), below the plan's M4 to M7.
 - No single `make signoff` has run end to end. F11's final database was signed off by groups (parasitics, slack, electrical, clocks, routing, LVS); DRC, bench, gate-level simulation, mutants, power, IR drop and the own idle power and four-state checks did not run on it (the idle power simulation was started and had not ended when these figures were recorded).

@@ -127,3 +127,58 @@ Route, ECO and final database
 Detailed routing at 14 threads took 5,443 s with a peak of 39.1 GB and ended with no marker after eight passes (35,724, 7,923, 7,127, 285, 2, 1, 1, 0; F11: six passes, 5,736 s).
 
 The ECO's extraction read the routed block at -36.0 ps of setup at SS, TNS -487 ps, and hold -11.4 ps (F11: -36.0 ps, -391 ps, -8.5 ps). Its LVT repair swapped 68 cells (101 s) to -12.7 ps on three endpoints, and five SLVT swaps on the worst paths (11 s) took it to +5.0 ps. The slew step swapped 10 RVT drivers to LVT and 4 LVT drivers to SLVT, and two pins stayed over the limit on the flow's extraction: the input of the output port buffer ``output1414`` at 397.1 ps and the output of its driver ``_112828_`` at 344.8 ps. That driver is an INVx1 (SLVT after the swap) at (41, 169) with 30.2 fF of wire to the port buffer 63 um away at (104, 172), and a BUFx2 at (33, 169) drives 34.7 fF over 83 um on a second net along the north edge (``_112816_/A``, 334.1 ps before its swap). Their wire is about 0.5 fF a micron of distance between the pins, where a straight wire is about 0.2, so both were routed with long detours in the north band, which global route's estimates did not show. Hold read -11.4 ps on the flow's extraction at an egress queue entry's scan input (``u_egress.g_queue[1].g_entry[4].entry_hdr[34]/SI``), as in F11 (-8.5 ps there, +13.4 ps at SS in sign-off). The ECO stage took 315 s and the final stage 383 s. The final database holds 90,841 cells, 9 of them SLVT.
+
+.. image:: f12_final.png
+
+Sign-off on the final database
+------------------------------
+
+The sign-off command ran on F12's final database from F12's checkout in two parts with ``--record``, ``--only parasitics,slack,electrical,clocks,placement,power`` at 8 jobs (2,027 s) and, 120 s later, ``--only routing,lvs`` at 4 jobs (902 s). DRC, bench, gatesim, mutants, IR drop and the other groups were not run on F12; they passed on F11's route with the same ECO (above). The recorded figures are in ``runs/signoff.csv``::
+
+   FAIL  clocks       16 of 17 items passed, 2027 s
+           fail pending/*: nothing fails under the pending row hmt:clocks:*: remove the row
+   OPEN  slack        34 of 36 items passed, 479 s
+           fail hold/func/FF: -0.004327 ns (at least 0), scan_in[0] to u_egress.g_queue[1].g_entry[4].entry_hdr[34]$_DFF_P_/SI
+   OPEN  electrical   11 of 13 items passed, 477 s
+           fail slew/func/SS: 2 pins over; worst output1414/A 0.395 ns (at most 0.32), _112828_/Y 0.3446 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, final database
+     - F11
+     - F12
+   * - setup, SS, func
+     - -8.6 ps, 1 of 33,834 endpoints
+     - +6.7 ps, met in both modes at every corner
+   * - hold, SS / TT / FF
+     - +13.4 / +8.7 / +0.3 ps
+     - +4.9 / +0.2 / -4.3 ps, one endpoint at FF (``scan_in[0]`` to an egress queue entry's scan input)
+   * - slew over 320 ps at SS
+     - 5 pins, worst 367.6 ps
+     - 2 pins on one net, 395.0 ps at ``output1414/A`` and 344.6 ps at its driver
+   * - clock slew at TT
+     - 91.8 ps, 31 pins over 60 ps
+     - 51.0 ps, none over
+   * - port-register skew, SS / TT / FF
+     - 32.9 / 26.9 / 23.9 ps
+     - 51.0 / 33.6 / 26.6 ps, none of 1,370 over 55.6 ps
+   * - power at TT, workload
+     - not run
+     - 111.9 mW
+   * - routing, LVS, parasitics, placement
+     - pass
+     - pass
+
+The clock slew and the port-register skew pass, so the pending row for the clocks group is removed. The SRAM buffers took every SRAM-loaded leaf net under the bar, and the 16-register gates the one leaf gate net that missed. The port skew at SS rose from 32.9 to 51.0 ps, now set by an egress port header register (``u_egress.g_port[0].hdr_register[72]``, 50.98 ps after the mean), 4.6 ps inside the bar; the gate split changed which gates those registers sit behind, and this was not read further.
+
+The hold miss is the scan path from ``scan_in[0]`` through one RVT hold buffer and the LVT scan input buffer to an egress queue entry, 4.3 ps at FF. Global route's repairs left it at +14.9 ps on their estimates, and the flow's extraction read it at -11.4 ps at the ECO, which repairs no hold. Swapping the LVT scan input buffer to its RVT twin, which the cell lists allow, would slow that path with no wire change. The slew misses are the INVx1 at (41, 169) and the 30 fF of wire to the port buffer at (104, 172); the ECO's SLVT swap took it from 446 to 397 ps on the flow's extraction, and the net needs a stronger driver or a buffer, which swaps cannot give.
+
+Own checks on the final database, from F12's checkout: SLVT 0.01% (9 of 90,841 cells), 97.61% of flops behind a clock gate, utilization 62.33%, all pass; the scan shift simulation passes on all 16 chains (15,038 flops, 114 s); idle power 9.17% of full load at TT (3.218 mW idle, 35.085 mW full, 1,529 s), pass. The floorplan check passes every item but the clock layers (741 clock wires on M2, 157.0 um, and 2,116 on M3, 286.0 um). The insertion check reads 499.2 ps at the latest ``clk`` sink, 433.8 ps mean and 412.5 ps earliest (fail). The stage margin check fails all three margins (placement -21.9 ps, tree -26.1 ps, global route -17.0 ps). The hand-off views were built from the final database (``make views``, 458 s at 2 threads) and their check passes at SS and FF, every arc within 2.2 ps of the block. The RC correlation was started on F12's global route and extraction and had not ended when this record was written, and the four-state check was not run (the RTL is unchanged since it last passed).
+
+Next
+----
+
+- The hold miss: the ECO can swap LVT cells on a failing hold path to their RVT twins where the setup slack through them allows, as it swaps the other way for setup.
+- The slew miss: global route's slew repair reads the north band's detoured nets low; a margin or a length limit for nets along the north edge, or an ECO that may resize a driver and route its net again.
+- Then one ``make signoff`` from a clean checkout, whose record check compares against F12's figures, now in ``runs/signoff.csv``.

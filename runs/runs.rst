@@ -547,6 +547,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 88,994
      - 
+   * - F12 final
+     - route at 14 threads, ECO of 75 LVT and 9 SLVT swaps
+     - final database and GDS, sign-off groups parasitics, slack, electrical, clocks, placement, power, routing, lvs
+     - +6.7 (sign-off)
+     - 0
+     - -4.3 at FF
+     - 
+     - 0 router markers after 8 passes
+     - 90,841
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants

@@ -360,7 +360,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 10 11 11 11 11 11 11 4
+   :widths: 8 9 9 10 10 10 10 10 10 10 4
 
    * - Stage
      - Setup margin at SS
@@ -371,6 +371,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F7, after the stage's repair
      - F10, after the stage's repair
      - F11, after the stage's repair
+     - F12, after the stage's repair
      - Met
    * - place
      - 0 ps
@@ -379,6 +380,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -6.53 ps
      - -24.30 ps
      - -5.74 ps
+     - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
      - no
@@ -391,6 +393,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -44.60 ps (hold +9.98 ps)
      - -39.49 ps (hold +10.19 ps)
      - -19.23 ps (hold +10.95 ps)
+     - -26.05 ps (hold +11.09 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -401,6 +404,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -78.79 ps (setup session)
      - -45.67 ps (hold -8.10 ps)
      - -13.77 ps (hold +14.76 ps)
+     - -17.01 ps (hold +14.93 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -420,8 +424,11 @@ by 46 ps and ended at -26.6 ps in sign-off after the ECO (Trumpeter-HMT runs,
 F10). F11, with the scan enable nets split, the balance rounds run until no
 leaf is 12 ps early and the final global route repaired, missed the tree's
 margin by 59 ps and global route's by 14 ps, and ended at -8.6 ps in sign-off
-after the ECO (Trumpeter-HMT runs, F11). The margins of a run that closes the
-block are not measured yet.
+after the ECO (Trumpeter-HMT runs, F11). F12, with the SRAM clock buffers
+and smaller leaf gates, missed them by 66 and 17 ps, and met setup in
+sign-off only after the ECO's SLVT swaps on the same cross-lane path
+(Trumpeter-HMT runs, F12). The margins of a run that closes the block are not
+measured yet.
 
 Stages and make targets
 =======================

@@ -378,18 +378,23 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written from F10's final database, which is not
-signed off, one corner a session (255 s for the fast corner). On them the
+The latest views were written from F12's final database, which is not
+signed off, one corner a session (458 s for both at 2 threads). On them the
 view check passes at SS and FF: every signal pin of the LEF on its edge and
 layer, the supply shapes on M9, and one input and one output arc of each
-interface within 2.3 ps of the block's own timing at that corner (F7's
-views: within 0.5 ps).
+interface within 2.2 ps of the block's own timing at that corner (F10's
+views: within 2.3 ps, F7's within 0.5 ps).
 
 Open items
 ==========
 
 The open rows of the block's pending list, each with F1's figure. The
-latest routed run, F11, reads in sign-off on its final database: setup
+latest routed run, F12, reads in sign-off on its final database: setup met
+at every corner, hold -4.3 ps at FF on one scan input, 2 pins over the slew
+limit at SS on one net to an output port buffer, and clock slew (51.0 ps at
+TT) and port-register skew (51.0 ps at SS) within their bars, so the clocks
+row is closed; its routing and LVS pass. A whole sign-off run on F11's route
+with the same ECO passed every group but the clock slew. F11 read: setup
 -8.6 ps at SS on one endpoint, hold met at every corner (+0.3 ps at FF),
 5 pins over the slew limit at SS, port-register skew within the bar at
 every corner (32.9 ps at SS) and clock slew 91.8 ps at TT on 31 pins, and
@@ -416,13 +421,6 @@ and LVS, so those rows are closed too, and reads port-register skew
      - setup -332.3 ps at SS in ``func`` (3,006 endpoints), hold -169.6 ps
        at SS and -131.0 ps at FF. No timing repair ran after placement, and
        the worst setup endpoints are enables of leaf clock gates.
-   * - clocks
-     - port-register spread 93.6 ps at SS against 55.6 ps, clock slew
-       154.6 ps at TT against 60 ps on 663 pins. On F4's route: 105.4 ps at
-       SS with 300 of 1,369 port registers over, 74.5 ps at TT, 62.6 ps at
-       FF, and clock slew 135.5 ps at TT on 61 pins. On F7's final database:
-       91.5 ps at SS with 260 of 1,370 over, 80.1 ps at TT, 72.5 ps at FF,
-       clock slew 169.0 ps at TT on 86 pins
    * - electrical
      - slew 371 ps against 320 ps on 269 pins at SS
    * - insertion_clk

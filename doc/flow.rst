@@ -574,10 +574,13 @@ the slew limit after their LVT swap get their SLVT twin. On F11's route
 database this took 5 SLVT cells to +5.0 ps and cleared the slew misses, and
 the own SLVT check holds the share under 28% (Trumpeter-HMT runs, F12).
 
-Hold cannot be repaired
-here by swaps: the SRAM input paths that missed at FF in F5 were RVT
-cells already, and no slower threshold is allowed. F7's hold misses were
-not read for this.
+A last step swaps LVT cells on a failing hold path to their RVT twins, the
+slowest first, where the setup slack at the cell's output is 20 ps or more.
+On F12's route database it swapped the scan input buffer of the one path
+that missed hold in sign-off (-4.3 ps at FF) and took the flow's reading
+from -11.4 to -7.7 ps (Trumpeter-HMT runs, F12). Paths whose cells are RVT
+already cannot be slowed by swaps: the SRAM input paths that missed at FF in
+F5 were such paths.
 
 
 When make starts, it computes the SHA-256 of every committed input (RTL,

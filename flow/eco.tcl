@@ -162,6 +162,61 @@ swap_slew_drivers R L
 swap_slew_drivers L SL
 report_check_types -max_slew -violators
 
+# HOLD REPAIR BY THRESHOLD VOLTAGE
+# LVT cells on a failing hold path are swapped to their RVT twins, the slowest first, as the
+# setup step swaps the other way, passing over any cell with less than 20 ps of setup slack at
+# its output. F12's sign-off missed hold at FF by 4.3 ps on one scan input path, through an RVT
+# hold buffer and the LVT scan input buffer, which the flow's extraction read at -11.4 ps.
+set rvt_swaps 0
+set kept {}
+for {set round 0} {$round < 100} {incr round} {
+    set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= 0.0} {
+        break
+    }
+    set best ""
+    set best_delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+        set previous $arrival
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+            continue
+        }
+        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {![string match *_L $master] || [lsearch -exact $kept [$inst getName]] >= 0} {
+            continue
+        }
+        set twin_name [regsub {_L$} $master _R]
+        if {![twin_allowed $twin_name] || [[ord::get_db] findMaster $twin_name] eq "NULL"} {
+            continue
+        }
+        if {[get_property $pin slack_max] < 20.0} {
+            lappend kept [$inst getName]
+            continue
+        }
+        if {$delay > $best_delay} {
+            set best $inst
+            set best_delay $delay
+            set best_twin $twin_name
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no cell left to swap on the hold path to [get_full_name [get_property $path endpoint]]"
+        break
+    }
+    $best swapMaster [[ord::get_db] findMaster $best_twin]
+    lappend kept [$best getName]
+    incr rvt_swaps
+}
+puts "eco: $rvt_swaps cells on failing hold paths swapped to their RVT twins"
+
 set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -178,7 +233,7 @@ foreach inst [$block getInsts] {
     }
     lappend swaps "$name $master"
 }
-puts "eco: [llength $swaps] cells swapped to their LVT or SLVT twins"
+puts "eco: [llength $swaps] cells swapped to their threshold-voltage twins"
 
 # SWAP LIST
 # The incremental global router drops the detailed wires of every net on a changed cell, so

@@ -179,6 +179,6 @@ Own checks on the final database, from F12's checkout: SLVT 0.01% (9 of 90,841 c
 Next
 ----
 
-- The hold miss: the ECO can swap LVT cells on a failing hold path to their RVT twins where the setup slack through them allows, as it swaps the other way for setup.
+- The hold miss. After F12 the ECO also swaps LVT cells on a failing hold path to their RVT twins, the slowest first, where the setup slack at the cell's output is 20 ps or more. A trial of the ECO session on F12's route database (its database not kept, the swaps not applied) swapped the scan input buffer, the one LVT cell on the path, and took the flow's hold from -11.4 to -7.7 ps, so by sign-off's reading (-4.3 ps) about 0.6 ps may still be missing. The path's hold buffer is RVT already, so the rest needs a delay that swaps cannot give, at global route or in an ECO that may add a buffer and route its nets.
 - The slew miss: global route's slew repair reads the north band's detoured nets low; a margin or a length limit for nets along the north edge, or an ECO that may resize a driver and route its net again.
 - Then one ``make signoff`` from a clean checkout, whose record check compares against F12's figures, now in ``runs/signoff.csv``.

@@ -486,8 +486,8 @@ Stages and make targets
      - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
      - OpenRCX extraction read back into the timer at both corners, setup
        repair by LVT swaps, SLVT swaps on the paths still failing, LVT and
-       then SLVT swaps of the drivers of nets over the slew limit, then the
-       swaps applied to the routed database in a second session (no wire
+       then SLVT swaps of the drivers of nets over the slew limit, RVT swaps
+       on failing hold paths, then the swaps applied to the routed database in a second session (no wire
        changes), timing
    * - ``final``
      - ``flow/final.tcl``

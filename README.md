@@ -69,7 +69,7 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Hold at FF misses by 4.3 ps on one endpoint in F12's sign-off, `scan_in[0]` to an egress queue entry's scan input, through one RVT hold buffer and the LVT scan input buffer. Global route's repairs left it at +14.9 ps on their estimates, and the ECO does not repair hold. On F11's route the same endpoint met by 0.3 ps.
+- Hold at FF misses by 4.3 ps on one endpoint in F12's sign-off, `scan_in[0]` to an egress queue entry's scan input, through one RVT hold buffer and the LVT scan input buffer. Global route's repairs left it at +14.9 ps on their estimates. The ECO now swaps LVT cells on failing hold paths to their RVT twins; a trial on F12's route swapped the scan input buffer and took the flow's reading from -11.4 to -7.7 ps, which may still leave about 0.6 ps in sign-off, and the path's hold buffer is RVT already. On F11's route the same endpoint met by 0.3 ps.
 - Slew misses 320 ps on two pins of one net in F12: an INVx1 drives the output port buffer `output1414` 63 um away along the north edge through 30 fF of detoured wire (395.0 ps), which global route read within the limit; the ECO's SLVT swap of the driver was not enough.
 - Setup at every stage. F12 misses every stage margin (placement -21.9 ps, clock tree -26.1 ps, global route -17.0 ps) and meets setup only after the ECO's SLVT swaps on lane 3's output queue read pointer, launched through the issue and evening-out logic that spans the four lanes.
 - Clock insertion (499.2 ps at the latest sink and 433.8 ps mean at SS on F12's final database, against the plan's 300 ps). F7, F9, F10, F11 and F12 each changed the tree's balancing and each ended between 433 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.

@@ -578,9 +578,23 @@ A last step swaps LVT cells on a failing hold path to their RVT twins, the
 slowest first, where the setup slack at the cell's output is 20 ps or more.
 On F12's route database it swapped the scan input buffer of the one path
 that missed hold in sign-off (-4.3 ps at FF) and took the flow's reading
-from -11.4 to -7.7 ps (Trumpeter-HMT runs, F12). Paths whose cells are RVT
-already cannot be slowed by swaps: the SRAM input paths that missed at FF in
-F5 were such paths.
+from -11.4 to -7.7 ps (Trumpeter-HMT runs, F12). Sign-off's timer read that
+path at -0.6 ps with the buffer swapped. When no cell of the path is left to
+swap, the capturing scan flop gets its RVT twin, whose hold time at SI is
+3.7 ps shorter at FF, provided every pin of the flop keeps 20 ps of setup
+slack. With both swaps the path read +3.0 ps in sign-off's timer on F12's
+extraction, and the flop's setup slack stayed at 795 ps (Trumpeter-HMT runs,
+F12). Paths whose cells are RVT already cannot be slowed further by swaps:
+the SRAM input paths that missed at FF in F5 were such paths.
+
+The ECO changes no wire. An upsized driver or an added buffer needs its nets
+routed again, and on this router that costs a pass over the whole block: on
+F12's route database, with the guides of every other net cleared, the
+detailed router spent 29 minutes and 35 GB on its first pass at 6 threads
+for two nets and reported 200 markers on wires it had not been given. A
+wider twin that draws the same pin shapes in place (INVx2 over INVx1) needs
+no new wire, but the one driver left over the slew limit on F12 had a cell
+abutting it on the side the wider cell grows to.
 
 
 When make starts, it computes the SHA-256 of every committed input (RTL,

@@ -166,7 +166,30 @@ report_check_types -max_slew -violators
 # LVT cells on a failing hold path are swapped to their RVT twins, the slowest first, as the
 # setup step swaps the other way, passing over any cell with less than 20 ps of setup slack at
 # its output. F12's sign-off missed hold at FF by 4.3 ps on one scan input path, through an RVT
-# hold buffer and the LVT scan input buffer, which the flow's extraction read at -11.4 ps.
+# hold buffer and the LVT scan input buffer, which the flow's extraction read at -11.4 ps. With
+# the buffer swapped, sign-off's timer read -0.6 ps on F12's final database.
+# The capturing register goes last. The RVT scan flop's hold time at SI is 3.7 ps shorter at FF
+# than the LVT one's (+3.0 ps on that path in sign-off's timer), but its setup time and clock to
+# output are longer, so every pin of it must keep 20 ps of setup slack.
+proc capture_twin {path} {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFFH).*_L$} $master]} {
+        return {}
+    }
+    set twin_name [regsub {_L$} $master _R]
+    if {[[ord::get_db] findMaster $twin_name] eq "NULL"} {
+        return {}
+    }
+    foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set slack [get_property $cell_pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < 20.0} {
+            return {}
+        }
+    }
+    return [list $inst $twin_name]
+}
 set rvt_swaps 0
 set kept {}
 for {set round 0} {$round < 100} {incr round} {
@@ -208,8 +231,12 @@ for {set round 0} {$round < 100} {incr round} {
         }
     }
     if {$best eq ""} {
-        puts "eco: no cell left to swap on the hold path to [get_full_name [get_property $path endpoint]]"
-        break
+        set capture [capture_twin $path]
+        if {$capture eq ""} {
+            puts "eco: no cell left to swap on the hold path to [get_full_name [get_property $path endpoint]]"
+            break
+        }
+        lassign $capture best best_twin
     }
     $best swapMaster [[ord::get_db] findMaster $best_twin]
     lappend kept [$best getName]
@@ -231,7 +258,7 @@ foreach inst [$block getInsts] {
     if {[regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} $before {}]} {
         error "the ECO changed $name from $before to $master"
     }
-    lappend swaps "$name $master"
+    lappend swaps [list $name $master]
 }
 puts "eco: [llength $swaps] cells swapped to their threshold-voltage twins"
 

@@ -478,7 +478,8 @@ Stages and make targets
        15 ps margin, with 20 ps more hold uncertainty at the SRAM clock pins,
        both without incremental routing, then a fresh global route of the
        repaired block and, on its parasitics with incremental routing, slew,
-       setup and hold repair to 15 ps
+       setup and hold repair to 15 ps, then up to three rounds of slew and
+       hold repair until no pin is over the slew limit and hold meets 10 ps
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
@@ -487,7 +488,7 @@ Stages and make targets
      - OpenRCX extraction read back into the timer at both corners, setup
        repair by LVT swaps, SLVT swaps on the paths still failing, LVT and
        then SLVT swaps of the drivers of nets over the slew limit, RVT swaps
-       on failing hold paths, then the swaps applied to the routed database in a second session (no wire
+       on failing hold paths and last of their capturing scan flops, then the swaps applied to the routed database in a second session (no wire
        changes), timing
    * - ``final``
      - ``flow/final.tcl``

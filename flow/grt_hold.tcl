@@ -100,11 +100,35 @@ repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 3
 puts "runtime: repair_timing_hold on global-route parasitics [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow/grt/congestion_hold_repair.rpt
+
+# LAST SLEW AND HOLD REPAIR
+# The setup and hold repairs, legalization and rerouting after the slew repair above left 35 pins
+# over the limit in F12's report of this stage (output1414/A at 539.6 ps, which sign-off read at
+# 395.0 ps), and nothing after this stage adds a buffer. Slews and hold are repaired again on the
+# route that detailed routing follows, in up to three rounds, until no pin is over the slew limit
+# and hold meets 10 ps. On F12's setup database, rounds of slew repair alone took 29 pins to none
+# in two rounds, but their legalization and rerouting left hold at +2.8 ps; with hold repaired to
+# 15 ps in each round, a third round was needed to end at +15.0 ps with no pin over.
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [sta::max_slew_violation_count]
+    set hold [worst_slack -min]
+    puts "repair round $round: $violations pins over the slew limit, hold $hold ps"
+    if {$violations == 0 && $hold >= 10.0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20
+    repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $flow/grt/congestion_round_$round.rpt
+    estimate_parasitics -global_routing
+}
+puts "after the last round: [sta::max_slew_violation_count] pins over the slew limit, hold [worst_slack -min] ps"
 check_placement -verbose
 global_connect
 
 # TIMING AFTER REPAIR
-estimate_parasitics -global_routing
 set report $flow/grt/timing.rpt
 report_tns > $report
 report_wns >> $report

@@ -126,7 +126,7 @@ Route, ECO and final database
 
 Detailed routing at 14 threads took 5,443 s with a peak of 39.1 GB and ended with no marker after eight passes (35,724, 7,923, 7,127, 285, 2, 1, 1, 0; F11: six passes, 5,736 s).
 
-The ECO's extraction read the routed block at -36.0 ps of setup at SS, TNS -487 ps, and hold -11.4 ps (F11: -36.0 ps, -391 ps, -8.5 ps). Its LVT repair swapped 68 cells (101 s) to -12.7 ps on three endpoints, and five SLVT swaps on the worst paths (11 s) took it to +5.0 ps. The slew step swapped 10 RVT drivers to LVT and 4 LVT drivers to SLVT, and two pins stayed over the limit on the flow's extraction: the input of the output port buffer ``output1414`` at 397.1 ps and the output of its driver ``_112828_`` at 344.8 ps. That driver is an INVx1 (SLVT after the swap) at (41, 169) with 30.2 fF of wire to the port buffer 63 um away at (104, 172), and a BUFx2 at (33, 169) drives 34.7 fF over 83 um on a second net along the north edge (``_112816_/A``, 334.1 ps before its swap). Their wire is about 0.5 fF a micron of distance between the pins, where a straight wire is about 0.2, so both were routed with long detours in the north band, which global route's estimates did not show. Hold read -11.4 ps on the flow's extraction at an egress queue entry's scan input (``u_egress.g_queue[1].g_entry[4].entry_hdr[34]/SI``), as in F11 (-8.5 ps there, +13.4 ps at SS in sign-off). The ECO stage took 315 s and the final stage 383 s. The final database holds 90,841 cells, 9 of them SLVT.
+The ECO's extraction read the routed block at -36.0 ps of setup at SS, TNS -487 ps, and hold -11.4 ps (F11: -36.0 ps, -391 ps, -8.5 ps). Its LVT repair swapped 68 cells (101 s) to -12.7 ps on three endpoints, and five SLVT swaps on the worst paths (11 s) took it to +5.0 ps. The slew step swapped 10 RVT drivers to LVT and 4 LVT drivers to SLVT, and two pins stayed over the limit on the flow's extraction: the input of the output port buffer ``output1414`` at 397.1 ps and the output of its driver ``_112828_`` at 344.8 ps. That driver is an INVx1 (SLVT after the swap) at (41, 169) with 30.2 fF of wire to the port buffer 63 um away at (104, 172), and a BUFx2 at (33, 169) drives 34.7 fF over 83 um on a second net along the north edge (``_112816_/A``, 334.1 ps before its swap). Their wire is about 0.5 fF a micron of distance between the pins, where a straight wire is about 0.2, so both were routed with long detours in the north band. Global route's own stage report had listed the first net at 539.6 ps among 35 pins over the limit, left by the repairs after the stage's last slew repair (F13 record). Hold read -11.4 ps on the flow's extraction at an egress queue entry's scan input (``u_egress.g_queue[1].g_entry[4].entry_hdr[34]/SI``), as in F11 (-8.5 ps there, +13.4 ps at SS in sign-off). The ECO stage took 315 s and the final stage 383 s. The final database holds 90,841 cells, 9 of them SLVT.
 
 .. image:: f12_final.png
 
@@ -180,5 +180,5 @@ Next
 ----
 
 - The hold miss. After F12 the ECO also swaps LVT cells on a failing hold path to their RVT twins, the slowest first, where the setup slack at the cell's output is 20 ps or more. A trial of the ECO session on F12's route database (its database not kept, the swaps not applied) swapped the scan input buffer, the one LVT cell on the path, and took the flow's hold from -11.4 to -7.7 ps, so by sign-off's reading (-4.3 ps) about 0.6 ps may still be missing. The path's hold buffer is RVT already, so the rest needs a delay that swaps cannot give, at global route or in an ECO that may add a buffer and route its nets.
-- The slew miss: global route's slew repair reads the north band's detoured nets low; a margin or a length limit for nets along the north edge, or an ECO that may resize a driver and route its net again.
+- The slew miss: the global route stage ended with 35 pins over the limit on its own estimates, ``output1414/A`` the worst at 539.6 ps, since its setup and hold repairs, legalization and rerouting came after its last slew repair (F13 record).
 - Then one ``make signoff`` from a clean checkout, whose record check compares against F12's figures, now in ``runs/signoff.csv``.

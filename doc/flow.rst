@@ -345,7 +345,9 @@ raised by 10%.
 Both meet the bounds. The table fitted to F1 was judged on the same run.
 The table fitted to F7 was first judged on F10, a run that it was not
 fitted to: mean absolute error 2.09% (bias +1.49%), every path within 10%,
-worst 9.3% (Trumpeter-HMT runs, F10).
+worst 9.3% (Trumpeter-HMT runs, F10). On F13, the whole ``make signoff``
+run, it read 2.61% (bias +2.11%), every path within 10%, worst 7.7%, in the
+same run as the sign-off command (Trumpeter-HMT runs, F13).
 
 Stage margins
 =============
@@ -360,7 +362,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 9 9 10 10 10 10 10 10 10 4
+   :widths: 8 8 8 9 9 9 9 9 9 9 9 4
 
    * - Stage
      - Setup margin at SS
@@ -372,6 +374,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F10, after the stage's repair
      - F11, after the stage's repair
      - F12, after the stage's repair
+     - F13, ``make signoff``
      - Met
    * - place
      - 0 ps
@@ -383,6 +386,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
+     - -21.94 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -393,6 +397,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -44.60 ps (hold +9.98 ps)
      - -39.49 ps (hold +10.19 ps)
      - -19.23 ps (hold +10.95 ps)
+     - -26.05 ps (hold +11.09 ps)
      - -26.05 ps (hold +11.09 ps)
      - no
    * - grt
@@ -405,6 +410,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -45.67 ps (hold -8.10 ps)
      - -13.77 ps (hold +14.76 ps)
      - -17.01 ps (hold +14.93 ps)
+     - -12.41 ps (hold +14.59 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -508,7 +514,14 @@ commands rather than as one ``make signoff`` (Trumpeter-HMT runs, F1).
 
 The thread counts are pinned in the Makefile: 8 for every stage, and 14 for
 detailed routing, which scales with them.
-The router's results repeat exactly only at the same count.
+The router's results repeat exactly only at the same count. Global routing
+does not always repeat even then: from the same tree database, F12's
+overflow passes ran 8 iterations and F13's 6, so every stage after it
+differed, while synthesis, placement and the clock tree repeated exactly
+(Trumpeter-HMT runs, F13). F13 is the whole ``make signoff`` from a clean
+checkout; it took 3 h 18 min to the final database and GDS, and the sign-off
+command then ran 50 minutes beside the views and own checks, which ended
+with the RC correlation 55 minutes after the layout (4 h 13 min in all).
 
 ECO on the routed block
 -----------------------

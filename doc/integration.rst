@@ -107,9 +107,8 @@ block and bounded there, so the top has no crossing to time.
 Insertion delay
 ---------------
 
-F1's tree gave these arrivals at SS, measured on its clock tree database by
-the own insertion check. On its final database the latest ``clk`` sink was
-at the same 539.1 ps.
+F13's final database gives these arrivals at SS, read by the own insertion
+check on the extracted block (Trumpeter-HMT runs, F13).
 
 .. list-table::
    :header-rows: 1
@@ -121,38 +120,30 @@ at the same 539.1 ps.
      - Mean
      - Latest
    * - ``clk``
-     - 14,698
-     - 289.2 ps
-     - 380.2 ps
-     - 539.1 ps
+     - 14,995
+     - 412.6 ps
+     - 433.8 ps
+     - 499.2 ps
    * - ``pclk``
      - 63
-     - 123.6 ps
-     - 128.1 ps
-     - 130.1 ps
+     - 74.2 ps
+     - 83.9 ps
+     - 87.3 ps
 
-The top must budget F1's 539.1 ps of ``clk`` insertion at SS until a routed
-figure of the new tree exists. F1's figures were read by the own insertion
-check before it set the built-tree flag, which made it read lower than the
-stages' own timing. On F7's final database the fixed check reads 348.2 ps
-earliest, 441.7 ps mean and 499.8 ps latest at SS, on placement
-parasitics. The plan's target is about 300 ps. The clock
-tree stage has been rebuilt since F1, with leaf clock gates split by
-placement cluster and root gates beside the ``clk`` pin. On run F2's tree,
-with estimated parasitics, the latest ``clk`` sink was at 543.5 ps at SS
-(Trumpeter-HMT runs, F2). On run F4's repaired tree, with the tree builder's
-delay chains trimmed, the latest register was at 532.1 ps and the mean at
-442 ps (Trumpeter-HMT runs, F4).
+The top must budget 499.2 ps of ``clk`` insertion at SS. The plan's target
+is about 300 ps and is not met: the root gates beside the ``clk`` pin add a
+trunk that every ungated branch is padded to match, and five runs of the
+tree's balancing each ended between 433 and 457 ps mean.
 
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
 names. The neighbours' registers must be clocked at that arrival, or the
 difference comes out of the external delay. The sign-off bar holds every port
 register of ``clk`` within 55.6 ps of their common mean, and the plan aims
-at 30 ps. F7's final database reached 91.5 ps at SS around a mean of
-381.3 ps (extracted), with 260 of 1,370 port registers outside it, the
-latest being the transfer path's ``drain_out_data`` registers, so the top
-must allow for that spread until the port registers are balanced.
+at 30 ps. F13's final database reaches 55.2 ps at SS (an egress port
+header register, 428.6 ps against a mean of 373.4 ps), 35.4 ps at TT and
+28.9 ps at FF, with no port register outside the bar, so the top must
+allow for that spread.
 
 Ports
 =====
@@ -282,13 +273,13 @@ levels add, so the chip's grid above the M9 pins gets what the block leaves.
      - ``VSS``
      - Source
    * - block, M9 pins to cells
-     - 0.93% (6.5 mV)
-     - 0.79% (5.5 mV)
-     - sign-off IR check, F1
+     - 0.87% (6.1 mV)
+     - 0.94% (6.6 mV)
+     - sign-off IR check, F13
    * - chip grid above the M9 pins
-     - 1.07% (7.5 mV)
-     - 1.21% (8.5 mV)
-     - what F1 leaves
+     - 1.13% (7.9 mV)
+     - 1.06% (7.4 mV)
+     - what F13 leaves
 
 The block's figures treat every M9 pin shape as an ideal source, at the power
 of the workload, with 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
@@ -312,28 +303,28 @@ and no moves, after reset and the sweep.
      - Value
      - Source and conditions
    * - block at full load
-     - 104.6 mW
-     - sign-off power check, F1, final netlist with its parasitics at TT.
-       An estimate, since the SRAMs have typical-only models.
+     - 111.9 mW
+     - sign-off power check, F13, final netlist with its parasitics at TT,
+       84.2 mW of it in the SRAMs. An estimate, since the SRAMs have
+       typical-only models.
    * - supply current at full load
-     - 149 mA
-     - 104.6 mW at 0.7 V, an estimate as above
+     - 160 mA
+     - 111.9 mW at 0.7 V, an estimate as above
    * - standard cells at full load
-     - 26.06 mW
-     - own idle-power check, F1, TT, 0.7 V, 25 C, macros and pads left out
+     - 35.06 mW
+     - own idle-power check, F13, TT, 0.7 V, 25 C, macros and pads left out
    * - standard cells at idle
-     - 2.22 mW, 8.52% of full load
+     - 3.22 mW, 9.18% of full load
      - the same check, against the specification's 15%
    * - macros at idle
      - not measured yet
      -
    * - flops behind a clock gate
-     - 97.96%
-     - own gating check, F1, against the specification's 90%
+     - 97.61%
+     - own gating check, F13, against the specification's 90%
 
-The two full-load figures come from different checks with different scopes,
-and neither separates the macros' share. The block's power density at
-104.6 mW is about 2.3 W/mm2 over the die.
+The two full-load figures come from different checks with different scopes.
+The block's power density at 111.9 mW is about 2.5 W/mm2 over the die.
 
 Scan and test mode
 ==================
@@ -378,22 +369,29 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written from F12's final database, which is not
-signed off, one corner a session (458 s for both at 2 threads). On them the
-view check passes at SS and FF: every signal pin of the LEF on its edge and
-layer, the supply shapes on M9, and one input and one output arc of each
-interface within 2.2 ps of the block's own timing at that corner (F10's
-views: within 2.3 ps, F7's within 0.5 ps).
+The latest views were written by ``make signoff`` from F13's final
+database, which is not signed off (two DRC markers), one corner a session
+(512 s for both at 3 threads). On them the view check passes at SS and FF:
+every signal pin of the LEF on its edge and layer, the supply shapes on M9,
+and one input and one output arc of each interface within 1.8 ps of the
+block's own timing at that corner (F12's views: within 2.2 ps).
 
 Open items
 ==========
 
-The open rows of the block's pending list, each with F1's figure. The
-latest routed run, F12, reads in sign-off on its final database: setup met
-at every corner, hold -4.3 ps at FF on one scan input, 2 pins over the slew
-limit at SS on one net to an output port buffer, and clock slew (51.0 ps at
-TT) and port-register skew (51.0 ps at SS) within their bars, so the clocks
-row is closed; its routing and LVS pass. A whole sign-off run on F11's route
+The open rows of the block's pending list, with F13's figures. The
+latest routed run, F13, is a whole ``make signoff`` from a clean checkout.
+Its final database meets setup (+7.8 ps at SS), hold (+1.1 ps at FF), the
+slew limit, the clock slew (51.3 ps at TT) and the port-register skew
+(55.2 ps at SS) at every corner, so the slack and electrical rows are
+closed, and every sign-off group passes but DRC: two V1 cuts of the router
+lie 20 nm corner to corner from a V1 that a clock gate cell draws itself,
+against the deck's 23 nm (V1.S.2). F12 read in sign-off on its final
+database: setup met at every corner, hold -4.3 ps at FF on one scan input,
+2 pins over the slew limit at SS on one net to an output port buffer, and
+clock slew (51.0 ps at TT) and port-register skew (51.0 ps at SS) within
+their bars, so the clocks row was closed; its routing and LVS pass. A whole
+sign-off run on F11's route
 with the same ECO passed every group but the clock slew. F11 read: setup
 -8.6 ps at SS on one endpoint, hold met at every corner (+0.3 ps at FF),
 5 pins over the slew limit at SS, port-register skew within the bar at
@@ -416,32 +414,26 @@ and LVS, so those rows are closed too, and reads port-register skew
    :widths: 20 80
 
    * - Row
-     - F1
-   * - slack
-     - setup -332.3 ps at SS in ``func`` (3,006 endpoints), hold -169.6 ps
-       at SS and -131.0 ps at FF. No timing repair ran after placement, and
-       the worst setup endpoints are enables of leaf clock gates.
-   * - electrical
-     - slew 371 ps against 320 ps on 269 pins at SS
+     - F13
+   * - drc, rule V1.S.2
+     - two router V1 cuts 20 nm corner to corner from a clock gate cell's
+       own V1, against 23 nm, on the deck's 94 of 468 windows
    * - insertion_clk
-     - 539.1 ps at the latest ``clk`` sink, against the plan's 300 ps (F7's
-       final database: 499.8 ps latest, 441.7 ps mean at SS, read by the
-       own check with the built-tree flag that F1's reading lacked)
+     - 499.2 ps at the latest ``clk`` sink, 433.8 ps mean at SS, against
+       the plan's 300 ps (F1: 539.1 ps)
    * - clock_layers_routed
-     - clock tree nets on M2 and M3 for 857 um in all, against the plan's M4
-       to M7
+     - clock tree nets on M2 (152.1 um) and M3 (295.5 um), against the
+       plan's M4 to M7 (F1: 857 um in all)
    * - stage_margins
-     - from F4 on, not F1: every run misses every stage margin (F7:
-       placement -5.7, clock tree -44.6, global route -73.4 ps)
+     - placement -21.9 ps, clock tree -26.1 ps, global route -12.4 ps
+       against 0, +40 and 0 ps
 
 Other weaknesses known from the scripts and runs:
 
-- In F1 and F2 the last pins of lane 3 ended at x 181.08 while
-  ``drain_out`` began at x 174.54, so the two groups shared 6.5 um of the
-  north edge. The committed floorplan starts ``drain_out`` at x 183.08,
-  which no routed run has used yet.
-- The committed floorplan draws the east pins at their final size, which
-  should remove F1's opens, but no routed run has used it yet.
+- Lane 3's last pins and the first ``drain_out`` pins shared 6.5 um of the
+  north edge in F1 and F2. The floorplan has started ``drain_out`` at
+  x 183.08 since F4, and no routed run since has had an open or a spacing
+  marker at those pins.
 - Every SRAM figure, in timing and in power, rests on typical-only models.
 - The ECO stage can only swap cells to their LVT twins, because a detailed
   route over the routed block routed every net again (run F5), so hold and

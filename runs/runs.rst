@@ -557,6 +557,26 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 router markers after 8 passes
      - 90,841
      - 
+   * - F13 grt
+     - ``make signoff`` on a clean checkout of 1fbbd8d; synthesis, placement and tree repeat F12's
+     - global route, both sessions
+     - -12.4 (setup session -23.1)
+     - -24
+     - +14.6
+     - 0 (6 extra passes)
+     - 
+     - 
+     - 
+   * - F13 final
+     - route at 14 threads, ECO of 76 LVT, 5 SLVT and 1 RVT swaps
+     - final database and GDS, whole sign-off command, views and own checks
+     - +7.8 (sign-off)
+     - 0
+     - +1.1 at FF
+     - 
+     - 0 router markers after 8 passes; 2 V1.S.2 markers in sign-off DRC
+     - 90,867
+     - 13,683 cells, 13,367 macros
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -591,5 +611,6 @@ Records
 - `F10, long tree wires and upper layers <f10.rst>`__
 - `F11, scan enable nets, balanced port registers, repairs on the final route <f11.rst>`__
 - `F12, SRAM clock buffers, smaller leaf gates, SLVT twins in the ECO <f12.rst>`__
+- `F13, the whole make signoff from a clean checkout <f13.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

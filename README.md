@@ -2,45 +2,43 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt final database: the 20 SRAM macros and the pins (run F12)](runs/f12_final.png)
+![hmt final database: the 20 SRAM macros and the pins (run F13)](runs/f13_final.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off, meets hold and the port-register skew at every corner, and still misses the clock slew on 31 pins and the slew on 5. The ECO now swaps what its LVT swaps leave to SLVT twins; on F11's route that closed setup (+6.7 ps) and slew, and a whole sign-off run on that final database passed every group but the clock slew, the record and two pending rows that had become empty. Run F12 drives each SRAM clock pin from a buffer of its own and caps a leaf clock gate at 16 registers, and its final database meets setup, the clock slew (51.0 ps at TT) and the port-register skew in sign-off, but misses hold at FF by 4.3 ps on one scan input and the slew limit on two pins of one net along the north edge. The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off, meets hold and the port-register skew at every corner, and still misses the clock slew on 31 pins and the slew on 5. The ECO now swaps what its LVT swaps leave to SLVT twins; on F11's route that closed setup (+6.7 ps) and slew, and a whole sign-off run on that final database passed every group but the clock slew, the record and two pending rows that had become empty. Run F12 drives each SRAM clock pin from a buffer of its own and caps a leaf clock gate at 16 registers, and its final database meets setup, the clock slew (51.0 ps at TT) and the port-register skew in sign-off, but misses hold at FF by 4.3 ps on one scan input and the slew limit on two pins of one net along the north edge. Run F13 is the first whole `make signoff` from a clean checkout (commit 1fbbd8d, 4 h 13 min): its final database meets setup, hold, slew, the clock slew and the port-register skew at every corner, and every sign-off group passes but DRC, where the deck finds two V1 cuts of the router 20 nm from a V1 that a clock gate cell draws itself (V1.S.2). The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session, with the hold session of commit 1e7599a. F10 is commit 1e7599a on F8's placement (whose inputs 1e7599a leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F11 is commit d679a51 on F8's placement (whose inputs d679a51 leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F11 ECO is F11's route database with the ECO stage and Makefile of commit 2a8044a, to the final database, with a whole sign-off run. F12 is commit 751c322 on F8's placement (whose inputs 751c322 leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F1 is the flow of commit ead2858 on a clean clone, on the RTL frozen at 57bff6f, routed with ten router passes; its sign-off run used the sources of commit ef6f921. F2 is the flow and RTL of commit 4318c6a up to the clock tree. F4 is the RTL of commit 1e8e31e and the flow of commit 4682336, built stage by stage (see its record for what it left out). B4 is the bench, coverage and mutant run on the frozen RTL, F2's and F4's function runs repeat it on the changed RTL, and B5 on the RTL of commit 62bce7d with the bench of b393d21. F5 is the RTL of commit 1e8e31e synthesized with -nofsm, the flow of commit df9f0de and the ECO stage of 3090292, built stage by stage from a clean clone. F6 is commit 7df793f from a clean clone, to the repaired clock tree, and its tree trial the clock balance step of commit ccc9c8b on F6's placement. F7 is commit cb93c02 from a clean clone, routed, with its ECO and final database; its whole sign-off run and own checks on the final database used the same checkout. F8 is commit 8b79d99 through placement and cdcea85 from the clock tree on, from a clean clone, stopped in global route's hold session. F9 is commit 166e456 on F8's placement, through global route's setup session, with the hold session of commit 1e7599a. F10 is commit 1e7599a on F8's placement (whose inputs 1e7599a leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F11 is commit d679a51 on F8's placement (whose inputs d679a51 leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F11 ECO is F11's route database with the ECO stage and Makefile of commit 2a8044a, to the final database, with a whole sign-off run. F12 is commit 751c322 on F8's placement (whose inputs 751c322 leaves unchanged), routed, with its ECO and final database; its sign-off groups and own checks ran from the same checkout. F13 is `make signoff` on a clean checkout of commit 1fbbd8d with an empty build folder: every stage, the whole sign-off command, the views and the own checks in one run of 4 h 13 min. S1 is the first synthesis.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | met in both modes at every corner on the final database after the ECO's 75 LVT and 9 SLVT swaps (sign-off; F11: -8.6 ps on 1 endpoint, +6.7 ps with this ECO on F11's route) | F12 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | +7.8 ps at SS, met in both modes at every corner, after the ECO's 76 LVT and 5 SLVT swaps (sign-off, `make signoff`; F12: +6.7 ps) | F13 |
 | setup after placement | stage margin 0 ps | WNS -5.7 ps, TNS -47 ps | F7 |
-| setup after the clock tree | stage margin +40 ps | WNS -26.1 ps, TNS -73 ps after repair (-229.7 ps before), hold +11.1 ps (F11: -19.2 ps) | F12 |
-| setup after global route | stage margin 0 ps | WNS -17.0 ps, TNS -28 ps after setup and hold repair, hold +14.9 ps, no overflow (F11: -13.8 ps) | F12 |
-| hold at SS and FF | no negative slack | -4.3 ps at FF on one scan input (`scan_in[0]` to an egress queue entry), final database, sign-off; met at every corner on F11's route with the new ECO (+0.3 ps at FF) | F12 |
+| setup after the clock tree | stage margin +40 ps | WNS -26.1 ps, TNS -73 ps after repair (-229.7 ps before), hold +11.1 ps (F11: -19.2 ps) | F12 and F13 |
+| setup after global route | stage margin 0 ps | WNS -12.4 ps, TNS -24 ps after setup and hold repair, hold +14.6 ps, no overflow (F12: -17.0 ps) | F13 |
+| hold at SS and FF | no negative slack | +17.2 ps at SS, +8.8 ps at TT, +1.1 ps at FF, in both modes (sign-off, `make signoff`; F12: -4.3 ps at FF on the same scan input) | F13 |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F4 |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F4 |
 | port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F4 |
-| bench, coverage and mutants | all pass | pass on the current RTL (mutant 93 survives, as in B4) | B5 |
+| bench, coverage and mutants | all pass | pass, with gatesim on the final netlist (mutant 93 survives, as in B4) | F13 |
 | instances | about 50,000 | 70,047 cells after synthesis, 88,863 at global route | F7 |
-| routing and LVS | clean | no router marker after 8 passes (5,443 s at 14 threads, 39.1 GB); sign-off routing (no open, short or rule violation) and LVS pass, final database | F12 |
-| routing, DRC and LVS | clean | sign-off routing, DRC (no judged marker on the 94 of 468 windows that the deck ran on) and LVS pass on F11's route with the new ECO, final database, whole sign-off run | F11 ECO |
-| routing, DRC and LVS, F7 | clean | no router marker after 6 passes (6,846 s
-| routing, DRC and LVS, earlier run | clean | on F5's final database: sign-off routing no open and 4 M4 spacing markers at the stacked SRAM pairs (now spaced apart), DRC 1 marker on 94 of 468 windows, LVS passes | F5 |
-| RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F7 |
-| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F12 |
-| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 2.2 ps, views of the final database | F12 |
-| slew at SS | at most 320 ps | 2 pins over on one net along the north edge, 395.0 ps at the output port buffer `output1414` and 344.6 ps at its driver (sign-off; F11: 5 pins; none on F11's route with the new ECO) | F12 |
-| standard-cell and macro power, workload at TT | | 111.9 mW (Liberty figures, an estimate; F7: 109.4 mW, 84.2 mW of it in the SRAMs) | F12 |
+| routing and LVS | clean | no router marker after 8 passes (5,262 s at 14 threads, 39.2 GB); sign-off routing (no open, short or rule violation) and LVS pass | F13 |
+| DRC | no class of error beyond a stock block's | 2 markers of V1.S.2 (corner spacing between V1 cuts) beside two clock gates on the 94 of 468 windows that the deck ran on; none on F11's route with the same windows | F13 |
+| RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F13 |
+| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F13 |
+| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 1.8 ps, views of the final database | F13 |
+| slew at SS | at most 320 ps | none over, worst 318.2 ps at an output port buffer (sign-off; F12: 2 pins on one net) | F13 |
+| standard-cell and macro power, workload at TT | | 111.9 mW (Liberty figures, an estimate; 84.2 mW of it in the SRAMs) | F13 |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
 | outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 52.9% | F4 |
-| SLVT share | at most 28% | 0.01%, 9 of 90,841 cells, all from the ECO (final database) | F12 |
-| flops behind a clock gate | at least 90% | 97.61%, final database | F12 |
-| idle power against full load | at most 15% | 9.17% at TT (3.218 mW idle, 35.085 mW full load, standard cells), final netlist (F11 ECO: 8.28%, F7: 7.46%) | F12 |
-| static IR drop per rail | 2% | 0.82% on VDD, 0.73% on VSS (ideal sources on the M9 pins) | F11 ECO |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 51.0 ps at SS, 33.6 ps at TT, 26.6 ps at FF, none of 1,370 port registers over (sign-off, final database; F11: 32.9 ps at SS) | F12 |
-| clock slew at register clock pins, TT | at most 60 ps | 51.0 ps worst, no pin over (sign-off, final database; F11: 91.8 ps, 31 pins) | F12 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 499.2 ps at the latest sink, 433.8 ps mean, 412.5 ps earliest (own insertion check, final database; F11: 516.2, 449.7, 409.0 ps) | F12 |
-| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.17% mean, 99.4% within 10%, worst 10.5% (table fitted to F7, judged on F11's global route and extraction; F10: 2.09%) | F11 |
+| SLVT share | at most 28% | 0.01%, 5 of 90,867 cells, all from the ECO (final database) | F13 |
+| flops behind a clock gate | at least 90% | 97.61%, final database | F13 |
+| idle power against full load | at most 15% | 9.18% at TT (3.218 mW idle, 35.055 mW full load, standard cells), final netlist | F13 |
+| static IR drop per rail | 2% | 0.87% on VDD, 0.94% on VSS (ideal sources on the M9 pins) | F13 |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 55.2 ps at SS, 35.4 ps at TT, 28.9 ps at FF, none of 1,370 port registers over (sign-off; F12: 51.0 ps at SS) | F13 |
+| clock slew at register clock pins, TT | at most 60 ps | 51.3 ps worst, no pin over (sign-off) | F13 |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 499.2 ps at the latest sink, 433.8 ps mean, 412.6 ps earliest (own insertion check, final database) | F13 |
+| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.61% mean, 100% within 10%, worst 7.7% (table fitted to F7, judged on F13's global route and extraction, same run as the sign-off) | F13 |
 
 ## Using it
 
@@ -69,13 +67,13 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Hold at FF misses by 4.3 ps on one endpoint in F12's sign-off, `scan_in[0]` to an egress queue entry's scan input, through one RVT hold buffer and the LVT scan input buffer. Global route's repairs left it at +14.9 ps on their estimates. The ECO now swaps LVT cells on failing hold paths to their RVT twins; a trial on F12's route swapped the scan input buffer and took the flow's reading from -11.4 to -7.7 ps, which may still leave about 0.6 ps in sign-off, and the path's hold buffer is RVT already. On F11's route the same endpoint met by 0.3 ps.
-- Slew misses 320 ps on two pins of one net in F12: an INVx1 drives the output port buffer `output1414` 63 um away along the north edge through 30 fF of detoured wire (395.0 ps), which global route read within the limit; the ECO's SLVT swap of the driver was not enough.
-- Setup at every stage. F12 misses every stage margin (placement -21.9 ps, clock tree -26.1 ps, global route -17.0 ps) and meets setup only after the ECO's SLVT swaps on lane 3's output queue read pointer, launched through the issue and evening-out logic that spans the four lanes.
-- Clock insertion (499.2 ps at the latest sink and 433.8 ps mean at SS on F12's final database, against the plan's 300 ps). F7, F9, F10, F11 and F12 each changed the tree's balancing and each ended between 433 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
-- The ECO on the routed block only swaps cells to their LVT twins and, for what those leave, to their SLVT twins, since the router, started over a routed block whose touched nets had lost their wires, routed every net again on top of the rest (2.6 million markers at 60% of its first pass). Hold and slew beyond what swaps mend must therefore be met before detailed routing.
-- Clock tree nets still run on M2 and M3 at the leaf pins (157.0 um on M2 and 286.0 um on M3 in F12's final database), below the plan's M4 to M7.
-- No single `make signoff` has run end to end. F12's final database was signed off by groups (parasitics, slack, electrical, clocks, placement, power, routing, LVS); the whole sign-off command ran on F11's route with the current ECO, where it passed every group but the clock slew, which F12 now meets.
+- DRC: F13's sign-off DRC found two V1 cuts that the router placed 20 nm corner to corner from a V1 that an ICGx8DC clock gate draws in its own pin, against the deck's 23 nm (V1.S.2). The router keeps only the LEF's cut spacing, so the fix belongs to pin access before routing; the deck ran on 94 of the 468 windows.
+- Setup at every stage. F13 misses every stage margin (placement -21.9 ps, clock tree -26.1 ps, global route -12.4 ps) and meets setup only after the ECO's SLVT swaps on lane 3's output queue read pointer, launched through the issue and evening-out logic that spans the four lanes.
+- Hold at FF is met by 1.1 ps in F13 on the scan path from `scan_in[0]` to an egress queue entry, and the port-register skew at SS by 0.4 ps. Since F13 the ECO also swaps the capturing scan flop of a failing hold path to RVT, and global route repairs slews and hold again after its last repairs (F12's slew miss came from pins that stage had left over the limit); neither is in a routed run yet.
+- Clock insertion (499.2 ps at the latest sink and 433.8 ps mean at SS in F13, against the plan's 300 ps). F7, F9, F10, F11 and F12 each changed the tree's balancing and each ended between 433 and 457 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
+- The ECO on the routed block only swaps cells to their Vt twins. The router, started over a routed block to route two resized nets, worked over the whole block for 29 minutes a pass and left 200 markers on wires it was not given (F13 record), so hold and slew beyond what swaps mend must be met before detailed routing.
+- Clock tree nets still run on M2 and M3 at the leaf pins (152.1 um on M2 and 295.5 um on M3 in F13), below the plan's M4 to M7.
+- Global route does not repeat exactly: from the same tree database and thread count, F12's overflow passes ran 8 iterations and F13's 6, and every later stage differed.
 - Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 

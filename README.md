@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F13)](runs/f13_final.png)
 
-The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off, meets hold and the port-register skew at every corner, and still misses the clock slew on 31 pins and the slew on 5. The ECO now swaps what its LVT swaps leave to SLVT twins; on F11's route that closed setup (+6.7 ps) and slew, and a whole sign-off run on that final database passed every group but the clock slew, the record and two pending rows that had become empty. Run F12 drives each SRAM clock pin from a buffer of its own and caps a leaf clock gate at 16 registers, and its final database meets setup, the clock slew (51.0 ps at TT) and the port-register skew in sign-off, but misses hold at FF by 4.3 ps on one scan input and the slew limit on two pins of one net along the north edge. Run F13 is the first whole `make signoff` from a clean checkout (commit 1fbbd8d, 4 h 13 min): its final database meets setup, hold, slew, the clock slew and the port-register skew at every corner, and every sign-off group passes but DRC, where the deck finds two V1 cuts of the router 20 nm from a V1 that a clock gate cell draws itself (V1.S.2). The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off**. Run F1 took the frozen RTL through scan, clock tree, global and detailed routing, fill, the final database and GDS, and the whole sign-off command ran on it in both modes. It ended in SIGNOFF FAIL, with no timing repair after placement. Run F2 replaced F1's clock structure (LVT gates sized by load, leaf gates split by placement cluster, chains ordered by clock leaf, three late-enable registers on register enables) and stopped in the clock tree's setup repair. Run F3 found the causes at the tree (the tree builder's delay chains put the ungated registers late, the hold buffer's gate enables were too deep, and setup repair with both corners loaded did not finish), and run F4 took the fixes through the repaired clock tree and global route to a routed block with 20 router markers left, where sign-off timing reads -54.1 ps of setup at SS and -26.1 ps of hold at FF, before any ECO. Run F5 routed the block with every stage repaired toward its margin, to -64.9 ps of setup at SS and -4.2 ps of hold at FF in sign-off timing on the route database. Its ECO at first lost the wires of 858 nets; with the same swaps applied to the routed database in a session of their own, its final database passes the sign-off lvs check. Run F6 carried a change to the hold buffer's free-entry logic and was stopped after the clock tree, where branching delay chains left the port registers' leaf gates up to 140 ps after the mean; the clock balance step now trims those chains. Run F7 carried the hold buffer's release places and that trim through every stage to a routed block with no router marker left, where the ECO's threshold-voltage swaps took setup from -78.1 to -48.7 ps on the flow's own extraction; a whole sign-off run on its final database passes routing, DRC, LVS, the rtl check, bench, gatesim, mutants, power and IR drop, and leaves setup, hold, slew, port-register skew and clock slew open. Its worst paths all capture on registers that the tree reaches early and launch from ones reached late, and runs F8 and F9 carry the clock balance fixes that follow from that, with the clock slew held within 75 ps at SS, to global route. There the header wires between the lanes and the egress ports, under the north edge, found no horizontal room and were detoured through the middle of the die, until the upper layers kept 95% of their capacity for global routing. Run F10 carries that, buffered clock tree wires and a faster hold repair through every stage to a routed block with no router marker left, where sign-off reads -26.6 ps of setup at SS on 15 endpoints and -20.4 ps of hold at FF on 6. Run F11 splits the scan enable's nets, balances the registers that hung on the tree's own nets and repairs the final global route, and its final database misses setup at SS by 8.6 ps on one endpoint in sign-off, meets hold and the port-register skew at every corner, and still misses the clock slew on 31 pins and the slew on 5. The ECO now swaps what its LVT swaps leave to SLVT twins; on F11's route that closed setup (+6.7 ps) and slew, and a whole sign-off run on that final database passed every group but the clock slew, the record and two pending rows that had become empty. Run F12 drives each SRAM clock pin from a buffer of its own and caps a leaf clock gate at 16 registers, and its final database meets setup, the clock slew (51.0 ps at TT) and the port-register skew in sign-off, but misses hold at FF by 4.3 ps on one scan input and the slew limit on two pins of one net along the north edge. Run F13 is the first whole `make signoff` from a clean checkout (commit 1fbbd8d, 4 h 13 min): its final database meets setup, hold, slew, the clock slew and the port-register skew at every corner, and every sign-off group passes but DRC, where the deck finds two V1 cuts of the router 20 nm from a V1 that a clock gate cell draws itself (V1.S.2), and the slack and electrical groups, which failed only because their pending rows no longer covered anything (the rows are removed). The misses are listed in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Targets and measured results
 

@@ -25,6 +25,22 @@ files into the copy:
   that the OpenROAD stages read through ``flow/session.tcl``.
 - ``setRC.tcl`` is the kit's layer RC with our changes appended (see RC
   table).
+- The standard-cell LEFs (``lef/asap7sc7p5t_*.lef``) offer a pin that has an
+  M2 bar on that bar alone (see Pin access below).
+
+Pin access
+----------
+
+Scan flops, clock gates, ``XOR2x1`` and ``XNOR2x1`` draw an M2 bar on some
+pins and join it to the pin's M1 fingers through V1 cuts of their own. The
+tech LEF asks 18 nm between V1 cuts, while the DRC deck's V1.S.2 asks 23 nm
+corner to corner where M2 ends beside them. In F13 the router reached 67 such
+pins by a via on an M1 finger within 23 nm of the cell's own cut, and two of
+them broke V1.S.2 in sign-off (Trumpeter-HMT runs, F13). The set-up therefore
+moves the M1 fingers and V1 cuts of every pin with an M2 bar into the cell's
+obstructions, so that the router reaches the pin on its M2 bar, and grows
+every V1 cut in the obstructions by 5 nm, so that a router via keeps 23 nm
+from any cut that a cell draws. The cells' GDS is unchanged.
 
 Nothing is written into the installed kit, and no kit file is kept in the
 repository. The copy is rebuilt whenever the content of

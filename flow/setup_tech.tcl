@@ -71,6 +71,134 @@ export MIN_CLK_ROUTING_LAYER = M4
 }]
 write_file $platform/config.mk $settings
 
+# PIN ACCESS
+# Scan flops, clock gates and a few logic cells draw an M2 bar on some pins, joined by their own V1
+# cuts to M1 fingers. A router via on such a finger can land within 23 nm of the cell's cut, which
+# the V1.S.2 rule of the kit's DRC deck forbids but the tech LEF (18 nm) does not know. These pins
+# are offered on their M2 bar alone, and the fingers and cuts become obstructions. Every V1 cut that
+# a cell draws is grown by 5 nm in its obstruction, so that router vias keep the deck's 23 nm.
+proc bar_access_only {text} {
+    set result {}
+    set moved {}
+    set in_pin 0
+    set in_port 0
+    set in_obs 0
+    foreach line [split $text \n] {
+        set word {}
+        regexp {^\s*(\S+)} $line -> word
+        if {$in_port} {
+            if {$word eq "END"} {
+                set in_port 0
+                if {$signal && [dict exists $shapes M2]} {
+                    lappend result "    PORT"
+                    dict for {layer items} $shapes {
+                        if {$layer in {M1 V1}} {
+                            foreach shape $items {
+                                lappend moved [list $layer $shape]
+                            }
+                        } else {
+                            lappend result "      LAYER $layer ;"
+                            foreach shape $items {
+                                lappend result "        $shape"
+                            }
+                        }
+                    }
+                } else {
+                    lappend result {*}$port_lines
+                }
+                lappend result $line
+                continue
+            }
+            lappend port_lines $line
+            if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+                continue
+            }
+            dict lappend shapes $layer [string trim $line]
+            continue
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> obs_layer]} {
+            lappend result $line
+            continue
+        }
+        if {$in_obs && $obs_layer eq "V1" && $word eq "RECT"} {
+            lappend result "      [grown_cut [string trim $line]]"
+            continue
+        }
+        switch -- $word {
+            MACRO {
+                set moved {}
+            }
+            PIN {
+                set in_pin 1
+                set signal 1
+            }
+            USE {
+                if {$in_pin && [regexp {POWER|GROUND} $line]} {
+                    set signal 0
+                }
+            }
+            PORT {
+                set in_port 1
+                set port_lines [list $line]
+                set shapes [dict create]
+                set layer PORT
+                continue
+            }
+            OBS {
+                set in_obs 1
+                set obs_layer {}
+            }
+            END {
+                if {$in_obs && [llength [string trim $line]] == 1} {
+                    lappend result {*}[obstruction_lines $moved]
+                    set moved {}
+                    set in_obs 0
+                } elseif {!$in_obs && [llength [string trim $line]] == 2 && $in_pin} {
+                    set in_pin 0
+                } elseif {[llength $moved] > 0 && [string match "END *" [string trim $line]]} {
+                    lappend result "  OBS" {*}[obstruction_lines $moved] "  END"
+                    set moved {}
+                }
+            }
+        }
+        lappend result $line
+    }
+    return [join $result \n]
+}
+
+proc grown_cut {shape} {
+    if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $shape -> x1 y1 x2 y2]} {
+        error "V1 shape not read: $shape"
+    }
+    return [format "RECT %.3f %.3f %.3f %.3f ;" \
+        [expr {$x1 - 0.005}] [expr {$y1 - 0.005}] [expr {$x2 + 0.005}] [expr {$y2 + 0.005}]]
+}
+
+proc obstruction_lines {moved} {
+    set lines {}
+    foreach layer {M1 V1} {
+        set rects {}
+        foreach item $moved {
+            lassign $item item_layer shape
+            if {$item_layer ne $layer} {
+                continue
+            }
+            if {$layer eq "V1"} {
+                set shape [grown_cut $shape]
+            }
+            lappend rects "      $shape"
+        }
+        if {[llength $rects] > 0} {
+            lappend lines "    LAYER $layer ;" {*}$rects
+        }
+    }
+    return $lines
+}
+
+foreach path [glob $platform/lef/asap7sc7p5t_*.lef] {
+    write_file $path [bar_access_only [read_file $path]]
+}
+
 # LAYER RC
 # The kit estimates every clock wire at 51 ohm/um, well above M5's 19, so clock wires take M5's
 # figures. M8 and M9 carry no resistance in the kit, which stops grid analysis, so they take the

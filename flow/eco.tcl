@@ -163,7 +163,7 @@ swap_slew_drivers L SL
 report_check_types -max_slew -violators
 
 # HOLD REPAIR BY THRESHOLD VOLTAGE
-# LVT cells on a failing hold path are swapped to their RVT twins, the slowest first, as the
+# LVT cells on a hold path under the margin are swapped to their RVT twins, the slowest first, as the
 # setup step swaps the other way, passing over any cell with less than 20 ps of setup slack at
 # its output. F12's sign-off missed hold at FF by 4.3 ps on one scan input path, through an RVT
 # hold buffer and the LVT scan input buffer, which the flow's extraction read at -11.4 ps. With
@@ -190,11 +190,26 @@ proc capture_twin {path} {
     }
     return [list $inst $twin_name]
 }
+
+# The step works to 8 ps, because the flow's extraction and sign-off's timer differ by that much
+# on these scan input paths: F13's worst read -6.3 ps here and +1.1 ps in sign-off, F14's +1.8 ps
+# here and -2.4 ps in sign-off. An endpoint with no cell left is passed over, not the step ended.
+set hold_margin 8.0
 set rvt_swaps 0
 set kept {}
-for {set round 0} {$round < 100} {incr round} {
-    set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq "" || [get_property $path slack] >= 0.0} {
+set passed_over {}
+for {set round 0} {$round < 200} {incr round} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_property $candidate slack] >= $hold_margin} {
+            break
+        }
+        if {[get_full_name [get_property $candidate endpoint]] ni $passed_over} {
+            set path $candidate
+            break
+        }
+    }
+    if {$path eq ""} {
         break
     }
     set best ""
@@ -234,7 +249,8 @@ for {set round 0} {$round < 100} {incr round} {
         set capture [capture_twin $path]
         if {$capture eq ""} {
             puts "eco: no cell left to swap on the hold path to [get_full_name [get_property $path endpoint]]"
-            break
+            lappend passed_over [get_full_name [get_property $path endpoint]]
+            continue
         }
         lassign $capture best best_twin
     }

@@ -40,7 +40,11 @@ them broke V1.S.2 in sign-off (Trumpeter-HMT runs, F13). The set-up therefore
 moves the M1 fingers and V1 cuts of every pin with an M2 bar into the cell's
 obstructions, so that the router reaches the pin on its M2 bar, and grows
 every V1 cut in the obstructions by 5 nm, so that a router via keeps 23 nm
-from any cut that a cell draws. The cells' GDS is unchanged.
+from any cut that a cell draws. The cells' GDS is unchanged. Pin access on
+F13's global route found an access point for every pin with either LEF. F14,
+the first run with the change, has no V1.S.2 marker in sign-off's DRC, and a
+separation check over its whole GDS finds no router cut within 23 nm of a
+cell's own cut (Trumpeter-HMT runs, F14).
 
 Nothing is written into the installed kit, and no kit file is kept in the
 repository. The copy is rebuilt whenever the content of
@@ -363,7 +367,9 @@ The table fitted to F7 was first judged on F10, a run that it was not
 fitted to: mean absolute error 2.09% (bias +1.49%), every path within 10%,
 worst 9.3% (Trumpeter-HMT runs, F10). On F13, the whole ``make signoff``
 run, it read 2.61% (bias +2.11%), every path within 10%, worst 7.7%, in the
-same run as the sign-off command (Trumpeter-HMT runs, F13).
+same run as the sign-off command (Trumpeter-HMT runs, F13). On F14, also a
+whole ``make signoff`` run, it read 2.18% (bias +1.85%), 98.9% of paths
+within 10%, worst 19.1% (Trumpeter-HMT runs, F14).
 
 Stage margins
 =============
@@ -378,7 +384,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 8 9 9 9 9 9 9 9 9 4
+   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 3
 
    * - Stage
      - Setup margin at SS
@@ -391,6 +397,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F11, after the stage's repair
      - F12, after the stage's repair
      - F13, ``make signoff``
+     - F14, ``make signoff``
      - Met
    * - place
      - 0 ps
@@ -403,6 +410,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -21.94 ps (F8's placement)
      - -21.94 ps (F8's placement)
      - -21.94 ps
+     - -15.04 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -415,6 +423,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -19.23 ps (hold +10.95 ps)
      - -26.05 ps (hold +11.09 ps)
      - -26.05 ps (hold +11.09 ps)
+     - -16.12 ps (hold +4.05 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -427,6 +436,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -13.77 ps (hold +14.76 ps)
      - -17.01 ps (hold +14.93 ps)
      - -12.41 ps (hold +14.59 ps)
+     - -14.63 ps (hold +12.30 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -510,7 +520,8 @@ Stages and make targets
      - OpenRCX extraction read back into the timer at both corners, setup
        repair by LVT swaps, SLVT swaps on the paths still failing, LVT and
        then SLVT swaps of the drivers of nets over the slew limit, RVT swaps
-       on failing hold paths and last of their capturing scan flops, then the swaps applied to the routed database in a second session (no wire
+       on hold paths under 8 ps and last of their capturing scan flops, then
+       the swaps applied to the routed database in a second session (no wire
        changes), timing
    * - ``final``
      - ``flow/final.tcl``
@@ -534,10 +545,10 @@ The router's results repeat exactly only at the same count. Global routing
 does not always repeat even then: from the same tree database, F12's
 overflow passes ran 8 iterations and F13's 6, so every stage after it
 differed, while synthesis, placement and the clock tree repeated exactly
-(Trumpeter-HMT runs, F13). F13 is the whole ``make signoff`` from a clean
-checkout; it took 3 h 18 min to the final database and GDS, and the sign-off
-command then ran 50 minutes beside the views and own checks, which ended
-with the RC correlation 55 minutes after the layout (4 h 13 min in all).
+(Trumpeter-HMT runs, F13). F13 and F14 are whole ``make signoff`` runs from
+a clean checkout. F14 took 3 h 29 min to the final database and GDS, and
+the sign-off command then ran 38 minutes beside the views and own checks
+(4 h 7 min in all; Trumpeter-HMT runs, F14).
 
 ECO on the routed block
 -----------------------
@@ -614,7 +625,12 @@ swap, the capturing scan flop gets its RVT twin, whose hold time at SI is
 3.7 ps shorter at FF, provided every pin of the flop keeps 20 ps of setup
 slack. With both swaps the path read +3.0 ps in sign-off's timer on F12's
 extraction, and the flop's setup slack stayed at 795 ps (Trumpeter-HMT runs,
-F12). Paths whose cells are RVT already cannot be slowed further by swaps:
+F12). The step works to 8 ps of hold rather than 0, because the flow's
+extraction and sign-off's timer differ by up to 7 ps on these scan input
+paths, in both directions: F13's worst read -6.3 ps in the flow and +1.1 ps
+in sign-off, and F14's +1.8 ps in the flow and -2.4 ps in sign-off, so at
+0 ps F14's step swapped nothing (Trumpeter-HMT runs, F14). An endpoint with
+no cell left to swap is passed over and the step goes on to the next. Paths whose cells are RVT already cannot be slowed further by swaps:
 the SRAM input paths that missed at FF in F5 were such paths.
 
 The ECO changes no wire. An upsized driver or an added buffer needs its nets

@@ -107,8 +107,8 @@ block and bounded there, so the top has no crossing to time.
 Insertion delay
 ---------------
 
-F13's final database gives these arrivals at SS, read by the own insertion
-check on the extracted block (Trumpeter-HMT runs, F13).
+F14's final database gives these arrivals at SS, read by the own insertion
+check on the extracted block (Trumpeter-HMT runs, F14).
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +121,28 @@ check on the extracted block (Trumpeter-HMT runs, F13).
      - Latest
    * - ``clk``
      - 14,995
-     - 412.6 ps
-     - 433.8 ps
-     - 499.2 ps
+     - 405.8 ps
+     - 464.0 ps
+     - 545.0 ps
    * - ``pclk``
      - 63
-     - 74.2 ps
-     - 83.9 ps
-     - 87.3 ps
+     - 74.4 ps
+     - 83.3 ps
+     - 86.3 ps
 
-The top must budget 499.2 ps of ``clk`` insertion at SS. The plan's target
+The top must budget 545.0 ps of ``clk`` insertion at SS (F13: 499.2 ps). The plan's target
 is about 300 ps and is not met: the root gates beside the ``clk`` pin add a
 trunk that every ungated branch is padded to match, and five runs of the
-tree's balancing each ended between 433 and 457 ps mean.
+tree's balancing each ended between 433 and 464 ps mean.
 
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
 names. The neighbours' registers must be clocked at that arrival, or the
 difference comes out of the external delay. The sign-off bar holds every port
 register of ``clk`` within 55.6 ps of their common mean, and the plan aims
-at 30 ps. F13's final database reaches 55.2 ps at SS (an egress port
-header register, 428.6 ps against a mean of 373.4 ps), 35.4 ps at TT and
-28.9 ps at FF, with no port register outside the bar, so the top must
+at 30 ps. F14's final database reaches 46.3 ps at SS (an egress port
+header register, 353.5 ps against a mean of 399.9 ps), 36.2 ps at TT and
+34.3 ps at FF, with no port register outside the bar, so the top must
 allow for that spread.
 
 Ports
@@ -273,13 +273,13 @@ levels add, so the chip's grid above the M9 pins gets what the block leaves.
      - ``VSS``
      - Source
    * - block, M9 pins to cells
+     - 0.98% (6.8 mV)
      - 0.87% (6.1 mV)
-     - 0.94% (6.6 mV)
-     - sign-off IR check, F13
+     - sign-off IR check, F14
    * - chip grid above the M9 pins
+     - 1.02% (7.2 mV)
      - 1.13% (7.9 mV)
-     - 1.06% (7.4 mV)
-     - what F13 leaves
+     - what F14 leaves
 
 The block's figures treat every M9 pin shape as an ideal source, at the power
 of the workload, with 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
@@ -304,24 +304,24 @@ and no moves, after reset and the sweep.
      - Source and conditions
    * - block at full load
      - 111.9 mW
-     - sign-off power check, F13, final netlist with its parasitics at TT,
+     - sign-off power check, F14, final netlist with its parasitics at TT,
        84.2 mW of it in the SRAMs. An estimate, since the SRAMs have
        typical-only models.
    * - supply current at full load
      - 160 mA
      - 111.9 mW at 0.7 V, an estimate as above
    * - standard cells at full load
-     - 35.06 mW
-     - own idle-power check, F13, TT, 0.7 V, 25 C, macros and pads left out
+     - 35.14 mW
+     - own idle-power check, F14, TT, 0.7 V, 25 C, macros and pads left out
    * - standard cells at idle
-     - 3.22 mW, 9.18% of full load
+     - 3.10 mW, 8.82% of full load
      - the same check, against the specification's 15%
    * - macros at idle
      - not measured yet
      -
    * - flops behind a clock gate
      - 97.61%
-     - own gating check, F13, against the specification's 90%
+     - own gating check, F14, against the specification's 90%
 
 The two full-load figures come from different checks with different scopes.
 The block's power density at 111.9 mW is about 2.5 W/mm2 over the die.
@@ -369,63 +369,42 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written by ``make signoff`` from F13's final
-database, which is not signed off (two DRC markers), one corner a session
-(512 s for both at 3 threads). On them the view check passes at SS and FF:
-every signal pin of the LEF on its edge and layer, the supply shapes on M9,
-and one input and one output arc of each interface within 1.8 ps of the
-block's own timing at that corner (F12's views: within 2.2 ps).
+The latest views were written by ``make signoff`` from F14's final
+database, which is not signed off (hold at FF misses by 2.4 ps), one corner
+a session (452 s for both at 3 threads). On them the view check passes at
+SS and FF: every signal pin of the LEF on its edge and layer, the supply
+shapes on M9, and one input and one output arc of each interface within
+0.51 ps of the block's own timing at that corner (F13's views: within
+1.8 ps).
 
 Open items
 ==========
 
-The open rows of the block's pending list, with F13's figures. The
-latest routed run, F13, is a whole ``make signoff`` from a clean checkout.
-Its final database meets setup (+7.8 ps at SS), hold (+1.1 ps at FF), the
-slew limit, the clock slew (51.3 ps at TT) and the port-register skew
-(55.2 ps at SS) at every corner, so the slack and electrical rows are
-closed, and every sign-off group passes but DRC: two V1 cuts of the router
-lie 20 nm corner to corner from a V1 that a clock gate cell draws itself,
-against the deck's 23 nm (V1.S.2). F12 read in sign-off on its final
-database: setup met at every corner, hold -4.3 ps at FF on one scan input,
-2 pins over the slew limit at SS on one net to an output port buffer, and
-clock slew (51.0 ps at TT) and port-register skew (51.0 ps at SS) within
-their bars, so the clocks row was closed; its routing and LVS pass. A whole
-sign-off run on F11's route
-with the same ECO passed every group but the clock slew. F11 read: setup
--8.6 ps at SS on one endpoint, hold met at every corner (+0.3 ps at FF),
-5 pins over the slew limit at SS, port-register skew within the bar at
-every corner (32.9 ps at SS) and clock slew 91.8 ps at TT on 31 pins, and
-its routing and LVS pass. Its views were not written. F10 read setup
--26.6 ps at SS (15 endpoints), hold -12.4 ps at TT and -20.4 ps at FF (6
-endpoints), 46 pins over the slew limit at SS, port-register skew 123.4 ps
-at SS (50 registers over, one at TT and FF) and clock slew 96.8 ps at TT
-on 55 pins, and its routing and LVS pass. F7 reads: setup
--47.9 ps at SS (45 endpoints), hold -10.9 ps at SS and -12.5 ps at FF (12
-endpoints), 71 pins over the slew limit at SS, and the rtl check proves
-every register and output, so that row is closed. Its router left no
-marker, and the floorplan check passes every item but the clock layers.
-A whole sign-off run on it passes routing, DRC (on the deck's 94 windows)
-and LVS, so those rows are closed too, and reads port-register skew
-91.5 ps at SS and clock slew 169.0 ps at TT on 86 pins.
+The open rows of the block's pending list, with F14's figures. The
+latest routed run, F14, is a whole ``make signoff`` from a clean checkout.
+Its final database meets setup (+7.5 ps at SS), the slew limit, the clock
+slew (55.8 ps at TT) and the port-register skew (46.3 ps at SS) at every
+corner, and passes DRC on the deck's 94 windows, LVS and routing, but misses
+hold at FF by 2.4 ps on one scan input path. With the ECO of the next commit, which works to 8 ps of hold, run on F14's
+route, the whole sign-off command passes every group but DRC, which failed
+only on a pending row that no longer covered anything (since removed), and
+reads hold at +0.6 ps at FF with setup and slew unchanged. The sign-off figures
+of the earlier runs are in their records.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Row
-     - F13
-   * - drc, rule V1.S.2
-     - two router V1 cuts 20 nm corner to corner from a clock gate cell's
-       own V1, against 23 nm, on the deck's 94 of 468 windows
+     - F14
    * - insertion_clk
-     - 499.2 ps at the latest ``clk`` sink, 433.8 ps mean at SS, against
+     - 545.0 ps at the latest ``clk`` sink, 464.0 ps mean at SS, against
        the plan's 300 ps (F1: 539.1 ps)
    * - clock_layers_routed
-     - clock tree nets on M2 (152.1 um) and M3 (295.5 um), against the
+     - clock tree nets on M2 (161.6 um) and M3 (337.4 um), against the
        plan's M4 to M7 (F1: 857 um in all)
    * - stage_margins
-     - placement -21.9 ps, clock tree -26.1 ps, global route -12.4 ps
+     - placement -15.0 ps, clock tree -16.1 ps, global route -14.6 ps
        against 0, +40 and 0 ps
 
 Other weaknesses known from the scripts and runs:

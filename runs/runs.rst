@@ -577,6 +577,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 router markers after 8 passes; 2 V1.S.2 markers in sign-off DRC
      - 90,867
      - 13,683 cells, 13,367 macros
+   * - F14 grt
+     - ``make signoff`` on a clean checkout of 9a368ce; pins with an M2 bar reached on the bar alone, ECO capture flop swap, slew and hold rounds after global route
+     - global route, both sessions
+     - -14.6 (setup session -90.5)
+     - -77
+     - +12.3
+     - 0 (9 extra passes)
+     - 
+     - 
+     - 
+   * - F14 final
+     - route at 14 threads, ECO of 135 LVT and 16 SLVT swaps
+     - final database and GDS, whole sign-off command, views and own checks
+     - +7.5 (sign-off)
+     - 0
+     - -2.4 at FF
+     - 
+     - 0 router markers after 10 passes; none in sign-off DRC
+     - 91,407
+     - 13,733 cells, 13,367 macros
+   * - F14 ECO
+     - ECO hold step to 8 ps (1222e8e) on F14's route, 29 more RVT swaps
+     - final database, whole sign-off command (every group passes but DRC, on its pending row alone)
+     - +7.5 (sign-off)
+     - 0
+     - +0.6 at FF
+     - 
+     - none in sign-off DRC
+     - 91,407
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -612,5 +642,6 @@ Records
 - `F11, scan enable nets, balanced port registers, repairs on the final route <f11.rst>`__
 - `F12, SRAM clock buffers, smaller leaf gates, SLVT twins in the ECO <f12.rst>`__
 - `F13, the whole make signoff from a clean checkout <f13.rst>`__
+- `F14, make signoff with pins reached on their M2 bar <f14.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -149,7 +149,7 @@ The ECO's hold step now works to 8 ps of hold on the flow's extraction and passe
    SIGNOFF FAIL hmt (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna,
    rebuilt, levels, faults
 
-Every group passes but DRC, which fails only on the V1.S.2 row that this checkout still carried and that the landing after F14 removes. The command was not run again with the row removed, so this database has no SIGNOFF PASS of its own.
+Every group passes but DRC, which fails only on the V1.S.2 row that this checkout still carried and that commit 743eb43 removes. The command was started again from a clean checkout of 743eb43, without the row, on the same final database, and stopped unfinished after 1,790 s to end the session's runs: lock, placement, size, structure, design, grid, equiv, crossings, lvs, parasitics, electrical, slack, corners, coverage, rtl, macros, power, routing, ir and gatesim had passed, and bench, drc, mutants, clocks, exceptions, constrained, sdc, goals and record had not ended. This database therefore has no SIGNOFF PASS of its own.
 
 .. list-table::
    :header-rows: 1

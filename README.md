@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F14)](runs/f14_final.png)
 
-The design is **not signed off**. Run F14 is a whole `make signoff` from a clean checkout of commit 9a368ce (4 h 7 min). Its final database meets setup, the slew limit, the clock slew and the port-register skew at every corner in sign-off, and passes DRC, LVS, routing, the rtl and equivalence checks, bench, coverage, mutants and gate-level simulation, but misses hold at FF by 2.4 ps on one scan input path (`scan_in[14]` to `u_xfer.write_data[44]`), which the flow's own extraction read at +1.8 ps. The ECO now works to 8 ps of hold on the flow's extraction. Run on F14's routed database it swaps 29 more cells to RVT, and the whole sign-off command on that final database then passes every group but DRC, which failed only on the V1.S.2 pending row that this landing removes: hold +0.6 ps at FF, setup and slew unchanged (F14 record). The command has not been run again without the row, and no whole `make signoff` has run with the new ECO yet. Of the project's own checks, all pass but the clock insertion, the stage margins and the clock layers, which stay open after several attempts. Runs F1 to F13 brought the flow from the frozen RTL to this point: `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
+The design is **not signed off**. Run F14 is a whole `make signoff` from a clean checkout of commit 9a368ce (4 h 7 min). Its final database meets setup, the slew limit, the clock slew and the port-register skew at every corner in sign-off, has no DRC marker, and passes LVS, routing, the rtl and equivalence checks, bench, coverage, mutants and gate-level simulation, but misses hold at FF by 2.4 ps on one scan input path (`scan_in[14]` to `u_xfer.write_data[44]`), which the flow's own extraction read at +1.8 ps. The ECO now works to 8 ps of hold on the flow's extraction. Run on F14's routed database it swaps 29 more cells to RVT, and the whole sign-off command on that final database then passes every group but DRC, which failed only on the V1.S.2 pending row, since removed: hold +0.6 ps at FF, setup and slew unchanged (F14 record). A second run of the command without the row was stopped unfinished, so that database has no SIGNOFF PASS of its own, and no whole `make signoff` has run with the new ECO yet. Of the project's own checks, all pass but the clock insertion, the stage margins and the clock layers, which stay open after several attempts. Runs F1 to F13 brought the flow from the frozen RTL to this point: `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
 
 ## Targets and measured results
 

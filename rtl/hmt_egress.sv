@@ -246,7 +246,14 @@ module hmt_egress
     logic [SOURCES-1:0] requests;
     logic [SOURCES-1:0] eligible;
     logic [SOURCES-1:0] priority_mask;
-    logic [SOURCES-1:0] masked;
+    logic [SOURCES-1:0] response_eligible;
+    logic [SOURCES-1:0] home_eligible;
+    logic [SOURCES-1:0] response_masked;
+    logic [SOURCES-1:0] home_masked;
+    logic [SOURCES-1:0] response_candidates;
+    logic [SOURCES-1:0] home_candidates;
+    logic take_response;
+    logic last_response;  // class of the port's last message
     logic [SOURCES-1:0] candidates;
     logic [SOURCES-1:0] grant;
     logic [HDR_W-1:0] grant_hdr;
@@ -273,11 +280,21 @@ module hmt_egress
       end
     end
 
-    // Round robin from the source after the last one granted
+    // Round robin in each credit group, and the groups in turn
+    // A source asks only while its class has a credit, so one pointer over both groups would move
+    // past every source of the other group at each grant and start that group from its lowest
+    // source again. Each group therefore keeps its own pointer, and when both groups ask, the one
+    // that did not send last is taken.
     always_comb begin
       logic found;
-      masked = eligible & priority_mask;
-      candidates = (masked != '0) ? masked : eligible;
+      response_eligible = eligible & source_response;
+      home_eligible = eligible & ~source_response;
+      response_masked = response_eligible & priority_mask;
+      home_masked = home_eligible & priority_mask;
+      response_candidates = (response_masked != '0) ? response_masked : response_eligible;
+      home_candidates = (home_masked != '0) ? home_masked : home_eligible;
+      take_response = (response_eligible != '0) && ((home_eligible == '0) || !last_response);
+      candidates = take_response ? response_candidates : home_candidates;
       grant = '0;
       found = 1'b0;
       for (int i = 0; i < SOURCES; i++) begin
@@ -302,13 +319,18 @@ module hmt_egress
     assign send = (requests != '0);
     assign port_grants[p] = grant;
 
+    // the pointer moves in the winner's group only
     always_ff @(posedge clk) begin
       if (rst) begin
         priority_mask <= '0;
+        last_response <= 1'b0;
       end else if (send) begin
         for (int i = 0; i < SOURCES; i++) begin
-          priority_mask[i] <= (grant & SOURCES'((1 << i) - 1)) != '0;
+          if (source_response[i] == grant_response) begin
+            priority_mask[i] <= (grant & SOURCES'((1 << i) - 1)) != '0;
+          end
         end
+        last_response <= grant_response;
       end
     end
 

@@ -132,9 +132,11 @@ module hmt_move_slot
   assign has_way = !abandoned && (phase != PHASE_FREE) && (phase != PHASE_ALLOC);
 
   // RELEASE MODE
+  // A refused or early-ended slot releases only once the lookups that compared the move table
+  // before it entered have left the output queues, since they may be older requests for its page.
   always_comb begin
     release_mode = RELEASE_KEEP;
-    if (abandoned) begin
+    if (abandoned && lanes_clear) begin
       release_mode = abandon_redirect ? RELEASE_REDIRECT : RELEASE_PASS;
     end else if ((phase == PHASE_DRAIN) || (phase == PHASE_COMMIT) || (phase == PHASE_RETIRE)) begin
       release_mode = RELEASE_REDIRECT;
@@ -207,11 +209,14 @@ module hmt_move_slot
       // where they hold only behind a held request, and no late hold is stranded.
       PHASE_ALLOC: begin
         // lanes whose queue is already empty at the snapshot are done
-        if (alloc_proceed) begin
-          phase_next = PHASE_FREEZE;
+        if (alloc_proceed || alloc_abandon) begin
           for (int n = 0; n < LANES; n++) begin
             lane_done_next[n] = (oq_rd_count[n] == oq_wr_count[n]);
           end
+        end
+
+        if (alloc_proceed) begin
+          phase_next = PHASE_FREEZE;
         end
 
         if (alloc_abandon) begin
@@ -322,7 +327,7 @@ module hmt_move_slot
 
   // MOVE FIELDS
   // The table read, its registered compare and the registered outcome keep a slot in ALLOC for
-  // more than three cycles, so the write counts taken as it leaves already include every
+  // more than three cycles, so the write counts taken at its outcome already include every
   // lookup that compared the table before the slot entered it.
   logic fields_clk;
 
@@ -348,6 +353,9 @@ module hmt_move_slot
       epoch <= alloc_epoch;
       way <= alloc_way;
       to_default <= alloc_to_default;
+    end
+
+    if (alloc_proceed || alloc_abandon) begin
       snapshot <= oq_wr_count;
     end
   end

@@ -484,23 +484,34 @@ Order
 - Between lanes, and between input classes, the order is free. A pass-through
   message can overtake a request that arrived earlier on the same lane.
 
-Each output port takes at most one message per cycle, chosen round robin
-among the ready sources: the four lanes' output queue heads, the four lanes'
-class-1 and class-2 buffers, the hold buffer's release and the sequencer's
-commands (FREEZE, GRANT). A source is ready when it has a message for the
-port and the port has a credit of the message's class. An output queue head
-that is ready waits while the head of a lane with more entries in its output
-queue is ready for the same port. The counts compared are those at the start
-of the cycle, so a result that reaches an empty queue counts as none. The
-queues of the lanes then even out, and once they are equal, results decided
-in one cycle reach the ports together.
+Each output port takes at most one message per cycle. Its sources are the
+four lanes' output queue heads, the four lanes' class-1 and class-2 buffers,
+the hold buffer's release and the sequencer's commands (FREEZE, GRANT). A
+source is ready when it has a message for the port and the port has a credit
+of the message's class. The sources form two groups by the credit they take:
+the four class-1 buffers, and the ten others, which take a class-2 credit.
+Each group chooses round robin among its ready sources, starting after the
+group's last winner. When both groups have a ready source, the group that did
+not send the port's previous message is taken, so two groups that stay ready
+share the port evenly.
+
+An output queue head that is ready waits while the head of a lane with more
+entries in its output queue is ready for the same port. The counts compared
+are those at the start of the cycle, so a result that reaches an empty queue
+counts as none. The queues of the lanes then even out, and once they are
+equal, results decided in one cycle reach the ports together.
 
 A head that has been ready and not taken in three cycles, for any reason, is
-exempt from the queue-length rule until it leaves. While it stays ready, the
-round robin then passes it over at most 13 times, once for each other source
-of the port. A head whose port has a class-2 credit in every cycle is
-therefore taken at the latest in its 17th cycle at the head of its queue, and
-is on ``mesh_out`` at the next edge.
+exempt from the queue-length rule until it leaves. From then on, and for the
+other sources always, a source that keeps its message is passed over in at
+most 19 of the cycles in which it is ready: at most 9 times for the other
+sources of its group, and at most 10 times for a class-1 message, because the
+class-1 group is taken over it only when the port's previous message came
+from its own group. A class-1 buffer is passed over in at most 7 such cycles,
+3 for its own group and 4 for the other. The bounds hold for any order in
+which credits return, because a group's pointer moves only when that group
+sends. A head is therefore taken at the latest in the 23rd cycle in which it
+is ready at the head of its queue, and is on ``mesh_out`` at the next edge.
 
 Moves
 =====
@@ -567,9 +578,11 @@ Move requests and ALLOC
 - If the old home equals the requested new home, the move ends early. It
   ends like a refusal, with no message and no count in MOVES_REFUSED. The
   slot keeps the page in the move table, so new requests for the page are
-  held, and releases every request held for it to the page's current home
-  in arrival order. A released request is redirected when the current home
-  is not the default home, and passes unchanged otherwise. When the list is
+  held. Once every request that was looked up before the slot entered the
+  move table has left its lane's output queue, the slot releases every
+  request held for it to the page's current home in arrival order. A
+  released request is redirected when the current home is not the default
+  home, and passes unchanged otherwise. When the list is
   empty and no hold decision for the slot is in an L4 register, the slot
   enters RETIRE and goes FREE as in step 9.
 - If neither a way holding the page nor a free way is found, the move is

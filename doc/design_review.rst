@@ -86,7 +86,7 @@ not run or fails.
      - high
      - A skipped read captures the matching write-back value at the end of
        P1, and each bank has a write-back queue of two entries. The expected
-       drop rate (8.4% at full load) is stated and measured.
+       drop rule is stated and the workload measures the rate.
      - ``+test=profiler``, ``+test=workload``, pipeline model
      - pipeline model rejects ``no-capture`` and ``no-p2-bypass``. ``+test=profiler`` passes. The workload measures 1 dropped sample per mille but fails on throughput, so the row stays open.
 

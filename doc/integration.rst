@@ -174,7 +174,9 @@ heavily, than this.
      - ``clk``
      - 500 ps, 0
      - ``BUFx8`` repeater
-     - 10 fF (about 50 um to a repeater)
+     - 10 fF (about 50 um to a repeater). ``drain_out`` needs at least 7
+       credits for one flit per cycle, with a neighbour that returns each
+       credit two edges after the flit.
    * - ``apb_*``
      - ``pclk``
      - 5 ns, 0
@@ -222,20 +224,21 @@ Resets
      - Release
      - Clears
    * - ``rst_n``
-     - at once, at the pin
+     - synchronized to ``clk``
      - synchronized to ``clk``
      - the whole core, every table by a sweep after release
    * - ``preset_n``
-     - at once, at the pin
+     - synchronized to ``pclk``
      - synchronized to ``pclk``
      - the APB bridge and both halves of its handshake
 
 Either reset must be held low for at least 40 ns, alone or with the other.
-While a reset is low, and during the sweep after ``rst_n``, no port takes a
-transfer. The first credits come 257 to 262 ``clk`` edges after ``rst_n``
-rises, and the bridge ignores ``apb_psel`` at the first three ``pclk``
-edges after ``preset_n`` rises. The full rules are in the Trumpeter-HMT
-interface, Resets.
+Both clocks must run while either reset is low. Only the outputs are held at 0
+from the first edge after a reset falls, by the pin. While a reset is low, and
+during the sweep after ``rst_n``, no port takes a transfer. The first credits
+come 257 to 262 ``clk`` edges after ``rst_n`` rises, and the bridge ignores
+``apb_psel`` at the first three ``pclk`` edges after ``preset_n`` rises. The
+full rules are in the Trumpeter-HMT interface, Resets.
 
 The neighbours must keep the system rules of the Trumpeter-HMT interface
 (System rules):

@@ -48,8 +48,8 @@ Lanes 0 to 3 have one set of mesh ports each (``mesh_in0_valid`` to
      - in
      - 1
      - async
-     - Core reset, active low. Assertion acts at once, release is
-       synchronized to ``clk``.
+     - Core reset, active low. Assertion and release synchronized to
+       ``clk``.
    * - ``pclk``
      - in
      - 1
@@ -59,8 +59,8 @@ Lanes 0 to 3 have one set of mesh ports each (``mesh_in0_valid`` to
      - in
      - 1
      - async
-     - APB reset, active low. Assertion acts at once, release is
-       synchronized to ``pclk``.
+     - APB reset, active low. Assertion and release synchronized to
+       ``pclk``.
    * - ``mesh_inL_valid``
      - in
      - 1
@@ -321,7 +321,9 @@ in each port.
        returns its own depth after reset.
    * - ``drain_out`` counter
      - 4-bit, at most 15
-     - A flit leaves only with a credit.
+     - A flit leaves only with a credit. With a neighbour that returns each
+       credit two edges after the flit, one flit per cycle needs at least 7
+       credits. With 4, a page of 128 flits takes 221 cycles.
 
 The credit pulse for a freed entry appears one cycle after the entry is
 freed. Without contention this gives the following, for an input sampled at
@@ -363,9 +365,9 @@ hold buffer, never stops the class-0 credits of the other lanes. Note that a
 lane that waits at L1 for a bank delays the class-0 credits of the other
 lanes, and the pulse times in the table above hold only while no lane lags.
 
-In the other direction, a pulse on ``mesh_outL_credit`` or
-``drain_out_credit`` sampled at edge *m* can be used by a message or flit
-that leaves at edge *m* + 2 or later.
+In the other direction, a pulse on ``mesh_outL_credit`` sampled at edge *m*
+can be used by a message that leaves at edge *m* + 2 or later, and a pulse on
+``drain_out_credit`` by a flit that leaves at edge *m* + 5 or later.
 
 After reset the credits are returned as given in Resets.
 
@@ -457,12 +459,11 @@ Issue rules
 
 A lane issues a class-0 request from L1 only when both hold:
 
-- The hold buffer has at least as many free entries as there are class-0
-  requests in flight in all lanes, counting the ones that issue in the same
-  cycle. A request is in flight from its issue until its decision is written
-  to the hold buffer or an output queue. While a slot waits for nothing but
-  its held requests, this rule counts the hold buffer as full (see Hold lists
-  under sustained traffic).
+- The hold buffer has at least four more free entries than there are class-0
+  requests in flight in all lanes. A request is in flight from its issue until
+  its decision is written to the hold buffer or an output queue. While a slot
+  waits for nothing but its held requests, this rule counts the hold buffer as
+  full (see Hold lists under sustained traffic).
   An entry whose request is read out for release counts as free from the
   clock edge after the one at which it is read.
 - The lane's output queue (6 entries) has at least as many free entries as
@@ -533,7 +534,7 @@ A move that is not refused goes as follows.
    move table has left its lane's output queue, the tracker writes the entry
    as MOVING with the next epoch and sends FREEZE to the old home.
 3. The old home answers FREEZE_ACK on the mesh. Then it sends on
-   ``drain_in`` one descriptor flit and 16 directory flits.
+   ``drain_in`` one descriptor flit and 16 directory flits, in any order.
 4. GRANT. When the slot has its FREEZE_ACK and one of the two drain buffer
    pages is reserved for it, the tracker sends GRANT to the old home. Only
    then does the old home send the page's 128 data flits, the last with the
@@ -710,7 +711,14 @@ On ``drain_out`` the tracker sends one burst at a time. A burst is either a
 slot's descriptor with its 16 directory flits, or a slot's 128 data flits,
 and no other flit is sent between the first and the last flit of a burst.
 A directory burst may have idle cycles. When several bursts are ready, the
-lowest slot goes first.
+lowest slot goes first. A burst is chosen as soon as ``drain_out`` is idle,
+with or without a credit, and keeps ``drain_out`` until its last flit has
+left. A directory burst is ready one edge after its slot's 16th directory
+flit is sampled and two edges after its FREEZE_ACK is sampled, whichever is
+later. A data burst is ready one edge after the page's 128th data flit is
+sampled and two edges after DIR_ACK, whichever is later. With ``drain_out``
+idle and a ``drain_out`` credit at hand, the first flit leaves five edges
+after the burst is ready.
 
 What the testbench checks at the pins
 -------------------------------------
@@ -787,16 +795,16 @@ Back-to-back updates and drops
 
 Samples of one row in consecutive cycles, and the sequence A, B, A in one
 bank, are all counted without a stall. Each bank has a write-back queue of
-two entries, written in cycles in which the bank is not read. A sample is
-dropped, and counted in SAMPLES_DROPPED, when its row is neither in the
-bank's queue nor in its update stage and those two already hold two other
-rows. The drop is decided before the read, so a dropped sample changes
-nothing.
+two entries, written in cycles in which the bank is not read. The drop is
+decided in P2, at the write-back queue. A sample is dropped, and counted in
+SAMPLES_DROPPED, when both entries of its bank's queue hold other rows and
+the bank is read in that cycle, so that neither entry can be written back. A
+dropped sample writes nothing and requests no move. With samples A, B, C and
+D on four rows of one bank in consecutive cycles, C is dropped and D is
+counted.
 
-At full load (one sample per cycle, to uniformly random rows) we expect 8.4%
-of samples to be dropped. This is the steady state of one bank's queue as a
-Markov chain, with a sample reaching the bank in one cycle of four. The
-workload run measures the figure.
+No drop rate at full load is specified. The workload run reports the rate
+that it measures.
 
 Registers
 =========
@@ -873,8 +881,9 @@ read as 0 and ignore writes. Every register is reset by ``rst_n`` only.
 
 Counters are 32 bits and wrap. A slot is busy when it is not FREE. Released
 requests are not counted again.
-STATUS[23:16] is the count that the issue rule uses, so a released entry
-stays in it until the edge after its request is read out.
+STATUS[23:16] is the number of entries in use. The full count of the
+livelock rule does not show in it. A released entry stays in it until the
+edge after its request is read out.
 
 CTRL.cluster is written once after each core reset, before sampling is
 enabled. A later change of the cluster is not supported, because the
@@ -915,9 +924,11 @@ flight in the same cycle may see either value.
 Resets
 ======
 
-Each reset is asserted at once at its pin and released in step with its own
-clock through a reset synchronizer. Each is also synchronized into the other
-domain, where it clears that domain's half of the APB handshake.
+Each reset passes two flops of its own clock, assertion and release
+synchronized to its clock, and every register with a reset takes that
+synchronous reset. Only the outputs are held at 0 from the first edge, by the
+pin (see Outputs during reset). Each reset is also synchronized into the
+other domain, where it clears that domain's half of the APB handshake.
 
 .. list-table::
    :header-rows: 1
@@ -930,8 +941,9 @@ domain, where it clears that domain's half of the APB handshake.
        buffer and all queues empty, every register at its reset value, every
        credit counter 0. Every message inside the tracker is lost. After
        release the core sweeps both tables to invalid, so every page is at
-       its default home again. A pending APB access ends with an error, and
-       the APB side is otherwise unchanged.
+       its default home again. A pending APB access ends with an error, or
+       with the core's answer if the core performed it before the reset,
+       and the APB side is otherwise unchanged.
    * - ``preset_n`` alone
      - The APB bridge and both halves of the handshake return to idle. A
        pending access is abandoned. A write that reached the core before the
@@ -944,16 +956,17 @@ Minimum length
 --------------
 
 Each reset must be held low for at least 40 ns, that is, four ``pclk``
-periods and 36 ``clk`` periods, alone or together with the other. The
+periods and 36 ``clk`` periods, alone or together with the other. Both clocks
+must run while either reset is low. The
 Trumpeter-HMT specification and plan derives this length (Clocks and resets).
 
 Outputs during reset
 --------------------
 
 From the first ``clk`` edge after ``rst_n`` falls, ``mesh_outL_valid``,
-``mesh_inL_credit``, ``drain_in_credit`` and ``drain_out_valid`` are 0. From
-the first ``pclk`` edge after ``preset_n`` falls, ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` are 0.
+``mesh_inL_credit``, ``drain_in_credit`` and ``drain_out_valid`` are 0.
+``apb_pready`` and ``apb_pslverr`` are 0 from the first ``pclk`` edge after
+``preset_n`` falls, and ``apb_prdata`` from the third.
 
 No port takes a transfer while the logic behind it is in reset or sweeping:
 
@@ -1026,7 +1039,8 @@ or resource, or says that the order is free.
        lanes, and the pointer moves past the winner. The loser stays in L1
        and tries again next cycle, one cycle later at ``mesh_out``. With
        *k* lanes on one bank, each is issued within *k* - 1 extra cycles,
-       plus one for each sequencer access to that bank.
+       plus one for each sequencer access to that bank. An unowned request
+       takes no bank cycle and meets no bank conflict.
    * - Two lanes on one set (so also one page) in one cycle
      - Lanes that ask for the same set of one bank in the same cycle as the
        winner share its read. They reach L4 in the same cycle and a request
@@ -1047,8 +1061,9 @@ or resource, or says that the order is free.
    * - Samples A, B, A in one bank
      - The second A takes A's value from the write-back queue. All three
        updates count. No stall.
-   * - Three other rows in one bank's write-back path
-     - The new sample is dropped and counted (see Profiler).
+   * - A sample in P2 while its bank's write-back queue holds two other rows
+       and the bank is read
+     - The sample is dropped and counted (see Profiler).
    * - Request against a FREE slot
      - No effect. The lookup uses the forwarding entry.
    * - Request against ALLOC, FREEZE or DIR
@@ -1086,9 +1101,10 @@ or resource, or says that the order is free.
      - Dropped. The page asks again with its next sample. The profiler gives
        at most one request per cycle, so two never meet.
    * - APB access against ``rst_n``
-     - During ``rst_n`` and the sweep: error, no effect. An access pending
-       when ``rst_n`` falls ends with an error. Every register is at its
-       reset value afterwards anyway.
+     - During ``rst_n`` and the sweep: error, no effect. A pending APB
+       access ends with an error, or with the core's answer if the core
+       performed it before the reset. Every register is at its reset value
+       afterwards anyway.
    * - APB access against ``preset_n``
      - Abandoned. A write that reached the core is done completely or not at
        all. The first access after release follows the rule in Resets.

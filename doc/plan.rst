@@ -166,7 +166,7 @@ Profiler
    * - Stage
      - Work
    * - P0
-     - sample register, drop check against the bank's write-back path
+     - sample register
    * - P1
      - read the bank, unless the row is in P2 or in the write-back queue,
        whose value is then captured at the end of P1
@@ -180,11 +180,11 @@ Profiler
 
 Samples of one row in consecutive cycles merge in the bypass and the queue,
 so the profiler never stalls. The increment, compare and select of P2 sit in
-one cycle beside the macro pins, after the SRAM read, with about 670 ps. The
-drop rate at full load is 8.4%. It is the steady state of one bank as a
-Markov chain over (queue occupancy, P2 busy, P1 busy), with a sample reaching
-the bank in one cycle of four and a sample dropped when the queue and P2
-already hold two other rows.
+one cycle beside the macro pins, after the SRAM read, with about 670 ps. A
+sample is dropped in P2 when both entries of its bank's write-back queue hold
+other rows and the bank is read in that cycle, so that neither entry can be
+written back. It writes nothing and requests no move. We give no expected
+drop rate at full load, and the workload run reports the measured one.
 
 Moves
 =====
@@ -376,7 +376,7 @@ Clocks and resets
      - Circuit
    * - ``rst_n``
      - pin to ``clk``, pin to ``pclk``
-     - ``hmt_reset_sync``, asynchronous assertion, two-flop release
+     - ``hmt_reset_sync``, two flops for assertion and release
    * - ``preset_n``
      - pin to ``pclk``, pin to ``clk``
      - ``hmt_reset_sync``
@@ -391,11 +391,16 @@ Clocks and resets
      - held data, stable while the levels differ
 
 ASAP7 has no scan flop with an asynchronous reset, so every flop takes a
-synchronous reset from its domain's synchronizer, whose output asserts at
-once. While a half of the handshake sees the other domain in reset, it sets
-its own level to follow the other half's synchronized level instead of
-clearing it. A level that drops in reset is then never taken for a new
-request or answer.
+synchronous reset from its domain's synchronizer, two plain flops of its own
+clock for assertion as well as release. Only the outputs are held at 0 from
+the first edge, by the pin, and both clocks must run while either reset is
+low. The bridge's request level and the core's acknowledge level are both
+cleared in reset, and since each reset is also synchronized into the other
+domain, either reset clears both halves. This is safe at the 40 ns minimum
+because a cleared level crosses the other half's synchronizer before that
+half is released (see below), so the half released first finds the other
+idle, and a level that drops in reset is never taken for a new request or
+answer.
 
 The minimum length of either reset is 40 ns:
 
@@ -405,7 +410,8 @@ The minimum length of either reset is 40 ns:
 - The core needs four edges for the same work, and 40 ns is 36 ``clk``
   cycles.
 - A handshake level dropped by a reset crosses the other half's synchronizer
-  in at most three ``pclk`` edges (30 ns), while that half still follows.
+  in at most three ``pclk`` edges (30 ns), while that half is still in
+  reset.
 
 After ``rst_n`` the core sweeps the forwarding table (128 rows, all eight
 macros at once) and the profiler (256 rows, four macros at once) to invalid,
@@ -857,7 +863,7 @@ control logic. The bench has these runs:
      - Covers
    * - ``+test=workload``
      - sustained traffic with lanes on different banks and ports: lookups per
-       1,000 cycles, drop rate against 8.4%, moves with their drain cycles
+       1,000 cycles, drop rate, moves with their drain cycles
        per page, time spent in COMMIT, and an idle stretch for power and
        gating
    * - ``+test=lookup``

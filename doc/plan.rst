@@ -148,6 +148,16 @@ lanes back into step:
   over in three cycles is exempt until it leaves, so a short queue behind a
   busy port is never starved and the round robin bounds every wait.
 
+Each port's round robin keeps one pointer for each credit group, the four
+class-1 buffers and the ten sources that take a class-2 credit, and the
+groups take turns when both ask. A source asks only while its class has a
+credit, so one pointer over all sources would move past every source of the
+other group at each grant, and when the two classes' credits come back in
+different cycles the lowest source of each group would take all its group's
+turns. With a pointer per group the bounds of the Trumpeter-HMT interface
+(Order) hold whatever the order of returned credits, for one flop per port
+that keeps the class of the last message.
+
 The order of each pair of queue lengths is registered. It is computed from
 the counts before the cycle's grants, which only select among four
 precomputed outcomes, so the path from the requests to the ``mesh_out``
@@ -229,7 +239,10 @@ When the ALLOC read gives an old home equal to the requested new home, the
 move ends early. It ends like a refusal but is not counted in
 MOVES_REFUSED. A refused or early-ended slot keeps the page in the move table
 and holds new requests for it. Held requests are released to the page's
-current home, redirected when that is not the default home. When its list is
+current home, redirected when that is not the default home, once the lookups
+that compared the move table before the slot entered it have left the output
+queues, as for the FREEZE write, since they may be older requests for the
+same page. When its list is
 empty and no hold decision for it is in an L4 register, the slot leaves
 through three cycles of RETIRE before FREE, because lanes read the phase at
 L3, and a hold decision from a lookup that read ALLOC could otherwise be

@@ -301,6 +301,7 @@ module hmt_tb;
   longint dir_ack_of[page_t];
   longint moves_completed;
   int answer_lane;
+  int new_home_lane;  // lane of DIR_ACK and DATA_ACK, or -1 for any
 
   int freeze_ack_delay;
   int freeze_ack_spread;
@@ -360,6 +361,20 @@ module hmt_tb;
   // ROUND ROBIN AT PORT 0
   bit fair_open;
   int fair_count[12];
+
+  // EGRESS TURNS
+  // Per lane and class (index lane * 3 + class), the head that waits for one port and the ready
+  // cycles in which it was passed over. Class 0 stands for the lane's output queue.
+  bit turns_open;
+  int turns_port;
+  int turn_head[12];
+  longint turn_start[12];
+  longint turn_free[12];  // cycle from which the next head may be ready
+  int turn_passed[12];
+  int turn_worst[12];
+  int turn_taken[12];
+  bit turn_late[12];
+  int credits_at_start[8];  // port credits before this cycle's departures
 
   // WORKLOAD FIGURES
   bit window_open;
@@ -635,6 +650,95 @@ module hmt_tb;
       check_order(ids[i]);
     foreach (commands[i])
       receive_command(commands[i].header);
+  endfunction
+
+  // TURNS AT ONE PORT
+  // A source is ready when its head has a message for the port and the port has a credit of its
+  // class. A class-1 buffer may be passed over in 7 ready cycles, a class-2 buffer in 19, and an
+  // output queue head in 22, the first 3 of them for the queue-length rule.
+  function automatic int turn_bound(int source);
+    case (source % 3)
+      0: return 22;
+      1: return 7;
+      default: return 19;
+    endcase
+  endfunction
+
+  // Port a message leaves on, or -1 for a request that may be held and so never enters its output queue
+  function automatic int turn_port(int id);
+    if (records[id].vc == CLASS_REQUEST) begin
+      if (may_be_overtaken(id))
+        return -1;
+      return int'(port_of(dst_of(model.request_outcome(records[id].header))));
+    end
+    return int'(port_of(dst_of(records[id].header)));
+  endfunction
+
+  function automatic void open_turns(int port);
+    turns_port = port;
+    for (int source = 0; source < 12; source++) begin
+      turn_head[source] = -1;
+      turn_free[source] = 0;
+      turn_passed[source] = 0;
+      turn_worst[source] = 0;
+      turn_taken[source] = 0;
+      turn_late[source] = 1'b0;
+    end
+    turns_open = 1'b1;
+  endfunction
+
+  function automatic void count_turns();
+    for (int source = 0; source < 12; source++) begin
+      int head;
+      int credit;
+      head = turn_head[source];
+
+      // Head taken in this cycle
+      if (head >= 0 && records[head].left != NO_CYCLE) begin
+        turn_taken[source]++;
+        if (turn_passed[source] > turn_worst[source])
+          turn_worst[source] = turn_passed[source];
+        turn_free[source] = records[head].left + 1;
+        head = -1;
+      end
+
+      // Next head. A message for another port blocks the source.
+      if (head < 0) begin
+        for (int i = 0; i < outstanding[source].size() && head < 0; i++) begin
+          int id;
+          int port;
+          id = outstanding[source].at(i);
+          if (records[id].left != NO_CYCLE)
+            continue;
+          port = turn_port(id);
+          if (port < 0 && source % 3 == 0)
+            continue;
+          if (port != turns_port)
+            break;
+          head = id;
+        end
+        turn_head[source] = head;
+        turn_passed[source] = 0;
+        turn_late[source] = 1'b0;
+        if (head >= 0) begin
+          turn_start[source] = records[head].sent + 1 + ((source % 3 == 0) ? LATENCY : PASS_LATENCY);
+          if (turn_start[source] < turn_free[source])
+            turn_start[source] = turn_free[source];
+        end
+      end
+
+      // Ready and passed over
+      credit = credits_at_start[turns_port * 2 + ((source % 3 == 1) ? 0 : 1)];
+      if (head >= 0 && cycle >= turn_start[source] && credit > 0) begin
+        turn_passed[source]++;
+        if (turn_passed[source] > turn_bound(source) && !turn_late[source]) begin
+          turn_late[source] = 1'b1;
+          fail($sformatf("lane %0d class %0d: message %0d passed over in %0d ready cycles at port %0d, %s %0d",
+                         source / 3, source % 3, head, turn_passed[source], turns_port, "at most",
+                         turn_bound(source)));
+        end
+      end
+    end
   endfunction
 
   // HOME BEHAVIOUR
@@ -1114,6 +1218,7 @@ module hmt_tb;
     if (!ignore)
       take_credits();
     settle_returned_credits();
+    credits_at_start = out_credits;
     if (tracker_ready && !ready_before)
       neighbours_ready();
     departures.delete();
@@ -1143,6 +1248,8 @@ module hmt_tb;
         departures.push_back(departure);
       end
     settle_departures();
+    if (turns_open && !quiet && !ignore)
+      count_turns();
     if (drain_out_valid == 1'b1 && !ignore) begin
       if (quiet)
         fail("drain_out sent during reset or the sweep");
@@ -1233,7 +1340,8 @@ module hmt_tb;
       sent = 1'b0;
       if (!answered && lane_credits[lane * 3 + 1] > 0)
         foreach (answers[i])
-          if (answers[i].due <= cycle) begin
+          if (answers[i].due <= cycle && (new_home_lane < 0 || lane == new_home_lane ||
+                                          opcode_of(answers[i].header) == OP_FREEZE_ACK)) begin
             pending_t item;
             answer_t answer;
             answer = answers[i];
@@ -1783,6 +1891,7 @@ module hmt_tb;
     check_bursts = 1'b1;
     inject_faults = 1'b0;
     repeat_answers = 1'b0;
+    new_home_lane = -1;
     reset_garbage = 1'b0;
     out_depth = 8;
     out_delay_min = 0;
@@ -2157,8 +2266,9 @@ module hmt_tb;
         fail($sformatf("bank conflict of four lanes in bank %0d: latencies %p, expected 5 to 8", bank, latencies));
     end
 
-    // Round robin at one port: every lane keeps classes 0, 1 and 2 waiting for port 0, and each of
-    // the twelve sources gets an even share of the port
+    // Round robin at one port: every lane keeps classes 0, 1 and 2 waiting for port 0. Both credit
+    // groups stay ready and take turns, so the four class-1 buffers share one half of the port and
+    // the eight other sources the other half.
     begin
       page_t unowned[4];
       tile_t home;
@@ -2188,15 +2298,23 @@ module hmt_tb;
       total = 0;
       foreach (fair_count[i])
         total += fair_count[i];
-      foreach (fair_count[i])
-        if (2 * 12 * fair_count[i] < total || 2 * 12 * fair_count[i] > 3 * total)
-          fail($sformatf("round robin at port 0: lane %0d class %0d had %0d of %0d messages", i / 3, i % 3,
-                         fair_count[i], total));
+      foreach (fair_count[i]) begin
+        int parts;
+        parts = (i % 3 == 1) ? 8 : 16;
+        if (4 * parts * fair_count[i] < 3 * total || 4 * parts * fair_count[i] > 5 * total)
+          fail($sformatf("round robin at port 0: lane %0d class %0d had %0d of %0d messages, expected 1/%0d", i / 3,
+                         i % 3, fair_count[i], total, parts));
+      end
+      note($sformatf("%s %0d %0d %0d, %0d %0d %0d, %0d %0d %0d, %0d %0d %0d of %0d messages",
+                     "round robin at port 0: classes 0, 1 and 2 of lanes 0 to 3 had", fair_count[0], fair_count[1],
+                     fair_count[2], fair_count[3], fair_count[4], fair_count[5],
+                     fair_count[6], fair_count[7], fair_count[8], fair_count[9], fair_count[10], fair_count[11],
+                     total));
     end
 
     // A short queue behind a busy port. Lanes 1 to 3 keep port 0 busy with long output queues, and
     // lane 0 sends one request for port 0 and then one for the idle port 1. Port 0 has a class-2
-    // credit in every cycle, so each request is taken by its 17th cycle at the head of lane 0's queue.
+    // credit in every cycle, so each request is taken by its 23rd cycle at the head of lane 0's queue.
     begin
       int near_id;
       int idle_id;
@@ -2233,11 +2351,11 @@ module hmt_tb;
         if (idle_earliest < records[near_id].left + 1)
           idle_earliest = records[near_id].left + 1;
         idle_wait = int'(records[idle_id].left - idle_earliest);
-        if (near_wait > 16)
-          fail($sformatf("lane 0's request for the busy port 0 waited %0d cycles at the head, at most 16 allowed",
+        if (near_wait > 22)
+          fail($sformatf("lane 0's request for the busy port 0 waited %0d cycles at the head, at most 22 allowed",
                          near_wait));
-        if (idle_wait > 16)
-          fail($sformatf("lane 0's request for the idle port 1 waited %0d cycles at the head, at most 16 allowed",
+        if (idle_wait > 22)
+          fail($sformatf("lane 0's request for the idle port 1 waited %0d cycles at the head, at most 22 allowed",
                          idle_wait));
         if (near_wait > near_wait_max)
           near_wait_max = near_wait;
@@ -3260,6 +3378,184 @@ module hmt_tb;
     check_counters(1'b0);
   endtask
 
+  // REFUSED ORDER
+  // A refused move releases its held requests only after the requests decided before its ALLOC have
+  // left their output queues. Both ways of a set hold STABLE entries of other pages, and every lane
+  // sends a third page of the set to its default home at full rate, so the output queues of that port
+  // are full when the page's first sample asks for a move. The bench's order check then compares the
+  // released requests of each lane with the ones still queued.
+  task automatic test_refused_order();
+    page_t first;
+    page_t second;
+    page_t page;
+    logic [31:0] refused_before;
+    logic [31:0] refused;
+    homes_default();
+    power_up();
+    make_pools(8);
+    configure(8'd1, 1'b1, 1'b1);
+    for (int round = 0; round < 4; round++) begin
+      first = page_for(2'(round), owned_tile(pick(8)), random_upper());
+      groups_until_move(0, first, foreign_tile(), 12);
+      wait_until_quiet(2000);
+      second = page_in_set(first, owned_tile(pick(8)));
+      groups_until_move(1, second, foreign_tile(), 12);
+      wait_until_quiet(2000);
+
+      // Third page of the full set on every lane
+      page = page_in_set(first, owned_tile(pick(8)));
+      apb_read_value(REG_MOVES_REFUSED, refused_before);
+      saturating_page = '{default: page};
+      saturating_lane = '{default: 1'b1};
+      saturating = 1'b1;
+      fork
+        keep_lanes_busy();
+      join_none
+      wait_cycles(300);
+      saturating = 1'b0;
+      wait_until_quiet(6000);
+      apb_read_value(REG_MOVES_REFUSED, refused);
+      if (refused == refused_before)
+        fail($sformatf("round %0d: no move of page %h was refused, so the case was not built", round, page));
+      note($sformatf("round %0d: page %h to port %0d, %0d moves refused, %0d moves so far", round, page,
+                     port_of(default_home(page)), refused - refused_before, freezes.size()));
+    end
+    check_counters(1'b0);
+  endtask
+
+  // EGRESS CREDITS
+  bit feeding;
+  int feed_port;
+  bit feed_response[4];
+  bit feed_home[4];
+  bit feed_request[4];
+  page_t feed_page[4];
+
+  // Every chosen source of every lane refilled as soon as it has a credit, all for one port
+  task automatic feed_egress();
+    while (feeding) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        header_t header;
+        if (feed_response[lane] && send_queue[lane * 4 + 1].size() == 0) begin
+          header = pass_header(CLASS_RESPONSE);
+          header[5:4] = 2'(feed_port);
+          queue_message(lane, CLASS_RESPONSE, header);
+        end
+        if (feed_home[lane] && send_queue[lane * 4 + 2].size() == 0) begin
+          header = pass_header(CLASS_HOME);
+          header[5:4] = 2'(feed_port);
+          queue_message(lane, CLASS_HOME, header);
+        end
+        if (feed_request[lane] && send_queue[lane * 4].size() == 0)
+          queue_message(lane, CLASS_REQUEST, request_header(feed_page[lane], default_home(feed_page[lane]),
+                                                            default_home(feed_page[lane])));
+      end
+    end
+  endtask
+
+  // One load at the port for a number of cycles, with every head's turns counted
+  task automatic egress_case(string name, int cycles);
+    string shares;
+    open_turns(feed_port);
+    feeding = 1'b1;
+    fork
+      feed_egress();
+    join_none
+    wait_cycles(cycles);
+    feeding = 1'b0;
+    wait_until_quiet(3000);
+    turns_open = 1'b0;
+    shares = "";
+    for (int source = 0; source < 12; source++) begin
+      if (turn_passed[source] > turn_worst[source])
+        turn_worst[source] = turn_passed[source];
+      if (turn_taken[source] > 0 || turn_worst[source] > 0)
+        shares = {shares, $sformatf(" lane %0d class %0d: %0d sent, passed over at most %0d;", source / 3,
+                                    source % 3, turn_taken[source], turn_worst[source])};
+    end
+    note($sformatf("%s at port %0d:%s", name, feed_port, shares));
+    feed_response = '{default: 1'b0};
+    feed_home = '{default: 1'b0};
+    feed_request = '{default: 1'b0};
+  endtask
+
+  // Every source of one port that keeps a message gets its turn within the bound of ready cycles,
+  // whatever order the class-1 and class-2 credits come back in. The mesh stop behind the port
+  // takes one message of each class and returns the credit at once.
+  task automatic test_egress_credits();
+    page_t page;
+    tile_t requester;
+    longint released;
+    longint done;
+    int move_cycles;
+    int move_limit;
+    homes_default();
+    out_depth = 1;
+    power_up();
+    make_pools(8);
+    configure(8'd2, 1'b1, 1'b1);
+    feed_port = pick(4);
+    feed_response = '{default: 1'b0};
+    feed_home = '{default: 1'b0};
+    feed_request = '{default: 1'b0};
+
+    // Class 1 from every lane and class 2 from lane 0
+    feed_response = '{default: 1'b1};
+    feed_home[0] = 1'b1;
+    egress_case("class 1 from every lane, class 2 from lane 0, depth 1", 1000);
+
+    // Requests from every lane on banks of their own, and class 1 from one lane. A request whose
+    // requester is its home never asks for a move.
+    for (int lane = 0; lane < 4; lane++) begin
+      feed_page[lane] = page_for(2'(lane), owned_tile(feed_port + 4 * (lane % 2)), random_upper());
+      feed_request[lane] = 1'b1;
+    end
+    feed_response[1] = 1'b1;
+    egress_case("requests from every lane, class 1 from lane 1", 1500);
+
+    // The same with class 1 from every lane, while a page of the port moves to a new home that
+    // answers on lane 3 only. The move waits for its FREEZE_ACK until the load is on. Alone it
+    // takes about 290 cycles from the release. The load adds at most 20 ready cycles at the port
+    // for GRANT and one class-1 turn of its lane for each answer, about 200 cycles in all.
+    move_limit = 500;
+    page = page_for(2'd0, owned_tile(feed_port + 4), random_upper());
+    requester = foreign_tile();
+    hold_freeze_acks = 1'b1;
+    groups_until_move(0, page, requester, 12);
+    new_home_lane = 3;
+    done = moves_completed;
+    feed_request = '{default: 1'b1};
+    feed_response = '{default: 1'b1};
+    fork
+      egress_case("requests and class 1 from every lane, a move answered on lane 3", 1500);
+      begin
+        wait_cycles(100);
+        release_freeze_acks();
+        released = cycle;
+        while (moves_completed == done && cycle < released + move_limit)
+          @(posedge clk);
+        move_cycles = int'(cycle - released);
+        if (moves_completed == done)
+          fail($sformatf("the move of page %h under load had no DATA_ACK in %0d cycles", page, move_cycles));
+        else
+          note($sformatf("move under load: DATA_ACK %0d cycles after FREEZE_ACK was released", move_cycles));
+      end
+    join
+    new_home_lane = -1;
+    check_counters(1'b0);
+
+    // Class 1 from every lane and class 2 from lane 0 with a depth of 2
+    aligned_reset(0, RESET_MIN_NS);
+    out_depth = 2;
+    wait_ready();
+    configure(8'd2, 1'b1, 1'b1);
+    feed_response = '{default: 1'b1};
+    feed_home[0] = 1'b1;
+    egress_case("class 1 from every lane, class 2 from lane 0, depth 2", 1000);
+    check_counters(1'b0);
+  endtask
+
   // HOLDFULL
   task automatic test_holdfull();
     page_t pages[4];
@@ -3617,6 +3913,7 @@ module hmt_tb;
     traffic = TRAFFIC_OFF;
     window_open = 1'b0;
     ordered_capture = 1'b0;
+    turns_open = 1'b0;
     drain_turn = 0;
     answer_lane = 0;
     drain_span_max = 0;
@@ -3689,7 +3986,8 @@ module hmt_tb;
 
     tests_started = 1'b1;
     if (!(test_name inside {"workload", "lookup", "registers", "profiler", "move", "hotpage", "freeze_order",
-                            "holdfull", "drain", "reset_core", "reset_apb", "random_start"})) begin
+                            "refused_order", "egress_credits", "holdfull", "drain", "reset_core", "reset_apb",
+                            "random_start"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
@@ -3748,6 +4046,22 @@ module hmt_tb;
     wait (tests_started);
     if (test_name == "freeze_order") begin
       test_freeze_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "refused_order") begin
+      test_refused_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "egress_credits") begin
+      test_egress_credits();
       end_run();
     end
   end

@@ -66,8 +66,6 @@
       "+test=move",
       "+test=hotpage",
       "+test=freeze_order",
-      "+test=refused_order",
-      "+test=egress_credits",
       "+test=holdfull",
       "+test=drain",
       "+test=reset_core",

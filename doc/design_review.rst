@@ -11,7 +11,8 @@ review of the change that keeps the lanes in step (run B2), given the
 requirements, the plan and the specification. F1 to F8 are the findings of
 the first full pass (run F1), and K1 to K10 the faults of a review of the
 changed clock structure, given only the requirements and the changed plan.
-Each was fixed in the
+P1 and P2 are faults found at the pins after the block was laid out, each
+with a failing case, and mended in one RTL change. Each was fixed in the
 Trumpeter-HMT specification and plan and in the Trumpeter-HMT interface, or
 settled there as a rule. No requirement was eased. The review also corrected
 the flop overhead at SS to about 150 ps and applied OCV to the clock paths
@@ -239,13 +240,13 @@ not run or fails.
        too.
      - high
      - A head that was ready and not taken for three cycles is exempt from
-       the longest-queue rule until it leaves, so a head whose port has a
-       credit in every cycle leaves within 17 cycles at the head.
+       the longest-queue rule until it leaves, so a head leaves within 23 of
+       its ready cycles at the head.
      - a bench run with three lanes saturating one port and one request on
        the fourth
      - Fixed in the RTL (run B3). ``+test=lookup`` has the case from run B4
-       and checks both requests against the bound of the 17th cycle at the
-       head. It passes, with waits of at most 5 cycles, and fails on a copy
+       and checks both requests against the bound of the 23rd ready cycle at
+       the head. It passes, with waits of at most 5 cycles, and fails on a copy
        of the RTL without the exemption. Closed.
 
    * - C2
@@ -468,3 +469,31 @@ not run or fails.
      - Show a passing sign-off equivalence run on a netlist with the split.
      - sign-off ``equiv`` check
      - Open.
+
+   * - P1
+     - A move is refused because both ways of its set hold other pages. From
+       the cycle after the refusal the slot releases its held requests,
+       while an older request for the page, decided before the ALLOC, still
+       waits in its lane's output queue, so the held one leaves first.
+     - high
+     - A refused or early-ended slot releases only once every lookup that
+       compared the move table before the slot entered it has left its
+       output queue, the wait that already guards the FREEZE write.
+     - ``+test=refused_order``
+     - Fixed in the RTL. The test fails on the RTL before the fix (188
+       checks) and passes after it. Closed.
+
+   * - P2
+     - Class-1 and class-2 credits return to one port in different cycles.
+       The port's single round-robin pointer moves past every source of the
+       other class at each grant, so the lowest source of each class takes
+       all of that class's turns. Lanes 1 to 3's class-1 buffers send
+       nothing, and a move waits for a DATA_ACK on a starved lane for as
+       long as the other traffic runs.
+     - high
+     - A pointer for each credit group, and the groups in turn when both
+       ask. The interface (Order) gives the bounds of 7 and 19 passed-over
+       ready cycles.
+     - ``+test=egress_credits``, ``+test=lookup``
+     - Fixed in the RTL. ``+test=egress_credits`` fails on the RTL before
+       the fix (14 checks) and passes after it. Closed.

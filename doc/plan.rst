@@ -882,7 +882,8 @@ control logic. The bench has these runs:
    * - ``+test=lookup``
      - hash, ownership, pass and redirect, header rewrite, 5-cycle latency,
        pass-through classes, class 3, bank conflicts, shared set reads,
-       credit timing, a single request after a long idle gap
+       credit timing, port shares of the two credit groups, a single request
+       after a long idle gap
    * - ``+test=registers``
      - register map, reset values, errors, APB timing, counters
    * - ``+test=profiler``
@@ -900,6 +901,13 @@ control logic. The bench has these runs:
        another is held
    * - ``+test=freeze_order``
      - a move started under full traffic to its page
+   * - ``+test=refused_order``
+     - a move refused for a full set while older requests for its page wait
+       in the output queues, per-lane order of the released requests
+   * - ``+test=egress_credits``
+     - one-deep mesh stop classes with credits returning by class: turns of
+       every lane's class-1 and class-2 buffers and queue heads against the
+       Order bounds, a move whose new home answers on a loaded lane
    * - ``+test=holdfull``
      - a full hold buffer with no loss, classes 1 and 2 flowing while class
        0 is stopped

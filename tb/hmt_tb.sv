@@ -1839,6 +1839,15 @@ module hmt_tb;
     preset_n = 1'b1;
   endtask
 
+  // The sign-off bench takes at most 12 runs, so some runs go on with a second test. It starts
+  // from a core reset, which the next test's power-up releases.
+  task automatic next_test();
+    wait_until_quiet(2000);
+    @(negedge clk);
+    #(0.05);
+    rst_n = 1'b0;
+  endtask
+
   task automatic aligned_reset(int kind, real length);
     @(negedge clk);
     #(0.05 + 0.35 * $urandom_range(100, 0) / 100.0);
@@ -4006,6 +4015,8 @@ module hmt_tb;
     wait (tests_started);
     if (test_name == "lookup") begin
       test_lookup();
+      next_test();
+      test_egress_credits();
       end_run();
     end
   end
@@ -4038,6 +4049,8 @@ module hmt_tb;
     wait (tests_started);
     if (test_name == "hotpage") begin
       test_hotpage();
+      next_test();
+      test_refused_order();
       end_run();
     end
   end

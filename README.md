@@ -61,7 +61,7 @@ The tools the project needs are installed on the build machine: the `signoff` co
 
 ## RTL freeze
 
-The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells). A mutant of the profiler's bypass bank select survived that change, and the profiler test now counts a row beside a same-row twin in the bank that differs in bit 1 (all mutants 30 of 30, control 19 of 20 with 93 the only survivor). A fifth change has F5's global-route timing report as its reason: the hold buffer's worst paths ran from the lanes' decisions and the output queues' counts through the free-entry ring into its pick registers. A released entry now returns to the ring and to the free count a cycle after its request is read out, the next picks are chosen from eight registered ring places by the cycle's writer count, and releases wait in a two-place queue (commit 7df793f; its landing check passes bench 16 of 16, coverage and mutants with 93 the only survivor, and the rtl check proves its synthesized netlist; 70,836 cells in run F6's synthesis). The issue rule and STATUS count a released entry one cycle longer than before. A sixth change has F6's placement and tree reports as its reason: the release register loaded on the egress grant, which follows the output queues' credits late in the cycle. Read requests now go into one of two release places that is empty at the start of the cycle, so neither the read nor its load waits for the grant (commit f316619; bench 16 of 16, coverage and mutants pass with 93 the only survivor; 70,047 cells in run F7's synthesis). Its slot mask was then rewritten with the same function so that Icarus elaborates it for the four-state check (commit 566c2ed; function run again: bench 16 of 16, coverage and mutants pass, 93 the only survivor). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e, F5's of the RTL before the fourth change, F6's of 7df793f, F7's of f316619.
+The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (22,682 um2 with the macros), and a die of 258.12 x 172.80 um (core 255.96 x 170.64 um) from 52.9% starting utilization, which is the outline goal from here on. A later RTL change needs a reason from a report, a review or a failing test. One has been made since: the four-state reset check failed to build under Icarus on the loop that forms `head_waiting` in `hmt_egress`, which is now written as generate assigns with the same function (bench 16 of 16 items on it; synthesis gives 71,276 cells, 189 fewer). A second change has F1's timing report as its reason: the output-queue heads, the sequencer's command register and the hold buffer's release register, whose gate enables were F1's worst setup endpoints, load through register enables, and the clock gate wrapper names an LVT gate (commit 1ecea24; bench, coverage and mutants pass, 69,953 cells after synthesis). A third change has F2's clock tree report as its reason: the hold buffer reads its next four free entries a cycle ahead into registers, so its entry gates' enables start at a register (commit 1e8e31e; bench 16 of 16, coverage and mutants pass, four-state check passes, 70,001 cells after synthesis). A fourth change has the sign-off rtl check as its reason: synthesis removed registers that only ever held a constant and merged two equal root gate enable registers, so the check found no partner for them. The profiler's write-back queue now stores only its non-constant fields, each event counter has a step register of its own width, and the hold buffer's root gate shares the transfer path's enable register (commit 62bce7d; on its synthesized netlist the rtl check proves every register and macro input; bench 16 of 16, coverage, four-state check pass; 70,153 cells). A mutant of the profiler's bypass bank select survived that change, and the profiler test now counts a row beside a same-row twin in the bank that differs in bit 1 (all mutants 30 of 30, control 19 of 20 with 93 the only survivor). A fifth change has F5's global-route timing report as its reason: the hold buffer's worst paths ran from the lanes' decisions and the output queues' counts through the free-entry ring into its pick registers. A released entry now returns to the ring and to the free count a cycle after its request is read out, the next picks are chosen from eight registered ring places by the cycle's writer count, and releases wait in a two-place queue (commit 7df793f; its landing check passes bench 16 of 16, coverage and mutants with 93 the only survivor, and the rtl check proves its synthesized netlist; 70,836 cells in run F6's synthesis). The issue rule and STATUS count a released entry one cycle longer than before. A sixth change has F6's placement and tree reports as its reason: the release register loaded on the egress grant, which follows the output queues' credits late in the cycle. Read requests now go into one of two release places that is empty at the start of the cycle, so neither the read nor its load waits for the grant (commit f316619; bench 16 of 16, coverage and mutants pass with 93 the only survivor; 70,047 cells in run F7's synthesis). Its slot mask was then rewritten with the same function so that Icarus elaborates it for the four-state check (commit 566c2ed; function run again: bench 16 of 16, coverage and mutants pass, 93 the only survivor). A seventh change has two failing cases at the pins as its reason. A move refused for a full set released its held requests while an older request for the page still waited in a lane's output queue, and each egress port's single round-robin pointer starved the sources of one class when class-1 and class-2 credits came back in different cycles. A refused or early-ended slot now releases only once the lookups that compared the move table before it entered have left the output queues, and each credit group of a port keeps its own pointer, the groups taking turns (commit 0626a2e; run B6: bench with two new cases that fail on the RTL before it, coverage, mutants with 93 the only survivor, four-state check; 69,958 cells in run F15's synthesis). F1's layout is of 57bff6f, F2's of 1ecea24, F4's of 1e8e31e, F5's of the RTL before the fourth change, F6's of 7df793f, F7's of f316619, F8 to F14's of 566c2ed, and F15's of 0626a2e.
 
 ## What is open
 

@@ -172,10 +172,11 @@ report_check_types -max_slew -violators
 # than the LVT one's (+3.0 ps on that path in sign-off's timer), but its setup time and clock to
 # output are longer, so every pin of it must keep 20 ps of setup slack.
 proc capture_twin {path} {
+    global kept
     set pin [get_property $path endpoint]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(SDFH|DFFH).*_L$} $master]} {
+    if {![regexp {^(SDFH|DFFH).*_L$} $master] || [lsearch -exact $kept [$inst getName]] >= 0} {
         return {}
     }
     set twin_name [regsub {_L$} $master _R]
@@ -189,6 +190,49 @@ proc capture_twin {path} {
         }
     }
     return [list $inst $twin_name]
+}
+
+# An RVT twin drives its net more slowly. F15's step swapped a drain-out register whose output
+# runs to a far scan input and an output buffer, and the net went 17 ps over the slew limit for
+# 1.8 ps of hold, so a swap that puts a net of the cell over the limit is undone and the cell
+# kept.
+proc slew_violator_nets {} {
+    global flow
+    set report $flow/eco/slew_violators_hold.rpt
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set nets {}
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            error "unread slew report line: $line"
+        }
+        set pin [get_pins [regsub -all {([][])} [lindex $line 0] {\\\1}]]
+        if {[llength $pin] != 1} {
+            error "slew report names no single pin: $line"
+        }
+        lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    }
+    return $nets
+}
+
+proc new_slew_violation {inst before} {
+    set after [slew_violator_nets]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {[lsearch -exact $after $name] >= 0 && [lsearch -exact $before $name] < 0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # The step works to 8 ps, because the flow's extraction and sign-off's timer differ by that much
@@ -254,8 +298,15 @@ for {set round 0} {$round < 200} {incr round} {
         }
         lassign $capture best best_twin
     }
+    set best_master [[$best getMaster] getName]
+    set violators [slew_violator_nets]
     $best swapMaster [[ord::get_db] findMaster $best_twin]
     lappend kept [$best getName]
+    if {[new_slew_violation $best $violators]} {
+        $best swapMaster [[ord::get_db] findMaster $best_master]
+        puts "eco: [$best getName] stays $best_master, its RVT twin puts a pin over the slew limit"
+        continue
+    }
     incr rvt_swaps
 }
 puts "eco: $rvt_swaps cells on failing hold paths swapped to their RVT twins"

@@ -369,7 +369,9 @@ worst 9.3% (Trumpeter-HMT runs, F10). On F13, the whole ``make signoff``
 run, it read 2.61% (bias +2.11%), every path within 10%, worst 7.7%, in the
 same run as the sign-off command (Trumpeter-HMT runs, F13). On F14, also a
 whole ``make signoff`` run, it read 2.18% (bias +1.85%), 98.9% of paths
-within 10%, worst 19.1% (Trumpeter-HMT runs, F14).
+within 10%, worst 19.1% (Trumpeter-HMT runs, F14). On F15, the layout of
+the RTL change of run B6, it read 2.07% (bias +1.34%), every path within
+10%, worst 8.8% (Trumpeter-HMT runs, F15).
 
 Stage margins
 =============
@@ -384,7 +386,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 3
+   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 8 3
 
    * - Stage
      - Setup margin at SS
@@ -398,6 +400,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F12, after the stage's repair
      - F13, ``make signoff``
      - F14, ``make signoff``
+     - F15, RTL change of B6
      - Met
    * - place
      - 0 ps
@@ -411,6 +414,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -21.94 ps (F8's placement)
      - -21.94 ps
      - -15.04 ps
+     - -7.63 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -424,6 +428,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -26.05 ps (hold +11.09 ps)
      - -26.05 ps (hold +11.09 ps)
      - -16.12 ps (hold +4.05 ps)
+     - -36.21 ps (hold +5.19 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -437,6 +442,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -17.01 ps (hold +14.93 ps)
      - -12.41 ps (hold +14.59 ps)
      - -14.63 ps (hold +12.30 ps)
+     - -47.97 ps (hold +12.40 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -459,8 +465,10 @@ margin by 59 ps and global route's by 14 ps, and ended at -8.6 ps in sign-off
 after the ECO (Trumpeter-HMT runs, F11). F12, with the SRAM clock buffers
 and smaller leaf gates, missed them by 66 and 17 ps, and met setup in
 sign-off only after the ECO's SLVT swaps on the same cross-lane path
-(Trumpeter-HMT runs, F12). The margins of a run that closes the block are not
-measured yet.
+(Trumpeter-HMT runs, F12). F15, the layout of the RTL change of run B6, came
+closest at placement (-7.6 ps) but missed the tree's margin by 76 ps and
+global route's by 48 ps on the same cross-lane path, which again only the
+ECO's SLVT swaps closed (Trumpeter-HMT runs, F15).
 
 Stages and make targets
 =======================
@@ -548,7 +556,9 @@ differed, while synthesis, placement and the clock tree repeated exactly
 (Trumpeter-HMT runs, F13). F13 and F14 are whole ``make signoff`` runs from
 a clean checkout. F14 took 3 h 29 min to the final database and GDS, and
 the sign-off command then ran 38 minutes beside the views and own checks
-(4 h 7 min in all; Trumpeter-HMT runs, F14).
+(4 h 7 min in all; Trumpeter-HMT runs, F14). On a faster machine, F15's
+``make final`` took 1 h 55 min and its sign-off command 26 minutes
+(Trumpeter-HMT runs, F15).
 
 ECO on the routed block
 -----------------------
@@ -630,8 +640,14 @@ extraction and sign-off's timer differ by up to 7 ps on these scan input
 paths, in both directions: F13's worst read -6.3 ps in the flow and +1.1 ps
 in sign-off, and F14's +1.8 ps in the flow and -2.4 ps in sign-off, so at
 0 ps F14's step swapped nothing (Trumpeter-HMT runs, F14). An endpoint with
-no cell left to swap is passed over and the step goes on to the next. Paths whose cells are RVT already cannot be slowed further by swaps:
-the SRAM input paths that missed at FF in F5 were such paths.
+no cell left to swap is passed over and the step goes on to the next. Paths
+whose cells are RVT already cannot be slowed further by swaps: the SRAM
+input paths that missed at FF in F5 were such paths. An RVT twin also drives
+its net more slowly, so the step reads the slew violators before each swap
+and undoes a swap that puts a net of the cell newly over the limit. F15's
+step had swapped a drain-out register whose output runs to a far scan input
+and an output buffer, for 1.8 ps of hold, and its net went 17 ps over the
+slew limit in sign-off (Trumpeter-HMT runs, F15).
 
 The ECO changes no wire. An upsized driver or an added buffer needs its nets
 routed again, and on this router that costs a pass over the whole block: on

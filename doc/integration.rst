@@ -9,9 +9,11 @@ The die is 258.12 x 172.80 um, fixed at RTL freeze, with the core inset
 1.08 um on every side. Coordinates below are in um from the die's lower-left
 corner.
 
-The block is not signed off. The layout figures come from run F1, the first
-full pass on the frozen RTL, whose sign-off run ended in SIGNOFF FAIL
-(Trumpeter-HMT runs, F1). What is seen at the pins, cycle by cycle, is given
+The sign-off command passes on the final database of run F15 with the ECO of
+commit 633dfe1, but the block is not signed off as a whole, since the stage
+margins, the clock insertion and the clock tree layers miss their targets
+(Trumpeter-HMT runs, F15). The figures below are that database's unless they
+name another run. What is seen at the pins, cycle by cycle, is given
 in the Trumpeter-HMT interface.
 
 Pins
@@ -107,8 +109,8 @@ block and bounded there, so the top has no crossing to time.
 Insertion delay
 ---------------
 
-F14's final database gives these arrivals at SS, read by the own insertion
-check on the extracted block (Trumpeter-HMT runs, F14).
+F15's final database gives these arrivals at SS, read by the own insertion
+check on the extracted block (Trumpeter-HMT runs, F15).
 
 .. list-table::
    :header-rows: 1
@@ -120,29 +122,29 @@ check on the extracted block (Trumpeter-HMT runs, F14).
      - Mean
      - Latest
    * - ``clk``
-     - 14,995
-     - 405.8 ps
-     - 464.0 ps
-     - 545.0 ps
+     - 14,999
+     - 397.4 ps
+     - 474.9 ps
+     - 526.4 ps
    * - ``pclk``
      - 63
-     - 74.4 ps
-     - 83.3 ps
-     - 86.3 ps
+     - 75.2 ps
+     - 82.9 ps
+     - 85.3 ps
 
-The top must budget 545.0 ps of ``clk`` insertion at SS (F13: 499.2 ps). The plan's target
-is about 300 ps and is not met: the root gates beside the ``clk`` pin add a
-trunk that every ungated branch is padded to match, and five runs of the
-tree's balancing each ended between 433 and 464 ps mean.
+The top must budget 526.4 ps of ``clk`` insertion at SS (F14: 545.0 ps).
+The plan's target is about 300 ps and is not met: the root gates beside the
+``clk`` pin add a trunk that every ungated branch is padded to match, and
+the runs of the tree's balancing each ended between 433 and 475 ps mean.
 
 Port budgets count from the clock arrival at one port register of the block
 (the register nearest the mean arrival), which ``hmt_func.sdc`` of the views
 names. The neighbours' registers must be clocked at that arrival, or the
 difference comes out of the external delay. The sign-off bar holds every port
 register of ``clk`` within 55.6 ps of their common mean, and the plan aims
-at 30 ps. F14's final database reaches 46.3 ps at SS (an egress port
-header register, 353.5 ps against a mean of 399.9 ps), 36.2 ps at TT and
-34.3 ps at FF, with no port register outside the bar, so the top must
+at 30 ps. F15's final database reaches 40.2 ps at SS (an egress port
+header register, 449.7 ps against a mean of 409.5 ps), 32.1 ps at TT and
+32.4 ps at FF, with no port register outside the bar, so the top must
 allow for that spread.
 
 Ports
@@ -276,13 +278,13 @@ levels add, so the chip's grid above the M9 pins gets what the block leaves.
      - ``VSS``
      - Source
    * - block, M9 pins to cells
-     - 0.98% (6.8 mV)
-     - 0.87% (6.1 mV)
-     - sign-off IR check, F14
+     - 0.99% (6.9 mV)
+     - 1.01% (7.1 mV)
+     - sign-off IR check, F15
    * - chip grid above the M9 pins
-     - 1.02% (7.2 mV)
-     - 1.13% (7.9 mV)
-     - what F14 leaves
+     - 1.01% (7.1 mV)
+     - 0.99% (6.9 mV)
+     - what F15 leaves
 
 The block's figures treat every M9 pin shape as an ideal source, at the power
 of the workload, with 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
@@ -306,28 +308,28 @@ and no moves, after reset and the sweep.
      - Value
      - Source and conditions
    * - block at full load
-     - 111.9 mW
-     - sign-off power check, F14, final netlist with its parasitics at TT,
+     - 112.1 mW
+     - sign-off power check, F15, final netlist with its parasitics at TT,
        84.2 mW of it in the SRAMs. An estimate, since the SRAMs have
        typical-only models.
    * - supply current at full load
      - 160 mA
-     - 111.9 mW at 0.7 V, an estimate as above
+     - 112.1 mW at 0.7 V, an estimate as above
    * - standard cells at full load
-     - 35.14 mW
-     - own idle-power check, F14, TT, 0.7 V, 25 C, macros and pads left out
+     - 35.37 mW
+     - own idle-power check, F15, TT, 0.7 V, 25 C, macros and pads left out
    * - standard cells at idle
-     - 3.10 mW, 8.82% of full load
+     - 3.09 mW, 8.74% of full load
      - the same check, against the specification's 15%
    * - macros at idle
      - not measured yet
      -
    * - flops behind a clock gate
-     - 97.61%
-     - own gating check, F14, against the specification's 90%
+     - 97.59%
+     - own gating check, F15, against the specification's 90%
 
 The two full-load figures come from different checks with different scopes.
-The block's power density at 111.9 mW is about 2.5 W/mm2 over the die.
+The block's power density at 112.1 mW is about 2.5 W/mm2 over the die.
 
 Scan and test mode
 ==================
@@ -372,42 +374,43 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written by ``make signoff`` from F14's final
-database, which is not signed off (hold at FF misses by 2.4 ps), one corner
-a session (452 s for both at 3 threads). On them the view check passes at
-SS and FF: every signal pin of the LEF on its edge and layer, the supply
-shapes on M9, and one input and one output arc of each interface within
-0.51 ps of the block's own timing at that corner (F13's views: within
-1.8 ps).
+The latest views were written by ``make signoff`` from F15's final
+database with the ECO of 633dfe1, on which the sign-off command passes, one
+corner a session (327 s for both at 3 threads). On them the view check
+passes at SS and FF: every signal pin of the LEF on its edge and layer, the
+supply shapes on M9, and one input and one output arc of each interface
+within 0.47 ps of the block's own timing at that corner. The timing of paths
+that start or end at an SRAM macro, in the views as in the block, rests on
+the SRAMs' typical-only view and is an estimate.
 
 Open items
 ==========
 
-The open rows of the block's pending list, with F14's figures. The
-latest routed run, F14, is a whole ``make signoff`` from a clean checkout.
-Its final database meets setup (+7.5 ps at SS), the slew limit, the clock
-slew (55.8 ps at TT) and the port-register skew (46.3 ps at SS) at every
-corner, and passes DRC on the deck's 94 windows, LVS and routing, but misses
-hold at FF by 2.4 ps on one scan input path. With the ECO of the next commit, which works to 8 ps of hold, run on F14's
-route, the whole sign-off command passes every group but DRC, which failed
-only on a pending row that no longer covered anything (since removed), and
-reads hold at +0.6 ps at FF with setup and slew unchanged. The sign-off figures
-of the earlier runs are in their records.
+The open rows of the block's pending list, with F15's figures. The sign-off
+command passes on F15's final database with the ECO of 633dfe1: setup
++6.6 ps at SS, hold +26.7, +16.6 and +0.9 ps at SS, TT and FF, both
+estimates on paths that start or end at an SRAM macro, no pin over the slew
+limit, clock slew 51.1 ps at TT, port-register skew 40.2 ps at SS, DRC on
+the deck's 94 windows, LVS and routing. Hold at FF is met by 0.9 ps on the
+input ``mesh_in0_vc[0]``, whose register the tree reaches late. That layout
+comes from ``make final`` at 0626a2e with the ECO and the final database
+rebuilt at 633dfe1, not from one ``make signoff`` from an empty build
+folder. The sign-off figures of the earlier runs are in their records.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Row
-     - F14
+     - F15
    * - insertion_clk
-     - 545.0 ps at the latest ``clk`` sink, 464.0 ps mean at SS, against
+     - 526.4 ps at the latest ``clk`` sink, 474.9 ps mean at SS, against
        the plan's 300 ps (F1: 539.1 ps)
    * - clock_layers_routed
-     - clock tree nets on M2 (161.6 um) and M3 (337.4 um), against the
+     - clock tree nets on M2 (210.0 um) and M3 (322.8 um), against the
        plan's M4 to M7 (F1: 857 um in all)
    * - stage_margins
-     - placement -15.0 ps, clock tree -16.1 ps, global route -14.6 ps
+     - placement -7.6 ps, clock tree -36.2 ps, global route -48.0 ps
        against 0, +40 and 0 ps
 
 Other weaknesses known from the scripts and runs:
@@ -416,7 +419,9 @@ Other weaknesses known from the scripts and runs:
   north edge in F1 and F2. The floorplan has started ``drain_out`` at
   x 183.08 since F4, and no routed run since has had an open or a spacing
   marker at those pins.
-- Every SRAM figure, in timing and in power, rests on typical-only models.
+- Every SRAM figure, in timing and in power, rests on typical-only models,
+  so setup and hold on paths that start or end at an SRAM macro, and the
+  SRAM power, are estimates.
 - The ECO stage can only swap cells to their LVT twins, because a detailed
   route over the routed block routed every net again (run F5), so hold and
   slew must be met before detailed routing. The swaps are applied to the

@@ -607,6 +607,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - none in sign-off DRC
      - 91,407
      - 
+   * - F15 grt
+     - ``make final`` on a clean checkout of 0626a2e, the RTL change of B6
+     - global route, both sessions
+     - -48.0 (setup session -44.4)
+     - -917
+     - +12.4
+     - 0 (7 extra passes)
+     - 
+     - 69,958 synthesized
+     - 
+   * - F15 final
+     - route at 14 threads, ECO of 77 LVT, 29 SLVT and 28 RVT swaps
+     - final database and GDS, whole sign-off command (every group passes but electrical), views and own checks
+     - +6.6 (sign-off)
+     - 0
+     - +0.9 at FF
+     - 
+     - 0 router markers after 8 passes; none in sign-off DRC
+     - 91,123
+     - 13,750 cells, 13,367 macros
+   * - F15 ECO
+     - ECO hold step keeps a cell whose RVT twin puts its net over the slew limit (633dfe1), on F15's route
+     - final database and GDS, whole sign-off command (SIGNOFF PASS, 29 groups), views and own checks
+     - +6.6 (sign-off)
+     - 0
+     - +0.9 at FF
+     - 
+     - none in sign-off DRC; no pin over the slew limit
+     - 91,123
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -617,6 +647,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 70,153 synthesized
      - 22,717 synthesized
+   * - B6
+     - RTL change for a refused move's release order and the egress credit groups (0626a2e), two bench cases (454190d)
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,958 synthesized (F15)
+     - 
 
 Records
 =======
@@ -643,5 +683,7 @@ Records
 - `F12, SRAM clock buffers, smaller leaf gates, SLVT twins in the ECO <f12.rst>`__
 - `F13, the whole make signoff from a clean checkout <f13.rst>`__
 - `F14, make signoff with pins reached on their M2 bar <f14.rst>`__
+- `B6, refused-move release order and egress credit groups <b6.rst>`__
+- `F15, the RTL change of B6 laid out, and the ECO's slew guard <f15.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

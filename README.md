@@ -2,43 +2,43 @@
 
 Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a 64-tile server processor. It sits at the cluster's mesh stop, looks up every inbound request in a 1,024-entry forwarding table, and passes it to its home, redirects it to the page's current home, or holds it while the page is moving. A profiler samples one lookup in four and asks a move sequencer to move a page's home toward the tile that uses it most, and a transfer path carries the page's directory and data between the old and new homes. The block is one flat ASAP7 level, `hmt`, with 20 SRAM macros, clocked at 900 MHz.
 
-![hmt final database: the 20 SRAM macros and the pins (run F14)](runs/f14_final.png)
+![hmt final database: the 20 SRAM macros and the pins (run F15)](runs/f15_final.png)
 
-The design is **not signed off**. Run F14 is a whole `make signoff` from a clean checkout of commit 9a368ce (4 h 7 min). Its final database meets setup, the slew limit, the clock slew and the port-register skew at every corner in sign-off, has no DRC marker, and passes LVS, routing, the rtl and equivalence checks, bench, coverage, mutants and gate-level simulation, but misses hold at FF by 2.4 ps on one scan input path (`scan_in[14]` to `u_xfer.write_data[44]`), which the flow's own extraction read at +1.8 ps. The ECO now works to 8 ps of hold on the flow's extraction. Run on F14's routed database it swaps 29 more cells to RVT, and the whole sign-off command on that final database then passes every group but DRC, which failed only on the V1.S.2 pending row, since removed: hold +0.6 ps at FF, setup and slew unchanged (F14 record). A second run of the command without the row was stopped unfinished, so that database has no SIGNOFF PASS of its own, and no whole `make signoff` has run with the new ECO yet. Of the project's own checks, all pass but the clock insertion, the stage margins and the clock layers, which stay open after several attempts. Runs F1 to F13 brought the flow from the frozen RTL to this point: `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
+The sign-off command passes on the final database of run F15 (SIGNOFF PASS, 29 groups), but the block is **not signed off as a whole**: the project's own checks of the stage margins, the clock insertion and the clock tree layers fail, and the job is done only when sign-off, the correlation and the margins hold on one run. F15 is the layout of the RTL change described under RTL freeze: `make final` on a clean checkout of commit 0626a2e with an empty build folder (1 h 55 min). The sign-off command on that database failed only the slew limit, on one net that the ECO's hold step had slowed with an RVT register. The ECO now undoes such a swap (commit 633dfe1). On a copy of F15's build folder, `make final` from a clean checkout of 633dfe1 rebuilt only the ECO and the final database, since every other stage's inputs read the same, and `make signoff` in that checkout then ran the whole sign-off command (SIGNOFF PASS), the views and the project's own checks: 11 passed, 3 failed (floorplan clock layers, insertion, stage margins). No `make signoff` from an empty build folder has given SIGNOFF PASS yet. Runs F1 to F14 brought the flow from the frozen RTL to this point: `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). F14 is `make signoff` on a clean checkout of commit 9a368ce with an empty build folder: every stage, the whole sign-off command, the views and the own checks in one run. The throughput figures are the testbench's workload run in F14's sign-off bench check, on RTL. S1 is the first synthesis.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). "F15 ECO" is F15's route with the ECO of commit 633dfe1, the database that the sign-off command passes. The throughput figures are the testbench's workload run in that run's sign-off bench check, on RTL. S1 is the first synthesis. The SRAM macros have only a typical Liberty view, which the timing reads at SS and FF with a 10% derate, so setup and hold on paths that start or end at an SRAM macro are estimates, as is the power.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS in `func` | 1.111 ns, no negative slack | +7.5 ps at SS (+282.2 ps at TT, +348.1 ps at FF), met in both modes, after the ECO's 135 LVT and 16 SLVT swaps (sign-off) | F14 |
-| setup after placement | stage margin 0 ps | WNS -15.0 ps, TNS -130 ps | F14 |
-| setup after the clock tree | stage margin +40 ps | WNS -16.1 ps, TNS -278 ps after repair (-202.6 ps before), hold +4.1 ps | F14 |
-| setup after global route | stage margin 0 ps | WNS -14.6 ps, TNS -77 ps after setup and hold repair, hold +12.3 ps, no overflow | F14 |
-| hold at SS and FF | no negative slack | +11.7 ps at SS, +4.8 ps at TT, -2.4 ps at FF on one scan input path, in both modes (sign-off); with the ECO of commit 1222e8e on F14's route +16.9, +11.8 and +0.6 ps | F14 |
-| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F14 |
-| data flits of one page on `drain_out` | within 128 cycles | 128 | F14 |
-| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F14 |
-| bench, coverage and mutants | all pass | pass, with gatesim on the final netlist (mutant 93 survives, as in B4) | F14 |
-| instances | about 50,000 | 70,113 cells after synthesis, 91,407 in the final database | F14 |
-| routing and LVS | clean | no router marker after 10 passes (5,101 s at 14 threads, 38.6 GB); sign-off routing (no open, short or rule violation) and LVS pass | F14 |
-| DRC | no class of error beyond a stock block's | no marker judged on the 94 of 468 windows that the deck ran on (F13: 2 of V1.S.2) | F14 |
-| RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F14 |
-| scan shift through every chain | every chain passes | 16 chains, 15,038 flops, final netlist | F14 |
-| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 0.51 ps, views of the final database | F14 |
-| slew at SS | at most 320 ps | none over, worst 313.9 ps (sign-off) | F14 |
-| standard-cell and macro power, workload at TT | | 111.9 mW (Liberty figures, an estimate; 84.2 mW of it in the SRAMs) | F14 |
+| core clock, setup at SS in `func` | 1.111 ns, no negative slack | +6.6 ps at SS (+269.8 ps at TT, +349.4 ps at FF), met in both modes, after the ECO's 77 LVT and 29 SLVT swaps (sign-off); estimates on paths that start or end at an SRAM macro | F15 ECO |
+| setup after placement | stage margin 0 ps | WNS -7.6 ps, TNS -40 ps | F15 |
+| setup after the clock tree | stage margin +40 ps | WNS -36.2 ps, TNS -348 ps after repair, hold +5.2 ps | F15 |
+| setup after global route | stage margin 0 ps | WNS -48.0 ps, TNS -917 ps after setup and hold repair, hold +12.4 ps, no overflow | F15 |
+| hold at SS and FF | no negative slack | +26.7 ps at SS, +16.6 ps at TT, +0.9 ps at FF (`mesh_in0_vc[0]` to lane 0's `port_class[0]`), in both modes (sign-off); estimates on paths that start or end at an SRAM macro | F15 ECO |
+| lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F15 ECO |
+| data flits of one page on `drain_out` | within 128 cycles | 128 | F15 ECO |
+| port register to decision on `mesh_out`, no contention | at most 6 cycles | 5 | F15 ECO |
+| bench, coverage and mutants | all pass | pass, with gatesim on the final netlist (mutant 93 survives, as in B4; one branch uncovered, run B6) | F15 ECO |
+| instances | about 50,000 | 69,958 cells after synthesis, 91,123 in the final database | F15 |
+| routing and LVS | clean | no router marker after 8 passes (2,865 s at 14 threads, 38.7 GB); sign-off routing (no open, short or rule violation) and LVS pass | F15 ECO |
+| DRC | no class of error beyond a stock block's | no marker judged on the 94 of 468 windows that the deck ran on | F15 ECO |
+| RTL against the routed netlist | equivalent | sign-off rtl check proves every register, macro input and output on the final database | F15 ECO |
+| scan shift through every chain | every chain passes | 16 chains, 15,042 flops, final netlist | F15 ECO |
+| hand-off views against the block | ports on their edge and layer, arcs within 5 ps | pass at SS and FF, within 0.47 ps, views of the final database | F15 ECO |
+| slew at SS | at most 320 ps | none over, worst 313.5 ps (sign-off; F15 before the slew guard: 3 pins over, 339.6 ps) | F15 ECO |
+| standard-cell and macro power, workload at TT | | 112.1 mW (Liberty figures, an estimate; 84.2 mW of it in the SRAMs) | F15 ECO |
 | moves in flight (`MOVES`) | 4 to 8 | 4 | S1 |
-| outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 53.08% at the start, 62.44% in the final database | F14 |
-| SLVT share | at most 28% | 0.02%, 16 of 91,407 cells, all from the ECO (final database) | F14 |
-| flops behind a clock gate | at least 90% | 97.61%, final database | F14 |
-| idle power against full load | at most 15% | 8.82% at TT (3.101 mW idle, 35.143 mW full load, standard cells), final netlist | F14 |
-| static IR drop per rail | 2% | 0.98% on VDD, 0.87% on VSS (ideal sources on the M9 pins) | F14 |
-| port-register skew against the mean | 55.6 ps (sign-off bar) | 46.3 ps at SS, 36.2 ps at TT, 34.3 ps at FF, none of 1,371 port registers over (sign-off) | F14 |
-| clock slew at register clock pins, TT | at most 60 ps | 55.8 ps worst, no pin over (sign-off) | F14 |
-| clock insertion on `clk` at SS | at most about 300 ps (plan) | 545.0 ps at the latest sink, 464.0 ps mean, 405.8 ps earliest (own insertion check, final database) | F14 |
-| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.18% mean, 98.9% within 10%, worst 19.1% (table fitted to F7, judged on F14's global route and extraction, same run as the sign-off) | F14 |
+| outline 3:2 at 53% starting utilization | die 258.12 x 172.80 um | drawn as frozen; 53.04% at the start, 62.48% in the final database | F15 ECO |
+| SLVT share | at most 28% | 0.03%, 29 of 91,123 cells, all from the ECO (final database) | F15 ECO |
+| flops behind a clock gate | at least 90% | 97.59%, final database | F15 ECO |
+| idle power against full load | at most 15% | 8.74% at TT (3.092 mW idle, 35.365 mW full load, standard cells), final netlist | F15 ECO |
+| static IR drop per rail | 2% | 0.99% on VDD, 1.01% on VSS (ideal sources on the M9 pins) | F15 ECO |
+| port-register skew against the mean | 55.6 ps (sign-off bar) | 40.2 ps at SS, 32.1 ps at TT, 32.4 ps at FF, none of 1,369 port registers over (sign-off) | F15 ECO |
+| clock slew at register clock pins, TT | at most 60 ps | 51.1 ps worst, no pin over (sign-off) | F15 ECO |
+| clock insertion on `clk` at SS | at most about 300 ps (plan) | 526.4 ps at the latest sink, 474.9 ps mean, 397.4 ps earliest (own insertion check, final database) | F15 ECO |
+| estimate against extraction on 2,000 paths | 5% mean, 10% at the 95th percentile | 2.07% mean, 100% within 10%, worst 8.8% (table fitted to F7, judged on F15's global route and extraction) | F15 |
 
 ## Using it
 
@@ -67,14 +67,17 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Hold at FF misses by 2.4 ps in F14 on the scan path from `scan_in[14]` to `u_xfer.write_data[44]`, whose input delay is referenced to a register that the tree reaches 43 ps before the capturing flop. The flow's extraction and sign-off's timer differ by up to 7 ps on these paths, in both directions (F13: -6.3 ps against +1.1 ps; F14: +1.8 ps against -2.4 ps), so the ECO's hold step now works to 8 ps. On F14's route that took the path to +0.6 ps in sign-off, thin against the spread of a new run.
-- Setup at every stage. F14 misses every stage margin (placement -15.0 ps, clock tree -16.1 ps, global route -14.6 ps) and meets setup only after the ECO's LVT and SLVT swaps.
-- Clock insertion (545.0 ps at the latest sink and 464.0 ps mean at SS in F14, against the plan's 300 ps). F7 and F9 to F14 each ended between 433 and 464 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
+- No `make signoff` from an empty build folder has given SIGNOFF PASS. F15's passing sign-off is on a route laid out at 0626a2e with the ECO of 633dfe1 run over it, which changes only Vt twins in place.
+- Setup at every stage. F15 misses every stage margin (placement -7.6 ps, clock tree -36.2 ps, global route -48.0 ps) on the cross-lane issue logic (lane 1's output queue read pointer to lane 3's credit count, 23 LVT cells with 64 ps of adverse skew) and meets setup only after the ECO's LVT and SLVT swaps.
+- Hold at FF is met by 0.9 ps in F15 on an input path, `mesh_in0_vc[0]` to lane 0's `port_class[0]`, whose register the tree reaches 56 ps after the clock arrival to which the input delay is referenced (285.1 ps against 228.7 ps at FF, flow extraction). Its cells and the register are RVT already, so the ECO's swaps cannot add to it, and global route's spread between runs is larger than that margin.
+- Clock insertion (526.4 ps at the latest sink and 474.9 ps mean at SS in F15, against the plan's 300 ps). F7 and F9 to F15 each ended between 433 and 475 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
+- Clock tree nets still run on M2 and M3 at the leaf pins (210.0 um on M2 and 322.8 um on M3 in F15), below the plan's M4 to M7.
+- Timing on paths that start or end at an SRAM macro, and the SRAM power, rest on a typical-only SRAM view with a 10% derate, so those figures are estimates.
 - The ECO on the routed block only swaps cells to their Vt twins. The router, started over a routed block to route two resized nets, worked over the whole block for 29 minutes a pass and left 200 markers on wires it was not given (F13 record), so hold and slew beyond what swaps mend must be met before detailed routing.
-- Clock tree nets still run on M2 and M3 at the leaf pins (161.6 um on M2 and 337.4 um on M3 in F14), below the plan's M4 to M7.
 - Global route does not repeat exactly: from the same tree database and thread count, F12's overflow passes ran 8 iterations and F13's 6, and every later stage differed. A whole `make signoff` therefore does not repeat the previous one's sign-off figures.
-- The DRC deck runs on 94 of the die's 468 windows. F14's pin access change removed the V1.S.2 markers there, and a separation check over F14's whole GDS finds no router V1 cut within 23 nm of a cell's own cut.
-- Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins.
+- The DRC deck runs on 94 of the die's 468 windows. A separation check over F14's whole GDS found no router V1 cut within 23 nm of a cell's own cut; it was not run on F15.
+- Mutant 93 survives; it does not change a pin (run B4). Row M1 of the review table cannot be reached from the pins. One branch is not covered: the redirect arm of the release of a refused or early-ended slot, since the bench builds no early end of a move and a search for one found none (run B6).
+- A hold decided while a slot is in ALLOC carries, in its profiler sample, the home left in the slot's register by its previous move, where the interface gives the slot's old home. Any move request from it is dropped while the page is in its slot, and no effect at the pins was found (run B6).
 - The protocol models check one tracker and one page: the deadlock between two trackers, way reservation between pages and drain-page contention rest on reasoning and the bench.
 
 ## Documents

@@ -135,6 +135,12 @@ The ECO ran again on a copy of F15's build folder, from a clean checkout of comm
      - 112.1 mW (84.2 mW in the SRAMs, an estimate); 0.99% / 1.01%
      - the same
 
+A release run of the command on the same database, from a clean checkout of 9d28132 (``signoff run signoff/hmt.toml --release -j 8``, 1,836 s), ran every group and passed its release bars::
+
+   SIGNOFF PASS hmt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The command's release does not read the project's own pending rows (keys without a colon), so the three own misses stay open beside it.
+
 Setup and hold on paths that start or end at an SRAM macro are estimates, since the SRAMs have a typical view only, read at SS and FF with a 10% derate.
 
 Own checks

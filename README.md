@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F15)](runs/f15_final.png)
 
-The sign-off command passes on the final database of run F15 (SIGNOFF PASS, 29 groups), but the block is **not signed off as a whole**: the project's own checks of the stage margins, the clock insertion and the clock tree layers fail, and the job is done only when sign-off, the correlation and the margins hold on one run. F15 is the layout of the RTL change described under RTL freeze: `make final` on a clean checkout of commit 0626a2e with an empty build folder (1 h 55 min). The sign-off command on that database failed only the slew limit, on one net that the ECO's hold step had slowed with an RVT register. The ECO now undoes such a swap (commit 633dfe1). On a copy of F15's build folder, `make final` from a clean checkout of 633dfe1 rebuilt only the ECO and the final database, since every other stage's inputs read the same, and `make signoff` in that checkout then ran the whole sign-off command (SIGNOFF PASS), the views and the project's own checks: 11 passed, 3 failed (floorplan clock layers, insertion, stage margins). A release run of the command (`signoff run signoff/hmt.toml --release`) on the same database also gives SIGNOFF PASS. No `make signoff` from an empty build folder has given SIGNOFF PASS yet. Runs F1 to F14 brought the flow from the frozen RTL to this point: `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
+The sign-off command passes (SIGNOFF PASS, 29 groups, its release bars included) on the final database of run F15 with the ECO of commit 633dfe1, but the block is **not signed off as a whole**: the project's own checks of the stage margins, the clock insertion and the clock tree layers fail, and the job is done only when sign-off, the correlation and the margins hold on one run. F15's layout is `make final` on a clean checkout of commit 0626a2e with an empty build folder. The ECO and the final database were rebuilt at 633dfe1 on a copy of its build folder, where every other stage's inputs read the same, and `make signoff` there gave 11 passed, 3 failed (the three own checks above). No `make signoff` from an empty build folder has given SIGNOFF PASS yet. `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
 
 ## Targets and measured results
 

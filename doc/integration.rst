@@ -394,8 +394,10 @@ limit, clock slew 51.1 ps at TT, port-register skew 40.2 ps at SS, DRC on
 the deck's 94 windows, LVS and routing. Hold at FF is met by 0.9 ps on the
 input ``mesh_in0_vc[0]``, whose register the tree reaches late. That layout
 comes from ``make final`` at 0626a2e with the ECO and the final database
-rebuilt at 633dfe1, not from one ``make signoff`` from an empty build
-folder. The sign-off figures of the earlier runs are in their records.
+rebuilt at 633dfe1. Run F16, one ``make signoff`` from an empty build folder
+at 633dfe1, also passes the sign-off command (hold +1.9 ps at FF), with
+slightly different figures, since its global route differs (Trumpeter-HMT
+runs, F16). The sign-off figures of the earlier runs are in their records.
 
 .. list-table::
    :header-rows: 1

@@ -162,5 +162,5 @@ Not checked
 Next
 ----
 
-- One ``make signoff`` from an empty build folder at 633dfe1.
+- One ``make signoff`` from an empty build folder at 633dfe1: run F16.
 - Stage margins, insertion and the clock layers stay open with F15's figures.

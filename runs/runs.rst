@@ -637,6 +637,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - none in sign-off DRC; no pin over the slew limit
      - 91,123
      - 
+   * - F16
+     - ``make signoff`` on a clean checkout of 633dfe1 with an empty build folder; route at 14 threads, ECO of 85 LVT, 30 SLVT and 16 RVT swaps
+     - final database and GDS, whole sign-off command (SIGNOFF PASS, 29 groups), views and own checks
+     - +5.7 (sign-off; global route -47.7)
+     - 0
+     - +1.9 at FF
+     - 0 (7 extra passes)
+     - 0 router markers after 8 passes; none in sign-off DRC
+     - 90,952
+     - 13,736 cells, 13,367 macros
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -685,5 +695,6 @@ Records
 - `F14, make signoff with pins reached on their M2 bar <f14.rst>`__
 - `B6, refused-move release order and egress credit groups <b6.rst>`__
 - `F15, the RTL change of B6 laid out, and the ECO's slew guard <f15.rst>`__
+- `F16, make signoff from an empty build folder at 633dfe1 <f16.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

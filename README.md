@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F15)](runs/f15_final.png)
 
-The sign-off command passes (SIGNOFF PASS, 29 groups, its release bars included) on the final database of run F15 with the ECO of commit 633dfe1, but the block is **not signed off as a whole**: the project's own checks of the stage margins, the clock insertion and the clock tree layers fail, and the job is done only when sign-off, the correlation and the margins hold on one run. F15's layout is `make final` on a clean checkout of commit 0626a2e with an empty build folder. The ECO and the final database were rebuilt at 633dfe1 on a copy of its build folder, where every other stage's inputs read the same, and `make signoff` there gave 11 passed, 3 failed (the three own checks above). No `make signoff` from an empty build folder has given SIGNOFF PASS yet. `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
+The sign-off command passes (SIGNOFF PASS, 29 groups, its release bars included) on the final database of run F15 with the ECO of commit 633dfe1, but the block is **not signed off as a whole**: the project's own checks of the stage margins, the clock insertion and the clock tree layers fail, and the job is done only when sign-off, the correlation and the margins hold on one run. F15's layout is `make final` on a clean checkout of commit 0626a2e with an empty build folder. The ECO and the final database were rebuilt at 633dfe1 on a copy of its build folder, where every other stage's inputs read the same, and `make signoff` there gave 11 passed, 3 failed (the three own checks above). Run F16, a whole `make signoff` from a clean checkout of 633dfe1 with an empty build folder, also gives SIGNOFF PASS from the command (setup +5.7 ps at SS, hold +1.9 ps at FF, worst slew 315.9 ps) and fails the same three own checks (F16 record); its global route differs from F15's, so its figures differ slightly. `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures. The misses are listed in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
@@ -67,9 +67,9 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- No `make signoff` from an empty build folder has given SIGNOFF PASS. F15's passing sign-off is on a route laid out at 0626a2e with the ECO of 633dfe1 run over it, which changes only Vt twins in place.
+- The release run of the command was made on F15's database with the ECO of 633dfe1, not on F16's.
 - Setup at every stage. F15 misses every stage margin (placement -7.6 ps, clock tree -36.2 ps, global route -48.0 ps) on the cross-lane issue logic (lane 1's output queue read pointer to lane 3's credit count, 23 LVT cells with 64 ps of adverse skew) and meets setup only after the ECO's LVT and SLVT swaps.
-- Hold at FF is met by 0.9 ps in F15 on an input path, `mesh_in0_vc[0]` to lane 0's `port_class[0]`, whose register the tree reaches 56 ps after the clock arrival to which the input delay is referenced (285.1 ps against 228.7 ps at FF, flow extraction). Its cells and the register are RVT already, so the ECO's swaps cannot add to it, and global route's spread between runs is larger than that margin.
+- Hold at FF is met by 0.9 ps in F15 (1.9 ps in F16) on an input path, `mesh_in0_vc[0]` to lane 0's `port_class[0]`, whose register the tree reaches 56 ps after the clock arrival to which the input delay is referenced (285.1 ps against 228.7 ps at FF, flow extraction). Its cells and the register are RVT already, so the ECO's swaps cannot add to it, and global route's spread between runs is larger than that margin.
 - Clock insertion (526.4 ps at the latest sink and 474.9 ps mean at SS in F15, against the plan's 300 ps). F7 and F9 to F15 each ended between 433 and 475 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
 - Clock tree nets still run on M2 and M3 at the leaf pins (210.0 um on M2 and 322.8 um on M3 in F15), below the plan's M4 to M7.
 - Timing on paths that start or end at an SRAM macro, and the SRAM power, rest on a typical-only SRAM view with a 10% derate, so those figures are estimates.

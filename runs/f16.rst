@@ -83,7 +83,15 @@ Setup and hold on paths that start or end at an SRAM macro are estimates, since 
 Own checks
 ----------
 
-Scan shift on all 16 chains, the four-state check, SLVT 0.03% (of 90,952 cells), 97.59% of flops behind a gate, utilization 62.45%, idle power 8.75% (3.092 mW idle, 35.332 mW full at TT), and the views with their check (every arc within 0.47 ps at SS and FF) pass. The floorplan check fails only the clock layers (832 clock wires on M2, 180.1 um, and 2,296 on M3, 327.0 um), the insertion check reads 526.4 ps at the latest ``clk`` sink (mean 474.9 ps, earliest 397.4 ps; the tree is F15's), and the stage margins miss (placement -7.6 ps, tree -36.2 ps, global route -47.7 ps). CORRELATION_LINE
+Scan shift on all 16 chains, the four-state check, SLVT 0.03% (of 90,952 cells), 97.59% of flops behind a gate, utilization 62.45%, idle power 8.75% (3.092 mW idle, 35.332 mW full at TT), and the views with their check (every arc within 0.47 ps at SS and FF) pass. The floorplan check fails only the clock layers (832 clock wires on M2, 180.1 um, and 2,296 on M3, 327.0 um), the insertion check reads 526.4 ps at the latest ``clk`` sink (mean 474.9 ps, earliest 397.4 ps; the tree is F15's), and the stage margins miss (placement -7.6 ps, tree -36.2 ps, global route -47.7 ps). The RC correlation (table fitted to F7) passes::
+
+   paths 2000, mean absolute error 1.86% (bias +1.31%), within 10%: 99.9% of paths, worst 33.4%
+
+The closing count of ``make signoff``::
+
+   signoff: 11 passed, 3 failed
+
+The run took 10,359 s (2 h 53 min) from its start to this count.
 
 .. image:: f16_final.png
 

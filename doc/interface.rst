@@ -395,13 +395,14 @@ the move table.
    * - in a slot in ALLOC, FREEZE or DIR
      - hold
      - kept in the hold buffer
-   * - in a slot that refused its move or ended it early
+   * - in a slot in ALLOC that refused its move or ended it early
      - hold
      - released to the page's current home (see Moves)
    * - in a slot in DRAIN, COMMIT or RETIRE, with requests of that slot held
        or a hold decision for it in any lane's L4 register
      - hold
-     - released to the slot's new home
+     - released to the slot's new home, which for a refused or early-ended
+       slot is the page's current home
    * - in a slot in DRAIN, COMMIT or RETIRE otherwise
      - redirect
      - the slot's new home
@@ -601,7 +602,9 @@ Move requests and ALLOC
   read ALLOC in the slot's last ALLOC cycle decides hold one cycle later. In
   RETIRE the slot is still in the move table when that decision reaches an
   L4 register, where it keeps the slot from going FREE, so the held request
-  is never left in the list of a free slot.
+  is never left in the list of a free slot. Such a request is released like
+  those held in ALLOC, only once every request that was looked up before the
+  slot entered the move table has left its lane's output queue.
 - Turning CTRL.moves_enable off stops new moves only. Moves in flight, and
   eviction moves started by a refusal, run to the end.
 

@@ -132,12 +132,15 @@ module hmt_move_slot
   assign has_way = !abandoned && (phase != PHASE_FREE) && (phase != PHASE_ALLOC);
 
   // RELEASE MODE
-  // A refused or early-ended slot releases only once the lookups that compared the move table
-  // before it entered have left the output queues, since they may be older requests for its page.
+  // A refused or early-ended slot keeps its held requests, in ALLOC and in RETIRE alike, until the
+  // lookups that compared the move table before it entered have left the output queues, since
+  // they may be older requests for its page.
   always_comb begin
     release_mode = RELEASE_KEEP;
-    if (abandoned && lanes_clear) begin
-      release_mode = abandon_redirect ? RELEASE_REDIRECT : RELEASE_PASS;
+    if (abandoned) begin
+      if (lanes_clear) begin
+        release_mode = abandon_redirect ? RELEASE_REDIRECT : RELEASE_PASS;
+      end
     end else if ((phase == PHASE_DRAIN) || (phase == PHASE_COMMIT) || (phase == PHASE_RETIRE)) begin
       release_mode = RELEASE_REDIRECT;
     end

@@ -497,3 +497,18 @@ not run or fails.
      - ``+test=egress_credits``, ``+test=lookup``
      - Fixed in the RTL. ``+test=egress_credits`` fails on the RTL before
        the fix (14 checks) and passes after it. Closed.
+
+   * - P3
+     - A move is refused while no request for its page is held, so the slot
+       leaves ALLOC for RETIRE at once. A request that read the slot's last
+       ALLOC cycle is decided hold in RETIRE and released at once, while
+       older passes for the page from the same lane still wait in its
+       output queue behind a port without credits, so the held one leaves
+       first.
+     - high
+     - A refused or early-ended slot keeps its held requests in every phase
+       until the lookups that compared the move table before it entered
+       have left the output queues.
+     - ``+test=refused_retire``
+     - Fixed in the RTL. The test fails on the RTL before the fix (4
+       checks, seeds 1 to 10) and passes after it. Closed.

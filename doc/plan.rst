@@ -904,6 +904,10 @@ control logic. The bench has these runs:
    * - ``+test=refused_order``
      - a move refused for a full set while older requests for its page wait
        in the output queues, per-lane order of the released requests
+   * - ``+test=refused_retire``
+     - a request that reads a refused slot's last ALLOC cycle and is held
+       in RETIRE while older passes for its page wait behind a port without
+       class-2 credits, leaving after them
    * - ``+test=egress_credits``
      - one-deep mesh stop classes with credits returning by class: turns of
        every lane's class-1 and class-2 buffers and queue heads against the

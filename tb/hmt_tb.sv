@@ -3432,6 +3432,142 @@ module hmt_tb;
     check_counters(1'b0);
   endtask
 
+  // REFUSED RETIRE
+  // Lane 0 leaves four passes for a page of a full set in its output queue, behind a port whose
+  // class-2 credits are held back, and the last of them is sampled, so the page's move is refused.
+  // One more request from lane 0 follows the sampled one by a distance that shrinks by one cycle in
+  // each round. The first round in which it is held is the one in which its lookup read the slot's
+  // last ALLOC cycle, so its hold was decided with the slot in RETIRE. The order check then needs it
+  // to leave after the four passes.
+  task automatic refused_retire_round(page_t page, int distance, output bit held);
+    tile_t home;
+    tile_t requester;
+    int index;
+    int credits;
+    int fillers;
+    int base;
+    int evictions;
+    int ids[$];
+    longint start;
+    logic [31:0] holds_before;
+    logic [31:0] holds;
+    logic [31:0] refused_before;
+    logic [31:0] refused;
+    home = default_home(page);
+    index = int'(port_of(home)) * 2 + 1;
+    requester = foreign_tile();
+    evictions = freezes.size();
+    apb_read_value(REG_HOLDS, holds_before);
+    apb_read_value(REG_MOVES_REFUSED, refused_before);
+
+    // Sampler count at 0
+    fillers = int'((4 - model.sampled_lookups % 4) % 4);
+    for (int n = 0; n < fillers; n++) begin
+      page_t other;
+      other = pool[(bank_of(page) + 1) % 4].at(n);
+      queue_request(1, other, default_home(other));
+    end
+    wait_until_quiet(200);
+
+    // The port's class-2 credits used up and held back
+    out_gap[index] = 1000000;
+    credits = out_credits[index] + out_usable[index].size();
+    for (int n = 0; n < credits; n++) begin
+      header_t header;
+      header = pass_header(CLASS_HOME);
+      header[5:4] = port_of(home);
+      queue_message(1 + n % 3, CLASS_HOME, header);
+    end
+    start = cycle;
+    while ((out_credits[index] > 0 || out_usable[index].size() > 0) && cycle < start + 100)
+      @(posedge clk);
+    if (out_credits[index] > 0 || out_usable[index].size() > 0)
+      fail($sformatf("port %0d kept %0d class-2 credits", port_of(home), out_credits[index]));
+
+    // Three passes, the sampled request and the late one
+    base = next_id;
+    for (int step = 0; step <= 9 + distance; step++) begin
+      @(posedge clk);
+      if (step == 0 || step == 3 || step == 6)
+        queue_request(0, page, home);
+      else if (step == 9)
+        queue_request(0, page, requester);
+      else if (step == 9 + distance)
+        queue_request(0, page, home);
+    end
+    wait_cycles(40);
+    for (int id = base; id < next_id; id++)
+      if (records.exists(id) && records[id].lane == 0 && records[id].vc == CLASS_REQUEST)
+        ids.push_back(id);
+    if (ids.size() != 5 || records[ids[1]].sent != records[ids[0]].sent + 3 ||
+        records[ids[2]].sent != records[ids[0]].sent + 6 || records[ids[3]].sent != records[ids[0]].sent + 9 ||
+        records[ids[4]].sent != records[ids[0]].sent + 9 + distance)
+      fail($sformatf("distance %0d: lane 0 did not send its five requests in the planned cycles", distance));
+    out_gap[index] = 0;
+
+    // The refusal evicts the page in way 0 once the passes have left
+    wait_freezes(evictions + 1, 1000);
+    wait_until_quiet(3000);
+
+    // Exactly one refusal, and at most the late request held
+    apb_read_value(REG_HOLDS, holds);
+    apb_read_value(REG_MOVES_REFUSED, refused);
+    if (refused != refused_before + 1)
+      fail($sformatf("distance %0d: %0d moves of page %h refused, expected 1", distance, refused - refused_before,
+                     page));
+    if (holds != holds_before && holds != holds_before + 1)
+      fail($sformatf("distance %0d: %0d requests held, expected 0 or 1", distance, holds - holds_before));
+    held = holds == holds_before + 1;
+  endtask
+
+  task automatic test_refused_retire();
+    page_t first;
+    page_t second;
+    page_t page;
+    bit held;
+    bit passed;
+    int found;
+    string outcome;
+    homes_default();
+    power_up();
+    make_pools(8);
+    configure(8'd1, 1'b1, 1'b1);
+
+    // Two STABLE pages fill a set
+    first = page_for(2'(pick(4)), owned_tile(pick(8)), random_upper());
+    groups_until_move(0, first, foreign_tile(), 12);
+    wait_until_quiet(2000);
+    second = page_in_set(first, owned_tile(pick(8)));
+    groups_until_move(1, second, foreign_tile(), 12);
+    wait_until_quiet(2000);
+
+    // From a late request that is passed to one held in the last ALLOC cycle. Each refusal evicts
+    // the page in way 0, so a new page fills it again before the next round.
+    passed = 1'b0;
+    found = -1;
+    for (int distance = 16; distance >= 8 && found < 0; distance--) begin
+      page = page_in_set(first, owned_tile(pick(8)));
+      refused_retire_round(page, distance, held);
+      outcome = held ? "held" : "passed";
+      note($sformatf("refused move of page %h, request %0d cycles after the sample %s", page, distance, outcome));
+      if (held && !passed) begin
+        fail($sformatf("the request %0d cycles after the sample was already held, so the last ALLOC cycle was missed",
+                       distance));
+        break;
+      end
+      passed = !held;
+      if (held)
+        found = distance;
+      else begin
+        groups_until_move(0, page_in_set(first, owned_tile(pick(8))), foreign_tile(), 12);
+        wait_until_quiet(2000);
+      end
+    end
+    if (found < 0 && passed)
+      fail("no late request was held by a refused move");
+    check_counters(1'b0);
+  endtask
+
   // EGRESS CREDITS
   bit feeding;
   int feed_port;
@@ -3995,8 +4131,8 @@ module hmt_tb;
 
     tests_started = 1'b1;
     if (!(test_name inside {"workload", "lookup", "registers", "profiler", "move", "hotpage", "freeze_order",
-                            "refused_order", "egress_credits", "holdfull", "drain", "reset_core", "reset_apb",
-                            "random_start"})) begin
+                            "refused_order", "refused_retire", "egress_credits", "holdfull", "drain", "reset_core",
+                            "reset_apb", "random_start"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
@@ -4051,6 +4187,8 @@ module hmt_tb;
       test_hotpage();
       next_test();
       test_refused_order();
+      next_test();
+      test_refused_retire();
       end_run();
     end
   end
@@ -4067,6 +4205,14 @@ module hmt_tb;
     wait (tests_started);
     if (test_name == "refused_order") begin
       test_refused_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "refused_retire") begin
+      test_refused_retire();
       end_run();
     end
   end

@@ -667,6 +667,16 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 
      - 69,958 synthesized (F15)
      - 
+   * - B7
+     - RTL change for a refused slot's late hold in RETIRE (8fd4a07), bench case (ee6b136)
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,673 synthesized (F17)
+     - 
 
 Records
 =======
@@ -696,5 +706,6 @@ Records
 - `B6, refused-move release order and egress credit groups <b6.rst>`__
 - `F15, the RTL change of B6 laid out, and the ECO's slew guard <f15.rst>`__
 - `F16, make signoff from an empty build folder at 633dfe1 <f16.rst>`__
+- `B7, a refused slot's late hold released in RETIRE <b7.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

@@ -168,13 +168,19 @@ report_check_types -max_slew -violators
 # its output. F12's sign-off missed hold at FF by 4.3 ps on one scan input path, through an RVT
 # hold buffer and the LVT scan input buffer, which the flow's extraction read at -11.4 ps. With
 # the buffer swapped, sign-off's timer read -0.6 ps on F12's final database.
-# The capturing register goes last. The RVT scan flop's hold time at SI is 3.7 ps shorter at FF
-# than the LVT one's (+3.0 ps on that path in sign-off's timer), but its setup time and clock to
-# output are longer, so every pin of it must keep 20 ps of setup slack.
-proc capture_twin {path} {
+# The registers go last, the capturing one first. The RVT scan flop's hold time at SI is 3.7 ps
+# shorter at FF than the LVT one's (+3.0 ps on that path in sign-off's timer), but its setup time
+# and clock to output are longer, so every pin of it must keep 20 ps of setup slack. The cell
+# lists bar scan flops, so the swap loop below never takes one. F17 missed hold at FF by 0.15 ps in
+# sign-off on a scan path whose hold buffers and capturing flop were RVT already, so the launching
+# flop, whose clock to output was 28 ps of it, is taken when the capturing one is not.
+proc register_twin {pin} {
     global kept
-    set pin [get_property $path endpoint]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[get_property $pin is_port]} {
+        return {}
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {![regexp {^(SDFH|DFFH).*_L$} $master] || [lsearch -exact $kept [$inst getName]] >= 0} {
         return {}
@@ -183,7 +189,7 @@ proc capture_twin {path} {
     if {[[ord::get_db] findMaster $twin_name] eq "NULL"} {
         return {}
     }
-    foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    foreach cell_pin [get_pins -of_objects $cell] {
         set slack [get_property $cell_pin slack_max]
         if {$slack ne "" && $slack ne "INF" && $slack < 20.0} {
             return {}
@@ -290,13 +296,16 @@ for {set round 0} {$round < 200} {incr round} {
         }
     }
     if {$best eq ""} {
-        set capture [capture_twin $path]
-        if {$capture eq ""} {
+        set register [register_twin [get_property $path endpoint]]
+        if {$register eq ""} {
+            set register [register_twin [get_property $path startpoint]]
+        }
+        if {$register eq ""} {
             puts "eco: no cell left to swap on the hold path to [get_full_name [get_property $path endpoint]]"
             lappend passed_over [get_full_name [get_property $path endpoint]]
             continue
         }
-        lassign $capture best best_twin
+        lassign $register best best_twin
     }
     set best_master [[$best getMaster] getName]
     set violators [slew_violator_nets]

@@ -371,7 +371,9 @@ same run as the sign-off command (Trumpeter-HMT runs, F13). On F14, also a
 whole ``make signoff`` run, it read 2.18% (bias +1.85%), 98.9% of paths
 within 10%, worst 19.1% (Trumpeter-HMT runs, F14). On F15, the layout of
 the RTL change of run B6, it read 2.07% (bias +1.34%), every path within
-10%, worst 8.8% (Trumpeter-HMT runs, F15).
+10%, worst 8.8% (Trumpeter-HMT runs, F15). On F17, the layout of the RTL change of run
+B7, it read 2.40% (bias +1.75%), 98.3% of paths within 10%, worst 13.3%
+(Trumpeter-HMT runs, F17).
 
 Stage margins
 =============
@@ -386,7 +388,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 8 3
+   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 8 8 3
 
    * - Stage
      - Setup margin at SS
@@ -401,6 +403,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F13, ``make signoff``
      - F14, ``make signoff``
      - F15, RTL change of B6
+     - F17, RTL change of B7
      - Met
    * - place
      - 0 ps
@@ -415,6 +418,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -21.94 ps
      - -15.04 ps
      - -7.63 ps
+     - -12.59 ps
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -429,6 +433,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -26.05 ps (hold +11.09 ps)
      - -16.12 ps (hold +4.05 ps)
      - -36.21 ps (hold +5.19 ps)
+     - -59.63 ps (hold +0.15 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -443,6 +448,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -12.41 ps (hold +14.59 ps)
      - -14.63 ps (hold +12.30 ps)
      - -47.97 ps (hold +12.40 ps)
+     - -76.99 ps (hold +14.96 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -468,7 +474,12 @@ sign-off only after the ECO's SLVT swaps on the same cross-lane path
 (Trumpeter-HMT runs, F12). F15, the layout of the RTL change of run B6, came
 closest at placement (-7.6 ps) but missed the tree's margin by 76 ps and
 global route's by 48 ps on the same cross-lane path, which again only the
-ECO's SLVT swaps closed (Trumpeter-HMT runs, F15).
+ECO's SLVT swaps closed (Trumpeter-HMT runs, F15). F17, the layout of the RTL change of run
+B7 with a new synthesis and placement, missed all three by more (-12.6,
+-59.6 and -77.0 ps), on the cross-lane issue logic with 98 ps of adverse skew
+between a register behind a lane's root gate and an always-clocked credit
+register. The ECO's 104 LVT and 39 SLVT swaps closed it to +6.0 ps in
+sign-off (Trumpeter-HMT runs, F17).
 
 Stages and make targets
 =======================
@@ -558,7 +569,8 @@ a clean checkout. F14 took 3 h 29 min to the final database and GDS, and
 the sign-off command then ran 38 minutes beside the views and own checks
 (4 h 7 min in all; Trumpeter-HMT runs, F14). On a faster machine, F15's
 ``make final`` took 1 h 55 min and its sign-off command 26 minutes
-(Trumpeter-HMT runs, F15).
+(Trumpeter-HMT runs, F15), and F17's ``make signoff`` 2 h 54 min in all
+(Trumpeter-HMT runs, F17).
 
 ECO on the routed block
 -----------------------
@@ -648,6 +660,20 @@ and undoes a swap that puts a net of the cell newly over the limit. F15's
 step had swapped a drain-out register whose output runs to a far scan input
 and an output buffer, for 1.8 ps of hold, and its net went 17 ps over the
 slew limit in sign-off (Trumpeter-HMT runs, F15).
+
+The cell lists bar scan flops, so the swap loop never offers the launching
+register of a path. When the capturing register cannot be swapped, the
+launching one gets its RVT twin under the same rule of 20 ps of setup slack
+on every pin. F17 missed hold at FF by 0.15 ps in sign-off on a scan path
+whose two hold buffers and capturing flop were RVT already, while the
+launching flop was LVT with 287 ps of setup slack at its output. With the
+launching flops of three paths swapped the path read +7.7 ps in sign-off
+(Trumpeter-HMT runs, F17).
+
+The ECO has no step for clock slew. F17's sign-off read 65.2 ps at TT
+against 60 ps on 7 register clock pins, most of it in the routed wire of one
+leaf gate's net, and SLVT twins of the drivers took only 3.6 to 4.9 ps off
+at SS in a trial on its route (Trumpeter-HMT runs, F17).
 
 The ECO changes no wire. An upsized driver or an added buffer needs its nets
 routed again, and on this router that costs a pass over the whole block: on

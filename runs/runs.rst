@@ -647,6 +647,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - 0 router markers after 8 passes; none in sign-off DRC
      - 90,952
      - 13,736 cells, 13,367 macros
+   * - F17 grt
+     - ``make signoff`` on a clean checkout of 8fd4a07 (the RTL change of B7) with an empty build folder
+     - global route, both sessions
+     - -77.0 (setup session -74.0)
+     - -1,704
+     - +15.0
+     - 0 (7 extra passes)
+     - 
+     - 69,673 synthesized
+     - 
+   * - F17 final
+     - route at 14 threads, ECO of 104 LVT, 39 SLVT and 7 RVT swaps
+     - final database and GDS, whole sign-off command (SIGNOFF FAIL: hold at FF, clock slew at TT), views and own checks
+     - +6.0 (sign-off)
+     - 0
+     - -0.15 at FF
+     - 
+     - 0 router markers after 8 passes; none in sign-off DRC
+     - 89,795
+     - 13,546 cells, 13,367 macros
+   * - F17 ECO
+     - ECO hold step takes the launching flop's RVT twin (0dd9d0e), on F17's route
+     - final database and GDS, whole sign-off command (SIGNOFF FAIL: clock slew at TT on 7 pins), views and own checks
+     - +6.0 (sign-off)
+     - 0
+     - +7.7 at FF
+     - 
+     - none in sign-off DRC
+     - 89,795
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -707,5 +737,6 @@ Records
 - `F15, the RTL change of B6 laid out, and the ECO's slew guard <f15.rst>`__
 - `F16, make signoff from an empty build folder at 633dfe1 <f16.rst>`__
 - `B7, a refused slot's late hold released in RETIRE <b7.rst>`__
+- `F17, the refused-slot change laid out, and the ECO's launching flops <f17.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

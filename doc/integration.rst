@@ -9,11 +9,11 @@ The die is 258.12 x 172.80 um, fixed at RTL freeze, with the core inset
 1.08 um on every side. Coordinates below are in um from the die's lower-left
 corner.
 
-The sign-off command passes on the final database of run F15 with the ECO of
-commit 633dfe1, but the block is not signed off as a whole, since the stage
-margins, the clock insertion and the clock tree layers miss their targets
-(Trumpeter-HMT runs, F15). The figures below are that database's unless they
-name another run. What is seen at the pins, cycle by cycle, is given
+The block is not signed off. The final database of run F17 with the ECO of
+commit 0dd9d0e passes every group of the sign-off command but the clock
+slew at TT, and the stage margins, the clock insertion and the clock tree
+layers miss their targets (Trumpeter-HMT runs, F17). The figures below are
+that database's unless they name another run. What is seen at the pins, cycle by cycle, is given
 in the Trumpeter-HMT interface.
 
 Pins
@@ -109,8 +109,8 @@ block and bounded there, so the top has no crossing to time.
 Insertion delay
 ---------------
 
-F15's final database gives these arrivals at SS, read by the own insertion
-check on the extracted block (Trumpeter-HMT runs, F15).
+F17's final database gives these arrivals at SS, read by the own insertion
+check on the extracted block (Trumpeter-HMT runs, F17).
 
 .. list-table::
    :header-rows: 1
@@ -123,16 +123,16 @@ check on the extracted block (Trumpeter-HMT runs, F15).
      - Latest
    * - ``clk``
      - 14,999
-     - 397.4 ps
-     - 474.9 ps
-     - 526.4 ps
+     - 414.8 ps
+     - 463.6 ps
+     - 516.5 ps
    * - ``pclk``
      - 63
-     - 75.2 ps
-     - 82.9 ps
-     - 85.3 ps
+     - 75.4 ps
+     - 84.6 ps
+     - 87.3 ps
 
-The top must budget 526.4 ps of ``clk`` insertion at SS (F14: 545.0 ps).
+The top must budget 516.5 ps of ``clk`` insertion at SS (F14: 545.0 ps).
 The plan's target is about 300 ps and is not met: the root gates beside the
 ``clk`` pin add a trunk that every ungated branch is padded to match, and
 the runs of the tree's balancing each ended between 433 and 475 ps mean.
@@ -142,9 +142,9 @@ Port budgets count from the clock arrival at one port register of the block
 names. The neighbours' registers must be clocked at that arrival, or the
 difference comes out of the external delay. The sign-off bar holds every port
 register of ``clk`` within 55.6 ps of their common mean, and the plan aims
-at 30 ps. F15's final database reaches 40.2 ps at SS (an egress port
-header register, 449.7 ps against a mean of 409.5 ps), 32.1 ps at TT and
-32.4 ps at FF, with no port register outside the bar, so the top must
+at 30 ps. F17's final database reaches 38.9 ps at SS (an egress port
+header register, 362.3 ps against a mean of 401.2 ps), 29.2 ps at TT and
+23.7 ps at FF, with no port register outside the bar, so the top must
 allow for that spread.
 
 Ports
@@ -278,13 +278,13 @@ levels add, so the chip's grid above the M9 pins gets what the block leaves.
      - ``VSS``
      - Source
    * - block, M9 pins to cells
-     - 0.99% (6.9 mV)
-     - 1.01% (7.1 mV)
-     - sign-off IR check, F15
+     - 1.16% (8.1 mV)
+     - 1.00% (7.0 mV)
+     - sign-off IR check, F17
    * - chip grid above the M9 pins
-     - 1.01% (7.1 mV)
-     - 0.99% (6.9 mV)
-     - what F15 leaves
+     - 0.84% (5.9 mV)
+     - 1.00% (7.0 mV)
+     - what F17 leaves
 
 The block's figures treat every M9 pin shape as an ideal source, at the power
 of the workload, with 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
@@ -308,28 +308,28 @@ and no moves, after reset and the sweep.
      - Value
      - Source and conditions
    * - block at full load
-     - 112.1 mW
-     - sign-off power check, F15, final netlist with its parasitics at TT,
+     - 110.9 mW
+     - sign-off power check, F17, final netlist with its parasitics at TT,
        84.2 mW of it in the SRAMs. An estimate, since the SRAMs have
        typical-only models.
    * - supply current at full load
-     - 160 mA
-     - 112.1 mW at 0.7 V, an estimate as above
+     - 158 mA
+     - 110.9 mW at 0.7 V, an estimate as above
    * - standard cells at full load
-     - 35.37 mW
-     - own idle-power check, F15, TT, 0.7 V, 25 C, macros and pads left out
+     - 33.87 mW
+     - own idle-power check, F17, TT, 0.7 V, 25 C, macros and pads left out
    * - standard cells at idle
-     - 3.09 mW, 8.74% of full load
+     - 3.13 mW, 9.23% of full load
      - the same check, against the specification's 15%
    * - macros at idle
      - not measured yet
      -
    * - flops behind a clock gate
      - 97.59%
-     - own gating check, F15, against the specification's 90%
+     - own gating check, F17, against the specification's 90%
 
 The two full-load figures come from different checks with different scopes.
-The block's power density at 112.1 mW is about 2.5 W/mm2 over the die.
+The block's power density at 110.9 mW is about 2.5 W/mm2 over the die.
 
 Scan and test mode
 ==================
@@ -374,45 +374,47 @@ sit away from their pins in F5. Each output's tables must
 therefore be read with that pin capacitance counted, never with the outside
 load alone.
 
-The latest views were written by ``make signoff`` from F15's final
-database with the ECO of 633dfe1, on which the sign-off command passes, one
-corner a session (327 s for both at 3 threads). On them the view check
-passes at SS and FF: every signal pin of the LEF on its edge and layer, the
-supply shapes on M9, and one input and one output arc of each interface
-within 0.47 ps of the block's own timing at that corner. The timing of paths
+The latest views were written by ``make signoff`` from F17's final
+database with the ECO of 0dd9d0e, one corner a session (365 s for both at 3
+threads). On them the view check passes at SS and FF: every signal pin of
+the LEF on its edge and layer, the supply shapes on M9, and one input and
+one output arc of each interface within 1.52 ps of the block's own timing at
+that corner. The timing of paths
 that start or end at an SRAM macro, in the views as in the block, rests on
 the SRAMs' typical-only view and is an estimate.
 
 Open items
 ==========
 
-The open rows of the block's pending list, with F15's figures. The sign-off
-command passes on F15's final database with the ECO of 633dfe1: setup
-+6.6 ps at SS, hold +26.7, +16.6 and +0.9 ps at SS, TT and FF, both
-estimates on paths that start or end at an SRAM macro, no pin over the slew
-limit, clock slew 51.1 ps at TT, port-register skew 40.2 ps at SS, DRC on
-the deck's 94 windows, LVS and routing. Hold at FF is met by 0.9 ps on the
-input ``mesh_in0_vc[0]``, whose register the tree reaches late. That layout
-comes from ``make final`` at 0626a2e with the ECO and the final database
-rebuilt at 633dfe1. Run F16, one ``make signoff`` from an empty build folder
-at 633dfe1, also passes the sign-off command (hold +1.9 ps at FF), with
-slightly different figures, since its global route differs (Trumpeter-HMT
-runs, F16). The sign-off figures of the earlier runs are in their records.
+The open rows of the block's pending list, with F17's figures. The sign-off
+command on F17's final database with the ECO of 0dd9d0e passes every group
+but the clock slew: setup +6.0 ps at SS, hold +23.0, +14.8 and +7.7 ps at
+SS, TT and FF, both estimates on paths that start or end at an SRAM macro,
+no pin over the slew limit, port-register skew 38.9 ps at SS, DRC on the
+deck's 94 windows, LVS and routing. That layout comes from ``make signoff``
+at 8fd4a07 with the ECO and the final database rebuilt at 0dd9d0e. Runs F15
+and F16, of the RTL before 8fd4a07, passed the sign-off command
+(Trumpeter-HMT runs, F16). The sign-off figures of the earlier runs are in
+their records.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Row
-     - F15
+     - F17
+   * - hmt:clocks:slew/*
+     - 65.2 ps at TT on 7 of 15,042 register clock pins against 60 ps, on
+       hold buffer entry 6's leaf gate net and a long-wire buffer's net
+       (F16: 54.8 ps)
    * - insertion_clk
-     - 526.4 ps at the latest ``clk`` sink, 474.9 ps mean at SS, against
+     - 516.5 ps at the latest ``clk`` sink, 463.6 ps mean at SS, against
        the plan's 300 ps (F1: 539.1 ps)
    * - clock_layers_routed
-     - clock tree nets on M2 (210.0 um) and M3 (322.8 um), against the
+     - clock tree nets on M2 (132.1 um) and M3 (277.9 um), against the
        plan's M4 to M7 (F1: 857 um in all)
    * - stage_margins
-     - placement -7.6 ps, clock tree -36.2 ps, global route -48.0 ps
+     - placement -12.6 ps, clock tree -59.6 ps, global route -77.0 ps
        against 0, +40 and 0 ps
 
 Other weaknesses known from the scripts and runs:

@@ -120,9 +120,15 @@ The command on the ECO's database (1,858 s)::
          fail slew/func/TT: 65.165 ps (at most 60), u_holdbuf.g_entry[6].stored[9]$_DFF_P_/CLK; 7 of 15042 pins over
    SIGNOFF FAIL hmt (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The clock slew miss now stands in the pending list with these figures, so the block is not signed off. The own checks on the ECO's database give the same results as on F17's.
+The clock slew miss now stands in the pending list with these figures, so the block is not signed off. With that row, the command on the same database from a clean checkout of 2b6f63c (``signoff run signoff/hmt.toml -j 12 --record``, 1,970 s) reads::
 
-Not run or not checked: a release run of the command (it would fail on the open clock slew row); the KLayout V1 separation diagnostic; a second ``make signoff`` from an empty build folder at 0dd9d0e.
+   OPEN  clocks       14 of 16 items passed, 1968 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hmt (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run wrote ``runs/signoff.csv``, which held F12's figures until then, so the record check of later runs compares against this database. The own checks on the ECO's database give the same results as on F17's.
+
+Not run or not checked: a release run of the command (it fails on an open row); the KLayout V1 separation diagnostic; a second ``make signoff`` from an empty build folder at 0dd9d0e.
 
 .. image:: f17_final.png
    :alt: F17 final database, the 20 SRAM macros and the pins

@@ -4,7 +4,7 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F17)](runs/f17_final.png)
 
-The block is **not signed off**. Run F17 lays out the RTL change of commit 8fd4a07 by `make signoff` from a clean checkout with an empty build folder, and its final database with the ECO of commit 0dd9d0e (rebuilt on a copy of F17's build folder, where every other stage's inputs read the same) passes every group of the sign-off command but one: clock slew at TT is 65.2 ps against 60 ps on 7 of 15,042 register clock pins, most of it in the routed wire of one leaf gate's net. That miss is in `signoff/pending`, so the command reads SIGNOFF OPEN on that database, beside the project's own checks that still fail: the stage margins, the clock insertion and the clock tree layers. The job is done only when sign-off, the correlation and the margins hold on one run. The earlier layouts F15 and F16, of the RTL before 8fd4a07, passed the sign-off command (F16 record). `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures.
+The block is **not signed off**. Run F17 lays out the RTL change of commit 8fd4a07 by `make signoff` from a clean checkout with an empty build folder, and its final database with the ECO of commit 0dd9d0e (rebuilt on a copy of F17's build folder, where every other stage's inputs read the same) passes every group of the sign-off command but one: clock slew at TT is 65.2 ps against 60 ps on 7 of 15,042 register clock pins, most of it in the routed wire of one leaf gate's net. That miss is in `signoff/pending`, so the command reads SIGNOFF OPEN on that database. The project's own checks of the stage margins, the clock insertion and the clock tree layers still fail and are listed there too. The job is done only when sign-off, the correlation and the margins hold on one run. The earlier layouts F15 and F16, of the RTL before 8fd4a07, passed the sign-off command (F16 record). `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures.
 
 ## Targets and measured results
 

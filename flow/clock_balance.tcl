@@ -114,6 +114,80 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# LEAF NETS OF THE TREE
+# The tree's leaf clusters (20 sinks within 40 um) and the buffers on its long wires leave leaf
+# nets that route like signals as well. On F17's route one long-wire buffer drove two registers
+# 78 um away at 62.7 ps at TT. A leaf net whose wire bound, from its driver, is over the leaf
+# gates' bound or whose driver is more than 40 um from a load is split by the leaf gates' rule.
+# Every part but the first gets a copy of the driver on the driver's input net, at the part's
+# centre, and the driver moves to the first part's centre, so that no register gets another
+# stage of the tree. The split runs before the long tree wires are buffered, because a moved
+# driver lengthens its input net: run after them, it left a leaf buffer of the hold buffer's
+# tree 85 um from the buffer that drives it, and its registers 100 ps after the mean.
+set tree_leaf_max_sinks 20
+set tree_leaf_max_span 40.0
+set leaf_copies 0
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        if {[is_flop $inst]} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || $registers == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]
+        || [is_sram_clock_buffer $driver]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest 0
+    foreach sink $sinks {
+        set farthest [expr {max($farthest, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
+    }
+    if {[wire_bound [concat [list [list "" $driver_x $driver_y]] $sinks]] <= $leaf_max_bound
+        && $farthest <= [ord::microns_to_dbu $tree_leaf_max_span]} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set index 0
+    foreach part [split_cluster $sinks $tree_leaf_max_sinks $tree_leaf_max_span $leaf_max_bound] {
+        if {$index == 0} {
+            set copy $driver
+            incr leaf_moves
+        } else {
+            set name "[$driver getName]_copy_$index"
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set output [odb::dbNet_create $block "${name}_net"]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr leaf_copies
+        }
+        place_at $copy [centroid $part]
+        incr index
+    }
+}
+puts "clock balance: $leaf_moves leaf nets of the tree split or moved, $leaf_copies driver copies"
+detailed_placement
+estimate_parasitics -placement
+
 # LONG TREE NETS
 # Upsizing cannot mend a tree net whose slew comes from its wire. In F9 the trunk nets of the
 # root-gated trees spanned up to 245 um over 12 to 16 leaf buffers, up to 242 ps at SS. At about

@@ -23,10 +23,62 @@ set large_gate ICGx8DC_ASAP7_75t_L
 set small_gate_sinks 8
 set root_gate ICGx8DC_ASAP7_75t_L
 
+# LEAF WIRE BOUND
+# A leaf net routes like a signal, mostly on M2 and M3, and the router may chain its registers.
+# On F17's route hold buffer entry 6's gate met both limits above (15 registers over 18 x 23 um)
+# and still reached 65.2 ps at TT: 26.6 ps at the gate, and 2.1 kohm of wire from the gate to
+# the farthest register. A cluster's wire is therefore bounded as if routed in one chain along
+# its minimum spanning tree: the whole tree's resistance on M2 and M3 times half its wire
+# capacitance and all its clock pins. On F17's leaf nets the routed slew added at most twice
+# this bound to the driver's own, so 20 ps keeps a register clock pin near 50 ps at TT.
+set leaf_wire_ohm_um 30.0
+set leaf_wire_ff_um 0.17
+set leaf_pin_ff 0.46
+set leaf_max_bound 20.0
+
+# Rectilinear minimum spanning tree of a list of {iterm x y}, in um
+proc spanning_length {sinks} {
+    set count [llength $sinks]
+    set reached [lrepeat $count 0]
+    set distance [lrepeat $count Inf]
+    lset distance 0 0
+    set total 0
+    for {set step 0} {$step < $count} {incr step} {
+        set next -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $reached $i] && ($next < 0 || [lindex $distance $i] < [lindex $distance $next])} {
+                set next $i
+            }
+        }
+        lset reached $next 1
+        set total [expr {$total + [lindex $distance $next]}]
+        lassign [lindex $sinks $next] iterm next_x next_y
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $reached $i]} {
+                continue
+            }
+            lassign [lindex $sinks $i] iterm x y
+            set length [expr {abs($x - $next_x) + abs($y - $next_y)}]
+            if {$length < [lindex $distance $i]} {
+                lset distance $i $length
+            }
+        }
+    }
+    return [expr {$total / double([ord::microns_to_dbu 1.0])}]
+}
+
+# Chain bound of a cluster's leaf wire in ps
+proc wire_bound {sinks} {
+    global leaf_wire_ohm_um leaf_wire_ff_um leaf_pin_ff
+    set length [spanning_length $sinks]
+    set capacitance [expr {$leaf_wire_ff_um * $length / 2.0 + $leaf_pin_ff * [llength $sinks]}]
+    return [expr {$leaf_wire_ohm_um * $length * $capacitance / 1000.0}]
+}
+
 # Splits a list of {iterm x y} in two at the median of its longer side, until every part has
-# at most leaf_max_sinks registers within a box of leaf_max_span on each side
-proc split_cluster {sinks} {
-    global leaf_max_sinks leaf_max_span
+# at most max_sinks loads within a box of max_span um on each side and, where max_bound is
+# given, a wire bound of at most max_bound ps
+proc split_cluster {sinks max_sinks max_span {max_bound 0}} {
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -35,15 +87,16 @@ proc split_cluster {sinks} {
     }
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set limit [ord::microns_to_dbu $leaf_max_span]
-    if {[llength $sinks] <= $leaf_max_sinks && $span_x <= $limit && $span_y <= $limit} {
+    set limit [ord::microns_to_dbu $max_span]
+    if {[llength $sinks] <= $max_sinks && $span_x <= $limit && $span_y <= $limit
+        && ($max_bound == 0 || [llength $sinks] == 1 || [wire_bound $sinks] <= $max_bound)} {
         return [list $sinks]
     }
     set axis [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] \
-        [split_cluster [lrange $sorted $half end]]]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span $max_bound] \
+        [split_cluster [lrange $sorted $half end] $max_sinks $max_span $max_bound]]
 }
 
 proc centroid {sinks} {
@@ -98,7 +151,7 @@ foreach gate $leaf_gates {
             lappend sinks [list $iterm $x $y]
         }
     }
-    set clusters [split_cluster $sinks]
+    set clusters [split_cluster $sinks $leaf_max_sinks $leaf_max_span $leaf_max_bound]
     set index 0
     foreach cluster $clusters {
         set master [expr {[llength $cluster] <= $small_gate_sinks ? $small_gate : $large_gate}]

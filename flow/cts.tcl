@@ -20,8 +20,8 @@ puts "runtime: repair_design on the enable nets [expr {[clock seconds] - $repair
 # 60 by 30 um, 206 ps estimated and 391 ps extracted against 320 ps, and such nets gave most of
 # sign-off's slew misses. Every net with a scan enable pin is split by location into groups of
 # at most 24 loads within 30 um, each behind a buffer of its own.
-set leaf_max_sinks 24
-set leaf_max_span 30.0
+set enable_max_sinks 24
+set enable_max_span 30.0
 set scan_enable_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -42,7 +42,7 @@ foreach net [$block getNets] {
     if {!$scan_enable} {
         continue
     }
-    set groups [split_cluster $sinks]
+    set groups [split_cluster $sinks $enable_max_sinks $enable_max_span]
     if {[llength $groups] == 1} {
         continue
     }

@@ -142,7 +142,7 @@ $(FLOW)/grt/hmt_grt_setup.odb: $(call stamps,flow/grt.tcl $(STAGE_INPUTS)) $(PLA
 	@mkdir -p $(dir $@)
 	CORNERS=slow $(OPENROAD) -log $(FLOW)/grt/grt.log flow/grt.tcl
 
-$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt_hold.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/grt/hmt_grt_setup.odb
+$(FLOW)/grt/hmt_grt.odb: $(call stamps,flow/grt_hold.tcl flow/vt_twins.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/grt/hmt_grt_setup.odb
 	$(OPENROAD) -log $(FLOW)/grt/grt_hold.log flow/grt_hold.tcl
 
 # DETAILED ROUTE AND FILL
@@ -157,7 +157,7 @@ $(FLOW)/route/hmt_route.odb: $(call stamps,flow/route.tcl $(STAGE_INPUTS)) $(PLA
 # session chooses the swaps, and a second applies them to the routed database.
 eco: $(FLOW)/eco/hmt_eco.odb
 
-$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl flow/eco_apply.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
+$(FLOW)/eco/hmt_eco.odb: $(call stamps,flow/eco.tcl flow/eco_apply.tcl flow/vt_twins.tcl $(STAGE_INPUTS)) $(PLATFORM_FILES) $(FLOW)/route/hmt_route.odb
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -log $(FLOW)/eco/eco.log flow/eco.tcl
 	$(OPENROAD) -log $(FLOW)/eco/eco_apply.log flow/eco_apply.tcl

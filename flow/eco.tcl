@@ -48,72 +48,12 @@ proc repair_by_swaps {} {
 timed repair_timing_setup repair_by_swaps
 
 # SLVT TWINS
-# The cell lists bar SLVT, and the ECO uses the SLVT twin of any cell that they allow in LVT for
-# what the LVT swaps leave. F11's ECO ended 10.4 ps short on one endpoint (lane 1's to lane
-# 3's queue register) and 9 ps over the slew limit on one net, with their cells LVT already. The
-# SLVT share check holds the count under the specification's 28%.
-proc twin_allowed {name} {
-    global dont_use_cells
-    set lvt [regsub {_(R|SL)$} $name _L]
-    foreach pattern $dont_use_cells {
-        if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern $lvt]} {
-            return 0
-        }
-    }
-    return 1
-}
-# A second repair call with the SLVT cells taken off the dont-use list made one swap on F11's
-# route and gained nothing, so the worst path's cells are swapped here, the slowest first, until
-# every endpoint meets the 5 ps margin. A cell whose output has less than 15 ps of hold slack keeps
-# its flavour, since SLVT makes its short paths faster too.
-set slvt_swaps 0
-set kept {}
+# What the LVT swaps leave goes to SLVT twins. F11's ECO ended 10.4 ps short on one endpoint
+# (lane 1's to lane 3's queue register) and 9 ps over the slew limit on one net, with their
+# cells LVT already. The SLVT share check holds the count under the specification's 28%.
+source [file join [file dirname [info script]] vt_twins.tcl]
 set start [clock seconds]
-for {set round 0} {$round < 200} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq "" || [get_property $path slack] >= 5.0} {
-        break
-    }
-    set best ""
-    set best_delay 0.0
-    set previous ""
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
-        set previous $arrival
-        if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
-            continue
-        }
-        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [[$inst getMaster] getName]
-        if {![regexp {_(L|R)$} $master] || [lsearch -exact $kept [$inst getName]] >= 0} {
-            continue
-        }
-        set twin_name [regsub {_(L|R)$} $master _SL]
-        if {![twin_allowed $twin_name] || [[ord::get_db] findMaster $twin_name] eq "NULL"} {
-            continue
-        }
-        if {[get_property $pin slack_min] < 15.0} {
-            lappend kept [$inst getName]
-            continue
-        }
-        if {$delay > $best_delay} {
-            set best $inst
-            set best_delay $delay
-            set best_twin $twin_name
-        }
-    }
-    if {$best eq ""} {
-        puts "eco: no cell left to swap on the path to [get_full_name [get_property $path endpoint]]"
-        break
-    }
-    $best swapMaster [[ord::get_db] findMaster $best_twin]
-    incr slvt_swaps
-}
+set slvt_swaps [swap_worst_paths_to_slvt 5.0 eco]
 puts "eco: $slvt_swaps cells on failing paths swapped to their SLVT twins"
 puts "runtime: slvt_swaps [expr {[clock seconds] - $start}] s"
 

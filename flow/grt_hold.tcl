@@ -125,6 +125,19 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
 }
 puts "after the last round: [sta::max_slew_violation_count] pins over the slew limit, hold [worst_slack -min] ps"
+
+# SLVT TWINS
+# The worst paths left here are the cross-lane issue logic: some 25 LVT cells between the lane
+# registers of different root gates, whose clocks part at the root, so that the derate on over
+# 400 ps of each tree does not cancel. Sizing left F18's setup session 52 ps short on them, and
+# in F15 and F17 only the ECO's SLVT twins closed them after routing. The same swaps are made
+# here, on the final route's parasitics and to the same 5 ps, so that detailed routing starts with
+# setup met. A twin keeps its cell's outline and pins, so no wire changes.
+source [file join [file dirname [info script]] vt_twins.tcl]
+set start [clock seconds]
+set slvt_swaps [swap_worst_paths_to_slvt 5.0 grt]
+puts "grt: $slvt_swaps cells on failing paths swapped to their SLVT twins"
+puts "runtime: slvt_swaps [expr {[clock seconds] - $start}] s"
 check_placement -verbose
 global_connect
 

@@ -138,6 +138,10 @@ set start [clock seconds]
 set slvt_swaps [swap_worst_paths_to_slvt 5.0 grt]
 puts "grt: $slvt_swaps cells on failing paths swapped to their SLVT twins"
 puts "runtime: slvt_swaps [expr {[clock seconds] - $start}] s"
+
+# After the swaps the timer's worst slack read one endpoint at -502 ps while the paths that it
+# reported met 5 ps (F18), so the parasitics are estimated again and the block timed anew.
+estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 

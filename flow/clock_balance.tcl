@@ -122,8 +122,7 @@ proc mean_arrival {pins} {
 # Every part but the first gets a copy of the driver on the driver's input net, at the part's
 # centre, and the driver moves to the first part's centre, so that no register gets another
 # stage of the tree. The split runs before the long tree wires are buffered, because a moved
-# driver lengthens its input net: run after them, it left a leaf buffer of the hold buffer's
-# tree 85 um from the buffer that drives it, and its registers 100 ps after the mean.
+# driver lengthens its input net.
 set tree_leaf_max_sinks 20
 set tree_leaf_max_span 40.0
 set leaf_copies 0

@@ -20,10 +20,11 @@ check_antennas -report_file $flow/route/antenna.rpt
 
 # FILL
 # Every row is filled, decap cells first, after routing as the stock flow does. Rows hold LVT
-# and RVT cells, and each implant needs fillers of its own flavour.
+# and RVT cells and the SLVT twins of global route, and each implant needs fillers of its own
+# flavour (without the SLVT ones, F18's fill stopped with DPL-0050 after a whole route).
 set fillers {}
 foreach cell $filler_cells {
-    lappend fillers $cell [regsub {_L$} $cell _R]
+    lappend fillers $cell [regsub {_L$} $cell _R] [regsub {_L$} $cell _SL]
 }
 filler_placement $fillers
 check_placement -verbose

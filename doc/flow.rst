@@ -74,6 +74,12 @@ Layers
      - M5 to M9, supply pins on M9
      - ``flow/pdn.tcl``
 
+The global router keeps only the nets of the tree itself to the clock
+layers. A leaf net, from the last tree buffer or clock gate to the register
+clock pins, routes as a signal, mostly on M2 and M3, so the clock tree stage
+bounds the wire of every leaf net (Trumpeter-HMT specification and plan,
+Clock tree).
+
 The kit's own defaults are the same signal and clock layers, but they are
 ``?=`` assignments that the environment can override. The set-up writes them
 as plain assignments, and every stage from placement on sets them again, so
@@ -120,13 +126,13 @@ Dont-use list
        SLVT gates are never chosen there.
    * - ``*_ASAP7_75t_SL``
      - ours
-     - Every SLVT cell is barred in every stage up to detailed routing,
-       which holds the SLVT share near 0% against the specification's cap of
-       28%. The SLVT Liberty is still read (see ``flow/config.mk``), so the
-       dont-use list and not a missing file keeps those cells out, and the
-       ECO stage may swap a cell on a path or net that still fails to its
-       SLVT twin (see ECO on the routed block). F1 measured 0.00% with the
-       own SLVT check.
+     - Every SLVT cell is barred from every repair, which holds the SLVT
+       share near 0% against the specification's cap of 28%. The SLVT
+       Liberty is still read (see ``flow/config.mk``), so the dont-use list
+       and not a missing file keeps those cells out, and the last step of
+       global route and the ECO stage may swap a cell on a path or net that
+       still fails to its SLVT twin (see Stage margins and ECO on the routed
+       block). F1 measured 0.00% with the own SLVT check.
 
 The weakest buffers and inverters are kept off clock nets by the clock-tree
 lists below rather than by the dont-use list, since they serve data paths.
@@ -388,7 +394,7 @@ the stage's margin or when a report or its line is missing or unreadable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 8 8 3
+   :widths: 8 8 7 8 8 8 8 8 8 8 8 8 8 8 8 3
 
    * - Stage
      - Setup margin at SS
@@ -404,6 +410,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - F14, ``make signoff``
      - F15, RTL change of B6
      - F17, RTL change of B7
+     - F18, tree change on F17's placement
      - Met
    * - place
      - 0 ps
@@ -419,6 +426,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -15.04 ps
      - -7.63 ps
      - -12.59 ps
+     - -12.59 ps (F17's placement)
      - no
    * - cts
      - +40 ps (hold +15 ps)
@@ -434,6 +442,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -16.12 ps (hold +4.05 ps)
      - -36.21 ps (hold +5.19 ps)
      - -59.63 ps (hold +0.15 ps)
+     - -35.91 ps (hold +11.23 ps)
      - no
    * - grt
      - 0 ps (hold +10 ps)
@@ -449,6 +458,7 @@ the stage's margin or when a report or its line is missing or unreadable.
      - -14.63 ps (hold +12.30 ps)
      - -47.97 ps (hold +12.40 ps)
      - -76.99 ps (hold +14.96 ps)
+     - -10.15 ps (hold +15.00 ps)
      - no
 
 The margins come from F1, whose stages ran without repair after placement,
@@ -479,7 +489,15 @@ B7 with a new synthesis and placement, missed all three by more (-12.6,
 -59.6 and -77.0 ps), on the cross-lane issue logic with 98 ps of adverse skew
 between a register behind a lane's root gate and an always-clocked credit
 register. The ECO's 104 LVT and 39 SLVT swaps closed it to +6.0 ps in
-sign-off (Trumpeter-HMT runs, F17).
+sign-off (Trumpeter-HMT runs, F17). F18 ran F17's placement through the
+changed tree stage, which moves registers by their slack before its hold
+repair, and through global route, which now ends with the SLVT twins of the
+cells of every path under 5 ps. The tree read -35.9 ps and global route
+-10.2 ps after 21 swaps, against -56.8 ps without them. The worst endpoints
+of both are lane queue counts on the cross-lane issue logic, between
+registers of different root gates whose clocks part at the root, so that
+the derate on over 400 ps of each tree does not cancel (Trumpeter-HMT runs,
+F18).
 
 Stages and make targets
 =======================
@@ -511,16 +529,18 @@ Stages and make targets
      - ``flow/cts.tcl``, ``flow/clock_gates.tcl``,
        ``flow/clock_balance.tcl``, ``flow/scan_reorder.tcl``,
        ``flow/cts_repair.tcl``, ``flow/cts_hold.tcl``
-     - clock gates split and placed, scan enable nets split into groups of
-       24 loads within 30 um, tree, SRAM clock pins joined behind a buffer
-       each, tree wires over
+     - clock gates split and placed by count, box and wire bound, scan
+       enable nets split into groups of 24 loads within 30 um, tree, SRAM
+       clock pins joined behind a buffer each, the tree's leaf nets split by
+       the same bound, tree wires over
        80 um buffered, tree buffers upsized for slew, delay chains trimmed,
        early leaves and registers on tree nets delayed in up to ten rounds,
        chains by clock leaf
        (``hmt_cts_tree.odb``); setup repair at SS in a session with the slow
-       corner alone (``hmt_cts_setup.odb``); hold repair at SS and FF
+       corner alone (``hmt_cts_setup.odb``); registers moved by their slack
+       in up to three rounds, then hold repair at SS and FF
    * - ``grt``
-     - ``flow/grt.tcl``, ``flow/grt_hold.tcl``
+     - ``flow/grt.tcl``, ``flow/grt_hold.tcl``, ``flow/vt_twins.tcl``
      - global route and setup repair at SS with incremental routing, the slow
        corner alone, then LVT swaps on every endpoint within 10 ps of
        failing (``hmt_grt_setup.odb``), with the worst paths reported
@@ -530,12 +550,14 @@ Stages and make targets
        both without incremental routing, then a fresh global route of the
        repaired block and, on its parasitics with incremental routing, slew,
        setup and hold repair to 15 ps, then up to three rounds of slew and
-       hold repair until no pin is over the slew limit and hold meets 10 ps
+       hold repair until no pin is over the slew limit and hold meets 10 ps,
+       and last the SLVT twins of the cells of every path under 5 ps
    * - ``route``
      - ``flow/route.tcl``
      - detailed route, antenna check, fill
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
+     - ``flow/eco.tcl``, ``flow/eco_apply.tcl``,
+       ``flow/vt_twins.tcl``
      - OpenRCX extraction read back into the timer at both corners, setup
        repair by LVT swaps, SLVT swaps on the paths still failing, LVT and
        then SLVT swaps of the drivers of nets over the slew limit, RVT swaps
@@ -670,10 +692,10 @@ launching flop was LVT with 287 ps of setup slack at its output. With the
 launching flops of three paths swapped the path read +7.7 ps in sign-off
 (Trumpeter-HMT runs, F17).
 
-The ECO has no step for clock slew. F17's sign-off read 65.2 ps at TT
-against 60 ps on 7 register clock pins, most of it in the routed wire of one
-leaf gate's net, and SLVT twins of the drivers took only 3.6 to 4.9 ps off
-at SS in a trial on its route (Trumpeter-HMT runs, F17).
+The ECO has no step for clock slew. On F17's route most of the worst leaf
+gate net's slew was in its routed wire, and SLVT twins of its drivers took
+only 3.6 to 4.9 ps off at SS, so the clock tree stage bounds the wire of
+every leaf net instead (Trumpeter-HMT runs, F17).
 
 The ECO changes no wire. An upsized driver or an added buffer needs its nets
 routed again, and on this router that costs a pass over the whole block: on

@@ -13,7 +13,11 @@ The block is not signed off. The final database of run F17 with the ECO of
 commit 0dd9d0e passes every group of the sign-off command but the clock
 slew at TT, and the stage margins, the clock insertion and the clock tree
 layers miss their targets (Trumpeter-HMT runs, F17). The figures below are
-that database's unless they name another run. What is seen at the pins, cycle by cycle, is given
+that database's unless they name another run. The flow at this commit
+changes the clock tree and global route stages, and its first run, F18,
+has no routed database yet, since its route stopped in the fill step
+(Trumpeter-HMT runs, F18). Its tree, and with it the insertion, the clock
+slew and the port-register skew below, will differ from F17's. What is seen at the pins, cycle by cycle, is given
 in the Trumpeter-HMT interface.
 
 Pins

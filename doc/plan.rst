@@ -711,7 +711,16 @@ corner, and an insertion delay of about 300 ps at SS.
   40 fF with 46 ps of output slew at TT, but the routed wire of a gate's net
   adds to that at its far registers: with up to 24 registers a part, F11's
   worst gate net read 68.1 ps at TT against the 60 ps bar, while none of
-  its 85 gate nets of 13 to 16 registers passed 45 ps. Parts of eight
+  its 85 gate nets of 13 to 16 registers passed 45 ps. A leaf net routes
+  as a signal, mostly on M2 and M3, and the router may chain its
+  registers, so a part is also cut while a bound of its wire is over
+  20 ps. The bound takes the wire as one chain along the minimum spanning
+  tree of the part's registers: the whole tree's resistance at 30 ohm/um
+  times half its capacitance at 0.17 fF/um and all its clock pins at
+  0.46 fF each. On the routed leaf nets of F17 the wire added at most
+  twice this bound to the gate's own slew, and hold buffer entry 6's gate,
+  15 registers over 18 x 23 um within the count and the box, read 65.2 ps
+  at TT with 2.1 kohm of wire to its farthest register. Parts of eight
   registers or fewer take ``ICGx5`` at half the area. The enable nets, which now reach
   every copy, are buffered again before the tree. The scan enable's nets
   are split by location into groups of at most 24 loads within 30 um, each
@@ -728,6 +737,14 @@ corner, and an insertion delay of about 300 ps at SS.
   figures of the RC table (23.7 ohm/um and 0.187 fF/um, fitted to F1's
   clock nets), which replace the M5 figures that the technology set-up
   writes first.
+- Leaf nets of the tree. A tree buffer's net that drives registers routes
+  as a signal too. Where its wire bound, counted from the driver, is over
+  20 ps or a load lies more than 40 um from the driver, its loads are split
+  by the same rule into parts of at most 20 loads within 40 um. Each part
+  but the first gets a copy of the driver on the driver's input net, placed
+  at the part's centre, and the driver moves to the first part's centre, so
+  that no register gets another stage. In F17 a buffer on a long tree wire
+  drove two registers 78 um away at 62.7 ps at TT.
 - SRAM clock pins are taken off before the tree is built, because the tree
   builder would otherwise give them a macro tree of their own, clocked well
   ahead of the registers around them. Afterwards each is joined to the
@@ -738,7 +755,8 @@ corner, and an insertion delay of about 300 ps at SS.
   in F11, where the pins hung on the leaf nets directly, 7 of the 10 leaf
   nets over the clock slew bar carried one or two of them (up to 91.8 ps at
   TT against 60 ps). The buffer moves with its leaf net in the balance step.
-- Balance. Tree wires over 80 um are buffered, and tree buffers whose loads
+- Balance. Tree wires over 80 um are buffered, after the leaf nets are
+  split, since a moved driver lengthens its input net, and tree buffers whose loads
   see more than 75 ps of slew at SS are upsized. The builder's delay chains
   are then cut back from their ends while the latest twentieth of the
   registers below still arrives at or after the mean of the gated
@@ -754,8 +772,30 @@ then repairs slew and capacitance, setup at SS, and hold at SS and FF with
 both corners loaded and a 15 ps margin, the difference we allow between
 placement estimates and extracted parasitics. Global route repairs again on
 its own parasitics, and once more on the final global route that detailed
-routing follows (hold to 15 ps), and what is left after detailed routing is
-for the scripted ECO stage. Every repair's runtime is logged.
+routing follows (hold to 15 ps). The cells of the paths still under 5 ps
+there are swapped to their SLVT twins, the slowest first, since the worst
+paths run between registers of different root gates, whose clocks part at
+the root, and sizing leaves them short. What is left after detailed routing
+is for the scripted ECO stage. Every repair's runtime is logged.
+
+Between the setup and the hold repair of the tree stage, registers are moved
+by their slack. Balancing to the mean does not see paths, and the worst ones
+run from lane registers behind a root gate, late in the tree, to
+always-clocked registers of the cross-lane issue logic: in F17, lane 0's
+``l3_valid`` launched at 498.9 ps and its ``credit_owed[2]`` captured at
+400.5 ps with the derate, 98 ps of adverse skew, while ``l3_valid`` had
+587 ps of setup slack at its input and ``credit_owed[2]`` 606 ps at its
+output. A register whose outgoing paths fail takes its clock from a new
+buffer on the input net of its tree buffer, one stage earlier, and never
+from above a clock gate that it is below. A register whose incoming paths
+fail takes its clock from a delay buffer after its leaf. Each shift leaves
+10 ps of setup slack on the register's other side, and a later clock leaves
+20 ps of hold slack at the data input. Registers of one leaf net that allow
+at least three quarters of the largest shift among them share one buffer,
+whose size gives the largest shift that none of them exceeds. Port
+registers keep their clock, because the port budgets count from the
+balanced arrival. Each round exposes the registers behind the ones that it
+moved, so up to three rounds run, and a register moves once.
 
 Stage margins
 -------------

@@ -677,6 +677,36 @@ Every run is on the full design at 1.111 ns, with 8 threads for the flow unless 
      - none in sign-off DRC
      - 89,795
      - 
+   * - F18 grt
+     - ``make signoff`` on a clean checkout of d75c52a (leaf wire bound, tree leaf nets split, registers moved by slack) with F17's build folder up to placement; the route was stopped
+     - global route, both sessions
+     - -56.8 (clock tree -35.9, hold +11.2)
+     - -612
+     - +15.0
+     - 0 (6 extra passes)
+     - 
+     - 69,673 synthesized (F17)
+     - 
+   * - F18 grt SLVT
+     - global route ends with SLVT twins of the worst paths' cells (ba34c2d) and times the block anew after them (9694b87), from F18's tree
+     - global route's hold session
+     - -10.2 (21 SLVT swaps)
+     - -17
+     - +15.0
+     - 0
+     - 
+     - 
+     - 
+   * - F18 route
+     - route at 14 threads from F18's global route database with its SLVT twins
+     - detailed route, 9 passes to no marker; stopped in fill (DPL-0050, no SLVT filler in the list) before writing the database
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers after 9 passes
+     - 
+     - 
    * - B5
      - RTL without constant or equal registers (62bce7d), profiler twin-row case (b393d21)
      - bench, coverage, mutants
@@ -738,5 +768,6 @@ Records
 - `F16, make signoff from an empty build folder at 633dfe1 <f16.rst>`__
 - `B7, a refused slot's late hold released in RETIRE <b7.rst>`__
 - `F17, the refused-slot change laid out, and the ECO's launching flops <f17.rst>`__
+- `F18, leaf wires bounded, registers moved by slack, SLVT at global route <f18.rst>`__
 - `RC table and correlation <rc-table.rst>`__
 - `Not checked <not-checked.rst>`__

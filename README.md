@@ -4,18 +4,18 @@ Trumpeter-HMT is the home-slice migration tracker of one eight-tile cluster of a
 
 ![hmt final database: the 20 SRAM macros and the pins (run F17)](runs/f17_final.png)
 
-The block is **not signed off**. Run F17 lays out the RTL change of commit 8fd4a07 by `make signoff` from a clean checkout with an empty build folder, and its final database with the ECO of commit 0dd9d0e (rebuilt on a copy of F17's build folder, where every other stage's inputs read the same) passes every group of the sign-off command but one: clock slew at TT is 65.2 ps against 60 ps on 7 of 15,042 register clock pins, most of it in the routed wire of one leaf gate's net. That miss is in `signoff/pending`, so the command reads SIGNOFF OPEN on that database. The project's own checks of the stage margins, the clock insertion and the clock tree layers still fail and are listed there too. The job is done only when sign-off, the correlation and the margins hold on one run. The earlier layouts F15 and F16, of the RTL before 8fd4a07, passed the sign-off command (F16 record). `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures.
+The block is **not signed off**. The latest final database is run F17's: `make signoff` from a clean checkout of the RTL change of commit 8fd4a07 with an empty build folder, and with the ECO of commit 0dd9d0e it passes every group of the sign-off command but one, clock slew at TT (65.2 ps against 60 ps on 7 of 15,042 register clock pins, most of it in the routed wire of one leaf gate's net). That miss is in `signoff/pending`, so the command reads SIGNOFF OPEN on that database. The flow at this commit bounds the wire of every leaf clock net in the clock tree stage, moves registers by their slack before the tree's hold repair, and ends global route with the SLVT twins of the cells of the paths still failing. Run F18, this flow on F17's placement, reads -35.9 ps after the tree and -10.2 ps after global route (F17: -59.6 and -77.0 ps). Its route reached no marker and then stopped in the fill step, whose list had no SLVT fillers (fixed at commit 10edf5e), so no routed database of this flow exists yet and its clock slew is not measured. The project's own checks of the stage margins, the clock insertion and the clock tree layers still fail and are listed in `signoff/pending` too. The job is done only when sign-off, the correlation and the margins hold on one run. The earlier layouts F15 and F16, of the RTL before 8fd4a07, passed the sign-off command (F16 record). `runs/runs.rst` lists every run, and each record in `runs/` gives its causes, fixes and figures.
 
 ## Targets and measured results
 
-Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). "F17 ECO" is F17's route with the ECO of commit 0dd9d0e, the database whose sign-off is described above. The throughput figures are the testbench's workload run in that run's sign-off bench check, on RTL. S1 is the first synthesis. The SRAM macros have only a typical Liberty view, which the timing reads at SS and FF with a 10% derate, so setup and hold on paths that start or end at an SRAM macro are estimates, as is the power.
+Figures are from the runs named in the last column (`runs/runs.rst` and the record of each run). "F17 ECO" is F17's route with the ECO of commit 0dd9d0e, the database whose sign-off is described above. The tree and global route rows are F18's, the flow at this commit, which has no final database yet. The throughput figures are the testbench's workload run in that run's sign-off bench check, on RTL. S1 is the first synthesis. The SRAM macros have only a typical Liberty view, which the timing reads at SS and FF with a 10% derate, so setup and hold on paths that start or end at an SRAM macro are estimates, as is the power.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS in `func` | 1.111 ns, no negative slack | +6.0 ps at SS (+214.3 ps at TT, +326.5 ps at FF), met in both modes, after the ECO's 104 LVT and 39 SLVT swaps (sign-off); estimates on paths that start or end at an SRAM macro | F17 ECO |
 | setup after placement | stage margin 0 ps | WNS -12.6 ps, TNS -131 ps | F17 |
-| setup after the clock tree | stage margin +40 ps | WNS -59.6 ps, TNS -1,553 ps after repair, hold +0.2 ps | F17 |
-| setup after global route | stage margin 0 ps | WNS -77.0 ps, TNS -1,704 ps after setup and hold repair, hold +15.0 ps, no overflow | F17 |
+| setup after the clock tree | stage margin +40 ps | WNS -35.9 ps, TNS -134 ps after repair and the registers moved by slack, hold +11.2 ps (F17: -59.6 ps) | F18 |
+| setup after global route | stage margin 0 ps | WNS -10.2 ps, TNS -17 ps after setup and hold repair and 21 SLVT twins, hold +15.0 ps, no overflow (F17: -77.0 ps) | F18 |
 | hold at SS and FF | no negative slack | +23.0 ps at SS, +14.8 ps at TT, +7.7 ps at FF, in both modes (sign-off; F17 before the ECO's register step: -0.15 ps at FF); estimates on paths that start or end at an SRAM macro | F17 ECO |
 | lookups per 1,000 cycles, conflict-free workload | at least 4,000 | 4,000 | F17 ECO |
 | data flits of one page on `drain_out` | within 128 cycles | 128 | F17 ECO |
@@ -67,9 +67,9 @@ The RTL is frozen at commit 57bff6f: `MOVES` = 4, 71,465 cells after synthesis (
 
 The known misses stand in `signoff/pending` with their figures. The main open items:
 
-- Clock slew at TT on F17's database: 65.2 ps against 60 ps on 7 register clock pins. Five are on hold buffer entry 6's leaf gate net (an `ICGx8DC` driving 15 flops over 18 x 23 um), where the routed wire adds about 31 ps to the gate's 41 ps at SS, and two behind a long-wire buffer 62 um from its flops. SLVT twins of the drivers took only 3.6 to 4.9 ps off in a trial, so the cure lies in the tree stage: a leaf gate's split must count the routed wire of a spread cluster, and the leaf nets should leave M2 and M3. F15 and F16 met the limit (51.1 and 54.8 ps).
+- Clock slew at TT on F17's database: 65.2 ps against 60 ps on 7 register clock pins. Five are on hold buffer entry 6's leaf gate net (an `ICGx8DC` driving 15 flops over 18 x 23 um), whose routed wire chained the flops with 2.1 kohm to the farthest one, and two behind a long-wire buffer 78 um from its flops. The clock tree stage now splits leaf gates and the tree's leaf nets until a bound of their wire is at most 20 ps (run F18), but no routed database of that flow exists yet, so the cure is not measured. F15 and F16 met the limit (51.1 and 54.8 ps).
 - No release run was made on F17's database, since the clock slew row is open. The last release run passed on F15's database with the ECO of 633dfe1, of the RTL before 8fd4a07.
-- Setup at every stage. F17 misses every stage margin (placement -12.6 ps, clock tree -59.6 ps, global route -77.0 ps) on the cross-lane issue logic (lane 0's `l3_valid` to its credit count, 30 cells with 98 ps of adverse skew between a register behind the lane's root gate and an always-clocked credit register) and meets setup only after the ECO's LVT and SLVT swaps. F15 missed them by less (-7.6, -36.2 and -48.0 ps) on the same logic.
+- Setup at every stage. F18 misses every stage margin (placement -12.6 ps, F17's placement; clock tree -35.9 ps; global route -10.2 ps) on the cross-lane issue logic, lane queue counts fed from registers of other root gates, whose clocks part at the root, so that the 5% derate on over 400 ps of each tree does not cancel. The tree stage moves registers by their slack, and global route takes the SLVT twins of the failing paths' cells, as the ECO does after routing. F17 read -59.6 and -77.0 ps at the tree and global route, F15 -36.2 and -48.0 ps.
 - Hold at FF is thin on paths whose cells are RVT already, and global route's spread between runs is larger than the margin. F17 missed by 0.15 ps on a scan path until the ECO took the launching flop's RVT twin (+7.7 ps). F15 and F16 met it by 0.9 and 1.9 ps on an input path, `mesh_in0_vc[0]` to lane 0's `port_class[0]`, whose register the tree reaches 56 ps after the clock arrival to which the input delay is referenced.
 - Clock insertion (516.5 ps at the latest sink and 463.6 ps mean at SS in F17, against the plan's 300 ps). F7 and F9 to F17 each ended between 433 and 475 ps mean, because the root gates by the clock pin add a trunk that every ungated branch is padded to match.
 - Clock tree nets still run on M2 and M3 at the leaf pins (132.1 um on M2 and 277.9 um on M3 in F17), below the plan's M4 to M7.

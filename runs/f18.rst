@@ -23,7 +23,7 @@ F18 lays out F17's netlist again from the clock tree on, with the tree stage cha
 Causes
 ------
 
-A leaf net, from the last tree buffer or clock gate to the register clock pins, routes as a signal: the global router keeps only the tree's own nets to the clock layers. In F17 the leaf gate of hold buffer entry 6 met the split rule (at most 16 registers in a 25 um box) with 15 registers over 18 x 23 um, and its slew at TT was 26.6 ps at the gate and 65.2 ps at the farthest register. Sign-off's TT extraction of that net has 14.9 fF of wire and 2.1 kohm from the gate to the farthest register, because the router chained the registers on M2 and M3. Entry 7's gate, 15 registers over 22 x 21 um, read 36.2 ps. The box rule cannot tell the two apart, so the split now bounds the wire as if it were one chain along the minimum spanning tree of the part's registers: the whole tree's resistance at 30 ohm/um times half its capacitance at 0.17 fF/um and all its clock pins at 0.46 fF each. Over F17's 1,921 routed leaf nets at TT the wire added at most twice this bound to the driver's own slew (root of the difference of squares), so a bound of 20 ps keeps a register near 50 ps. The other two pins over the limit sat behind a tree buffer on a long wire that drove two registers 78 um away (62.7 ps at TT). A tree buffer's leaf net is now split by the same bound, into copies of the driver at the parts' centres, and moved when a load is over 40 um away.
+A leaf net, from the last tree buffer or clock gate to the register clock pins, routes as a signal: the global router keeps only the tree's own nets to the clock layers. In F17 the leaf gate of hold buffer entry 6 met the split rule (at most 16 registers in a 25 um box) with 15 registers over 18 x 23 um, and its slew at TT was 26.6 ps at the gate and 65.2 ps at the farthest register. Sign-off's TT extraction of that net has 14.9 fF of wire and 2.1 kohm from the gate to the farthest register, because the router chained the registers on M2 and M3. Entry 7's gate, 15 registers over 22 x 21 um, read 36.2 ps. The box rule cannot tell the two apart, so the split now bounds the wire as if it were one chain along the minimum spanning tree of the part's registers: the whole tree's resistance at 30 ohm/um times half its capacitance at 0.17 fF/um and all its clock pins at 0.46 fF each. On the 994 leaf gate nets of F17 with a bound over 3 ps, sign-off's TT extraction shows the wire adding at most twice the bound to the gate's own slew (the root of the difference of their squares), and on the tree buffers' leaf nets at most 2.9 times, on the long-wire buffer's net. A bound of 20 ps therefore keeps a leaf gate's registers near 50 ps. The other two pins over the limit sat behind a tree buffer on a long wire that drove two registers 78 um away (62.7 ps at TT). A tree buffer's leaf net is now split by the same bound, into copies of the driver at the parts' centres, and moved when a load is over 40 um away.
 
 F17's worst path after the tree ran from lane 0's ``l3_valid`` (behind the lane's root gate, 498.9 ps) to its ``credit_owed[2]`` (always clocked, 400.5 ps with the early derate). The nominal skew was 39 ps (459.7 ps late), and the rest is the 5% derate on over 450 ps of clock path that is common only up to the clock port's buffer. ``l3_valid`` had 587 ps of setup slack at its own input and ``credit_owed[2]`` 606 ps at its output, so the clocks of both could move. The hold session now moves such registers before its hold repair.
 
